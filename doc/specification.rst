@@ -1,0 +1,652 @@
+.. =============================================================================
+.. specification.rst        Shyok-FME block specification
+.. =============================================================================
+
+==========================================================
+Shyok-FME feature matcher and homography estimator (fme)
+==========================================================
+
+1 Overview
+==========
+
+The block matches the keypoints of each camera frame against those of the
+previous frame and estimates the homography H between the two frames. H maps
+current-frame coordinates to previous-frame coordinates and is normalized so
+that h33 is 1.0. The block sits between the feature detector (north) and the
+warp engine (south) of one camera pipeline, and is implemented flat as one
+level, ``fme``, on ASAP7 with a seven-layer stack (M1 to M7).
+
+Every frame produces exactly one result on the homography port. A frame with
+fewer than four match records, or with no hypothesis that scores an inlier,
+gives the identity and an inlier count of zero.
+
+The block contains the units listed below.
+
+=================== ==================================================================
+Unit                Function
+=================== ==================================================================
+``fme_ingest``      skid buffer, frame parity, prediction, cell choice, occupancy, slots
+``fme_hamming`` x4  query and candidate registers, distance, best and second best
+``fme_match_select`` merge of the slices, ratio test, bin, position read, record
+``fme_pos_store``   two 256x64 macros, positions of both frames
+``fme_match_list``  two 256x64 macros, bins, counters and read ports
+``fme_sampler``     top set, random draw of four distinct records
+``fme_solver``      four-point homography on one FP32 FMA and one reciprocal
+``fme_scorer``      ``SCORE_LANES`` lanes, inlier count, best hypothesis, stop test
+``fme_output``      result register and handshake, prediction for the next frame
+``fme_regs``        AHB-Lite slave, register file, interrupt
+``fme_cdc``         configuration and status transfer between the clock domains
+=================== ==================================================================
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper
+(``fme_sram_256x256``, ``fme_sram_256x64``, ``fme_clock_gate``,
+``fme_sync``).
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other.
+
+============ ================= ================= ==========================================
+Clock        Functional period Scan shift period Logic
+============ ================= ================= ==========================================
+``core_clk`` 1.111 ns (900 MHz) 10 ns            everything but the configuration interface
+``ahb_hclk`` 2.5 ns (400 MHz)  10 ns             AHB-Lite slave, register file, interrupt
+============ ================= ================= ==========================================
+
+Setup uncertainty is 35 ps and hold uncertainty 10 ps on both clocks in both
+modes. Timing is signed off with 5% OCV at SS (0.63 V, 100 C) for setup, and
+at SS and FF for hold.
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset, ``core_rst_n`` and
+``ahb_hresetn``. Both are synchronous inputs of their own clock with no
+internal synchronizer, because ASAP7 scan flops have no asynchronous reset
+and because a synchronizer would delay the release past the first transfer.
+The chip's reset controller releases ``core_rst_n`` on a ``core_clk`` edge,
+and AHB-Lite releases HRESETn on an HCLK edge. Each reset must be held low for
+at least four cycles of its clock.
+
+``kp_tready`` and ``hom_valid`` are the AND of a register and the
+``core_rst_n`` pin, so no transfer completes on an edge at which the core
+reset is low.
+
+2.3 Reset of one domain alone
+-----------------------------
+
+A reset of the core domain alone empties the keypoint pipeline, the match
+list and the estimator, clears both frames' occupancy, drops any result that
+has not been taken, sets the prediction to the identity and marks the core's
+configuration as not loaded. Frame parity starts at 0. After the reset the
+core requests the fabric side's holding copy (section 7.3), loads it, and
+only then raises ``kp_tready``. The first frame after a core reset has no
+previous frame, so it gives the identity and zero inliers. The fabric domain
+keeps running, and its registers are unchanged.
+
+A reset of the fabric domain alone returns the live registers to their
+defaults, clears ``FRAME_DONE``, drops ``irq`` and abandons any transfer in
+progress. The core keeps running on the configuration it last loaded. After a
+fabric reset the holding copy is marked as default, so that a later request
+by the core delivers the default configuration and never the contents of an
+unloaded copy.
+
+2.4 Modes
+---------
+
+There are two modes. ``func`` is the functional mode. ``shift`` is scan
+shift, with ``scan_en`` and ``test_mode`` held at 1 and both clocks at
+100 MHz. ``test_mode`` enables every clock gate and holds the macros' chip
+enables low.
+
+3 Ports
+=======
+
+The ports are listed below by interface. The edge is the side of the outline
+on which the pins are placed.
+
+================ ====== ===== ========= ===================================================
+Port             Dir    Width Edge      Description
+================ ====== ===== ========= ===================================================
+``core_clk``     in     1     north     core clock
+``core_rst_n``   in     1     north     core reset, active low, synchronous
+``kp_tvalid``    in     1     north     keypoint beat valid
+``kp_tready``    out    1     north     keypoint beat accepted
+``kp_tdata``     in     288   north     keypoint beat (section 3.1)
+``kp_tlast``     in     1     north     last keypoint of the frame
+``hom_valid``    out    1     south     result valid
+``hom_ready``    in     1     south     result taken
+``hom_coef``     out    288   south     nine FP32 coefficients, h11 in bits 31:0
+``hom_inliers``  out    10    south     inlier count of the result
+``ahb_hclk``     in     1     east      fabric clock
+``ahb_hresetn``  in     1     east      fabric reset, active low, synchronous
+``ahb_hsel``     in     1     east      AHB-Lite select
+``ahb_haddr``    in     12    east      byte address
+``ahb_htrans``   in     2     east      transfer type
+``ahb_hwrite``   in     1     east      write
+``ahb_hsize``    in     3     east      size (not decoded)
+``ahb_hwdata``   in     32    east      write data
+``ahb_hready``   in     1     east      previous transfer complete
+``ahb_hreadyout`` out   1     east      always 1 (no wait states)
+``ahb_hresp``    out    1     east      always 0 (OKAY)
+``ahb_hrdata``   out    32    east      read data
+``irq``          out    1     east      frame-done interrupt, level, fabric domain
+``scan_en``      in     1     west      scan shift enable
+``test_mode``    in     1     west      test mode
+``scan_in``      in     8     west      scan chain inputs
+``scan_out``     out    8     west      scan chain outputs
+================ ====== ===== ========= ===================================================
+
+3.1 Keypoint beat
+-----------------
+
+One keypoint is carried in one 288-bit beat, as given below. The coordinates
+are unsigned 12.4 fixed point in pixels of the current frame.
+
+============= ==============================================
+Bits          Field
+============= ==============================================
+255:0         binary descriptor
+271:256       x, u12.4
+287:272       y, u12.4
+============= ==============================================
+
+A beat transfers on a rising edge of ``core_clk`` at which ``kp_tvalid``,
+``kp_tready`` and ``core_rst_n`` are all high. ``kp_tlast`` marks the last
+keypoint of a frame. A frame may hold any number of keypoints from one up.
+
+3.2 Result
+----------
+
+``hom_coef`` carries h11, h12, h13, h21, h22, h23, h31, h32 and h33 as FP32
+words in bits 31:0 up to 287:256, row by row. h33 is always 1.0
+(``0x3F800000``), and no word is ever infinite or NaN. The identity is
+``h11 = h22 = h33 = 1.0`` with the other words ``0x00000000``. A result
+transfers on an edge at which ``hom_valid``, ``hom_ready`` and
+``core_rst_n`` are high. ``hom_valid`` stays high and ``hom_coef`` and
+``hom_inliers`` hold until the result transfers.
+
+4 Matcher
+=========
+
+4.1 Grid and cells
+------------------
+
+The image is divided into a grid of 16 columns and 8 rows of cells, and each
+cell holds up to four keypoints of each frame. Cell width and height are
+configured as reciprocals ``RECIP_X = round(65536 / cell width)`` and
+``RECIP_Y = round(65536 / cell height)``, in pixels, so any image up to
+4096 x 4096 pixels maps onto the grid.
+
+A keypoint's own cell is computed from its coordinates X and Y (the raw
+u12.4 integers of the beat) as::
+
+    col = min(floor(X * RECIP_X / 2^20), 15)
+    row = min(floor(Y * RECIP_Y / 2^20), 7)
+
+4.2 Prediction and search group
+-------------------------------
+
+The position of a keypoint in the previous frame is predicted with the affine
+prediction (A, b) held by the block (section 6.3)::
+
+    XP = floor((A11 * X + A12 * Y + 2^13) / 2^14) + B1
+    YP = floor((A21 * X + A22 * Y + 2^13) / 2^14) + B2
+
+A11, A12, A21 and A22 are signed 18-bit integers with 14 fractional bits
+(s3.14). B1 and B2 are signed 20-bit integers in units of 1/16 pixel (s15.4).
+XP and YP are signed integers in units of 1/16 pixel. After a core reset the
+prediction is the identity (A11 = A22 = 16384, the others 0).
+
+The search group is the 2x2 group of cells whose shared corner is nearest the
+prediction. Its top-left cell is::
+
+    gcol = clamp(floor((XP * RECIP_X + 2^19) / 2^20) - 1, 0, 14)
+    grow = clamp(floor((YP * RECIP_Y + 2^19) / 2^20) - 1, 0, 6)
+
+The group holds cells (gcol + dc, grow + dr) for dc and dr in 0 and 1.
+
+4.3 Banks and addresses
+-----------------------
+
+Descriptors are held in four 256x256 banks. Cell (c, r) is in bank
+``2 * (r mod 2) + (c mod 2)``, so a 2x2 group holds exactly one cell of each
+bank. A bank address is ``{parity, r[2:1], c[3:1], slot}``, eight bits, where
+parity is the frame parity (section 4.6) and slot is 0 to 3.
+
+4.4 Five-slot sequence
+----------------------
+
+Each keypoint occupies five consecutive cycles of the banks, and a keypoint is
+issued at most once every five cycles.
+
+===== ===========================================================================
+Slot  Bank access
+===== ===========================================================================
+1-4   slot s-1 of each group cell of the previous frame is read, in all banks at once
+5     the descriptor is written into the next free slot of its own cell, current frame
+===== ===========================================================================
+
+The read of slot s-1 of a cell is skipped, and its distance masked, when the
+previous frame's occupancy of the cell is s-1 or less. The write is skipped
+when the own cell already holds four keypoints of the current frame (cell
+overflow). The descriptor is then not stored, but the keypoint is still
+matched. Reads go first, so the write never delays matching.
+
+4.5 Distances and match
+-----------------------
+
+The distance of a candidate is the Hamming distance between its descriptor and
+the query, 0 to 256, in nine bits. A masked candidate has distance 511.
+
+Each bank's slice keeps the best and second-best distance of its four
+candidates, taken in slot order 0 to 3: a distance d below best moves best to
+second and becomes best (remembering its slot); otherwise a d below second
+becomes second. Comparisons are strict, so of equal distances the first
+stays best. Best and second best start at 511.
+
+The four slices are then merged pairwise, slice 0 with 1 and slice 2 with 3,
+then the two results. Merging A with B (A the lower slice)::
+
+    if B.best < A.best:  best = B.best, index = B.index, second = min(A.best, B.second)
+    else:                best = A.best, index = A.index, second = min(A.second, B.best)
+
+The keypoint matches when ``best * 256 < RATIO * second`` and
+``best <= MAX_DIST``, with RATIO from 0 to 255 in units of 1/256. A keypoint
+with no candidate (best 511) never matches.
+
+The ratio bin of a match is the smallest k in 0 to 7 for which
+``best * 8 < (k + 1) * second``, or 7 when there is none.
+
+4.6 Positions and records
+-------------------------
+
+Two 256x64 position macros hold the positions of the two frame parities.
+Position index ``{r, c, slot}`` (nine bits) of a keypoint stored in cell
+(c, r) selects word ``index[8:1]`` and half ``index[0]`` (bits 31:0 for 0,
+63:32 for 1). A position is ``{Y, X}`` with X in the low 16 bits. A keypoint
+whose descriptor is stored also stores its position, by read-modify-write of
+the current frame's macro within its five slots. The position of the best
+candidate is read from the previous frame's macro.
+
+A match record is 64 bits, as given below.
+
+===== ==================================
+Bits  Field
+===== ==================================
+15:0  current X, u12.4
+31:16 current Y, u12.4
+47:32 previous X (best candidate), u12.4
+63:48 previous Y (best candidate), u12.4
+===== ==================================
+
+Frame parity is 0 after a core reset and toggles when the estimator releases
+the list at the end of a frame. Before the first keypoint of a frame is
+issued, the occupancy of every cell of the new current parity is cleared.
+
+4.7 Match list
+--------------
+
+The list holds up to 512 records in eight bins of 64 entries. Entry e of bin
+b is held in list macro ``e mod 2`` at address ``b * 32 + floor(e / 2)``.
+Entries of a bin are filled from 0 upward. A record goes into its ratio bin,
+or when that bin is full into the next worse bin (higher k) that has room.
+When no such bin has room the record is dropped and counted.
+
+4.8 Latency
+-----------
+
+Every keypoint leaves the record stage at a fixed cycle, whether or not it
+writes a record. The record of a keypoint accepted on edge E0, with no
+keypoint ahead of it, is written on edge E0 + 17. The limit is 20 core
+cycles. The estimator starts in the cycle after the record stage of the
+frame's tlast keypoint.
+
+For a frame whose list holds fewer than four records, with the output
+register empty, ``hom_valid`` rises on edge E_r + 2, where E_r is the record
+edge of the tlast keypoint. A testbench measures the record latency of an
+uncontended tlast keypoint from this as ``t(hom_valid) - 2 - t(accept)``.
+
+4.9 Throughput and ownership of the list
+----------------------------------------
+
+With keypoints offered without gaps, one keypoint is accepted every five
+cycles. The skid buffer holds two beats.
+
+The match list has one owner at a time. From the issue of a tlast keypoint
+until the estimator releases the list, the ingest issues no keypoint of the
+next frame, and ``kp_tready`` falls once the skid buffer is full. The
+estimator releases the list on the edge at which its result enters the output
+register. The longest stall is given in section 5.7.
+
+5 Estimator
+===========
+
+5.1 Sequence
+------------
+
+The estimator starts on the cycle after the tlast keypoint's record stage,
+with N records in the list. When N is below 4 the result is the identity with
+zero inliers at once, and the iteration count is 0. Otherwise hypotheses
+i = 1, 2, ... are drawn, solved and scored until the stop rule holds. The
+hardware computes hypothesis i + 1 while it scores hypothesis i. A
+hypothesis computed past the stop is discarded and counts for nothing.
+
+5.2 Top set and growth
+----------------------
+
+Let n(t) be the number of records in bins 0 to t. The first top set is bins 0
+to t0, where t0 is the smallest t with n(t) >= 4. Hypothesis i draws from bins
+0 to ``t(i) = min(t0 + floor((i - 1) / G), 7)``, where G is GROW_INTERVAL
+(0 counts as 1). Every draw counts for G and for the iteration cap, whether
+the hypothesis is scored or rejected.
+
+5.3 Random draw
+---------------
+
+The generator is a 32-bit xorshift with state s, loaded at the start of each
+frame's estimation with SEED, or with 1 when SEED is 0. One step is::
+
+    s = s ^ (s << 13);  s = s ^ (s >> 17);  s = s ^ (s << 5)
+
+(shifts are logical, on 32 bits). A draw takes one step and then
+``j = floor(s[31:16] * n(t(i)) / 2^16)``, an index into the top set. Four
+indices are drawn for each hypothesis, and an index equal to one already
+drawn for that hypothesis is drawn again with further steps. Index j selects
+the record of bin b and entry ``j - n(b - 1)``, where b is the bin with
+``n(b - 1) <= j < n(b)`` and n(-1) = 0. The four records, in draw order, give
+points 0 to 3.
+
+5.4 Solver
+----------
+
+The solver computes H from the four records in FP32. Coordinates are
+converted exactly: x = X / 16 and so on, for the current points (x, y) and
+the previous points (u, v). Every operation is one fused multiply-add
+``fma(a, b, c) = round(a * b + c)`` with a single rounding, or the
+reciprocal. Subtraction, addition and multiplication are fused
+multiply-adds with an exact operand: ``a - b = fma(b, -1.0, a)``,
+``a + b = fma(a, 1.0, b)`` and ``a * b = fma(a, b, -0.0)``.
+
+FP32 rules:
+
+- Rounding is to nearest, ties to even.
+- A subnormal operand is read as zero of its sign.
+- A result whose magnitude, after rounding with an unbounded exponent, is
+  below 2^-126 is returned as zero of its sign.
+- A result too large for FP32 is infinity. Any operation with a NaN operand,
+  and inf * 0 and inf - inf, give NaN.
+- The reciprocal is correctly rounded. recip(0) is infinity.
+
+The solver follows these steps, first for the current points (quad c, from
+x and y), then for the previous points (quad p, from u and v, written x and y
+below). The hardware may interleave the two quads and reorder independent
+steps. It must not change any step.
+
+==== ======= =========================== ====  ======= ===========================
+Step Result  Operation                   Step  Result  Operation
+==== ======= =========================== ====  ======= ===========================
+1    s1      x0 - x1                     16    h       fma(dx1, sy, -m3)
+2    s2      x2 - x3                     17    ax      x1 - x0
+3    sx      s1 + s2                     18    m4      g * x1
+4    s3      y0 - y1                     19    a       fma(ax, den, m4)
+5    s4      y2 - y3                     20    bx      x3 - x0
+6    sy      s3 + s4                     21    m5      h * x3
+7    dx1     x1 - x2                     22    b       fma(bx, den, m5)
+8    dx2     x3 - x2                     23    c       x0 * den
+9    dy1     y1 - y2                     24    ay      y1 - y0
+10   dy2     y3 - y2                     25    m6      g * y1
+11   m1      dx2 * dy1                   26    d       fma(ay, den, m6)
+12   den     fma(dx1, dy2, -m1)          27    by      y3 - y0
+13   m2      dx2 * sy                    28    m7      h * y3
+14   g       fma(sx, dy2, -m2)           29    e       fma(by, den, m7)
+15   m3      sx * dy1                    30    f       y0 * den
+==== ======= =========================== ====  ======= ===========================
+
+Each quad gives ``M = [[a, b, c], [d, e, f], [g, h, den]]``, the map from the
+unit square to the quad (corners (0,0), (1,0), (1,1), (0,1) to points 0 to
+3), scaled by den. The adjugate ``Q`` of the current quad's map Mc
+(entries a..f, g, h, i = den) is computed as::
+
+    t = f * h;  Q11 = fma(e, i, -t)        t = d * i;  Q21 = fma(f, g, -t)
+    t = b * i;  Q12 = fma(c, h, -t)        t = c * g;  Q22 = fma(a, i, -t)
+    t = c * e;  Q13 = fma(b, f, -t)        t = a * f;  Q23 = fma(c, d, -t)
+    t = e * g;  Q31 = fma(d, h, -t)
+    t = a * h;  Q32 = fma(b, g, -t)
+    t = b * d;  Q33 = fma(a, e, -t)
+
+The product P = Mp Q is computed for each entry as::
+
+    t = Mp[r][1] * Q[1][k];  t = fma(Mp[r][2], Q[2][k], t);  P[r][k] = fma(Mp[r][3], Q[3][k], t)
+
+Finally ``rp = recip(P33)`` and ``hrk = P[r][k] * rp`` for the eight
+coefficients other than h33, which is 1.0. The check values at the image
+corners are ``w1 = fma(h31, W, 1.0)``, ``w2 = fma(h32, Hgt, 1.0)`` and
+``w3 = fma(h32, Hgt, w1)``, with W and Hgt the image width and height of
+IMAGE_SIZE converted to FP32.
+
+A hypothesis is rejected when ``|den|`` of either quad is below DEN_MIN
+(both FP32, compared by magnitude), when any step's result, the reciprocal
+included, is infinite or NaN, or when any of w1, w2 and w3 is below W_MIN.
+W at the image origin is 1.0. Rejection catches h33 = 0, which four
+well-spread points can give, because its reciprocal is infinite.
+
+5.5 Scorer formats
+------------------
+
+An accepted hypothesis is converted once into fixed point. Each coefficient
+v is converted to ``floor(v * 2^F)`` with F fractional bits, and a value
+outside the signed range of the format rejects the hypothesis.
+
+============================ ====== ========== =============
+Coefficients                 Bits   Fractional Name
+============================ ====== ========== =============
+h11, h12, h21, h22           24     20         HA
+h13, h23                     32     16         HT
+h31, h32                     24     32         HP
+============================ ====== ========== =============
+
+For a record with current (X, Y) and previous (UP, VP), all u12.4 integers,
+each lane computes with exact integers::
+
+    U = HA11 * X + HA12 * Y + HT13 * 2^8         (24 fractional bits of pixel)
+    V = HA21 * X + HA22 * Y + HT23 * 2^8
+    W = floor((HP31 * X + HP32 * Y) / 2^16) + 2^20   (20 fractional bits)
+    EU = U - UP * W
+    EV = V - VP * W
+    T  = floor(TOLERANCE * W / 2^4)              (24 fractional bits)
+
+The record is an inlier when ``W > 0``, ``|EU| <= T`` and ``|EV| <= T``.
+
+5.6 Stop rule and result
+------------------------
+
+The inlier count I of a hypothesis is the number of inliers among all N
+records. A hypothesis becomes the best when I is greater than the best count
+so far. The best starts as the identity with count 0.
+
+After hypothesis i, scored or rejected, the estimator stops when i reaches
+MAX_ITER (0 counts as 1), or when::
+
+    K * I(I-1)(I-2)(I-3) * 256 >= CONFIDENCE * N(N-1)(N-2)(N-3)
+
+where I is the best count, CONFIDENCE is -ln(1 - confidence) in u4.8, and K
+counts the hypotheses so far that were drawn from the whole list
+(n(t(i)) = N). Draws from a smaller top set do not count in K, because they
+are not independent draws from the list. With I below 4 the left side is 0.
+
+The result is the best hypothesis and its count. The iteration count
+reported in the status is the last i.
+
+5.7 Duration
+------------
+
+A scoring pass of N records with two lanes takes ``ceil(N / 2)`` cycles plus
+one cycle for each non-empty bin and the pipeline depth, and the solver's
+schedule is shorter than a pass. The estimator takes at most
+``MAX_ITER * 300 + 600`` cycles from its start to the release of the list,
+which is the longest stall of the keypoint stream.
+
+6 Output
+========
+
+6.1 Result register
+-------------------
+
+The result enters the output register on the edge at which the estimator
+releases the list, when the register is empty. ``hom_ready`` enters the next
+state of ``hom_valid`` directly, so a sink that holds ``hom_ready`` high takes
+each result exactly once. While a result waits in the register, the next
+frame's estimator waits at its end, holding the list.
+
+6.2 Status snapshot
+-------------------
+
+When a result enters the output register, the core loads a status snapshot
+(section 7.4) and sends it to the fabric domain.
+
+6.3 Prediction update
+---------------------
+
+When a result enters the output register and its inlier count is at least
+MIN_INLIERS, the prediction for the next frame is its affine part, converted
+with saturation to the prediction formats::
+
+    A11 = sat18(floor(h11 * 2^14))   A12 = sat18(floor(h12 * 2^14))   B1 = sat20(floor(h13 * 2^4))
+    A21 = sat18(floor(h21 * 2^14))   A22 = sat18(floor(h22 * 2^14))   B2 = sat20(floor(h23 * 2^4))
+
+Otherwise the prediction returns to the identity, so that a wrong prediction
+never outlives the frame that failed to confirm it.
+
+7 Configuration
+===============
+
+7.1 AHB-Lite slave
+------------------
+
+The slave has zero wait states (``ahb_hreadyout`` is always 1) and always
+answers OKAY. A transfer starts when ``ahb_hsel``, ``ahb_htrans[1]`` and
+``ahb_hready`` are high on an edge with ``ahb_hresetn`` high. Every access is
+a 32-bit access of the word at ``ahb_haddr[11:2]``, and ``ahb_hsize`` is not
+decoded. Reads of unused addresses return 0, and writes to them are ignored.
+Read data is registered, and a read in the cycle after a write returns the
+value after the write, including its effect on APPLY_PENDING.
+
+7.2 Registers
+-------------
+
+The registers are listed below. Reset values apply after ``ahb_hresetn``.
+
+====== ============== ====== ============== ===================================================
+Offset Name           Access Reset          Fields
+====== ============== ====== ============== ===================================================
+0x000  ID             RO     0x464D4501
+0x004  CTRL           RW     0x00000000     [0] APPLY (write 1, reads 0), [1] IRQ_EN
+0x008  STATUS         mixed  0x00000000     [0] APPLY_PENDING (RO), [1] FRAME_DONE (write 1 to clear)
+0x010  CELL_RECIP     RW     0x01E50222     [15:0] RECIP_X (546), [31:16] RECIP_Y (485)
+0x014  MATCH          RW     0x000050CD     [7:0] RATIO (205), [16:8] MAX_DIST (80)
+0x018  IMAGE_SIZE     RW     0x04380780     [12:0] width (1920), [28:16] height (1080)
+0x01C  TOLERANCE      RW     0x00000300     [11:0] TOLERANCE, u4.8 pixels (3.0)
+0x020  ITER           RW     0x00080040     [9:0] MAX_ITER (64), [23:16] GROW_INTERVAL (8)
+0x024  CONFIDENCE     RW     0x0014049B     [11:0] CONFIDENCE (1179), [25:16] MIN_INLIERS (20)
+0x028  SEED           RW     0x12345678     [31:0] SEED
+0x02C  DEN_MIN        RW     0x3F800000     [31:0] DEN_MIN, FP32 (1.0)
+0x030  W_MIN          RW     0x3F000000     [31:0] W_MIN, FP32 (0.5)
+0x034  CFG_TAG        RW     0x00000000     [15:0] TAG
+0x040  STAT_FRAME     RO     0x00000000     [15:0] frame count, [31:16] TAG in use
+0x044  STAT_LIST      RO     0x00000000     [9:0] records N, [25:16] dropped records
+0x048  STAT_EST       RO     0x00000000     [9:0] inliers, [25:16] iterations
+====== ============== ====== ============== ===================================================
+
+Bits not listed read 0. ``irq`` is ``FRAME_DONE and IRQ_EN`` from a register.
+
+7.3 Configuration transfer
+--------------------------
+
+The live registers are always writable. Writing 1 to APPLY copies the
+configuration registers (0x010 to 0x034) in one cycle into a holding copy and
+starts a transfer to the core, and APPLY_PENDING is 1 until the core has
+acknowledged it. The transfer is a four-phase handshake of two levels, each
+synchronized by two flops: the fabric raises its request one cycle after the
+holding copy is loaded, the core loads the holding copy in one cycle and
+raises its acknowledge, the fabric drops its request, and the core drops its
+acknowledge. The holding copy is loaded only while the request and the
+synchronized acknowledge are both low, so it is stable whenever the core can
+load it.
+
+The core loads a waiting configuration at a frame boundary only: before the
+first keypoint of a frame is issued, when no frame is in flight and the
+estimator is idle. A frame therefore runs on one configuration.
+
+An APPLY written while a transfer is pending is remembered, and
+APPLY_PENDING stays 1. When the pending transfer completes, the live
+registers as they are then are copied into the holding copy and sent. Two or
+more APPLY writes during one transfer give one further transfer.
+
+After a core reset the core asks for a configuration with a synchronized
+level. The fabric answers with the holding copy as it stands, or, when the
+holding copy is marked as default (after a fabric reset, until the next
+APPLY), first loads it with the reset values of the registers. So the first
+frame after power-up runs on the documented defaults.
+
+7.4 Status transfer
+-------------------
+
+The core keeps a status snapshot (frame count, TAG of the configuration in
+use, records N, dropped records, inliers and iterations of the last frame).
+When a frame ends, the snapshot is loaded in one core cycle into the core's
+holding copy, and a four-phase handshake like the one in section 7.3 carries
+it to the fabric, which loads STAT_FRAME, STAT_LIST and STAT_EST in one cycle
+and sets FRAME_DONE. When a frame ends while a status transfer is open, the
+newer snapshot is sent once the transfer completes. The frame count then
+shows how many frames ended. A reset of either side drops that side's
+levels, and the four-phase handshake recovers without a mixed or cleared
+snapshot.
+
+8 Implementation
+================
+
+8.1 Memories
+------------
+
+The eight macros are the kit's, instantiated only inside the wrappers.
+
+============================= ==================== ============ ===============================
+Instance                      Macro                Size (um)    Content
+============================= ==================== ============ ===============================
+``u_bank0`` to ``u_bank3``    ``fakeram7_256x256`` 33.25 x 84.0 descriptors of one bank, both frames
+``u_pos0``, ``u_pos1``        ``fakeram_256x64``   16.72 x 42.0 positions of one frame parity
+``u_list0``, ``u_list1``      ``fakeram_256x64``   16.72 x 42.0 records, even and odd entries
+============================= ==================== ============ ===============================
+
+Their Liberty views are typical only, with a 218 ps clock-to-output, so every
+timing figure that involves them is an estimate and carries a 10% derate.
+Every macro output is registered before any logic. The kit's behavioural
+models OR each write into the old word, so the project keeps its own models
+for simulation.
+
+8.2 Timing budgets
+------------------
+
+The port budgets below count from the mean clock arrival at the registers,
+because both neighbours abut.
+
+=============== ===== =========== ============ =====
+Ports           Mode  Input delay Output delay Load
+=============== ===== =========== ============ =====
+``kp_*``        func  450 ps      450 ps       5 fF
+``hom_*``       func  500 ps      500 ps       5 fF
+``ahb_*, irq``  func  1.25 ns     1.1 ns       10 fF
+other ports     func  450 ps      450 ps       5 fF
+all ports       shift 3.0 ns      3.0 ns       5 fF
+=============== ===== =========== ============ =====
+
+Every input is driven by ``BUFx2_ASAP7_75t_R``, and minimum delays are zero.
+Every output comes straight from a flop, except ``kp_tready`` and
+``hom_valid``, which pass one gate with the ``core_rst_n`` pin. That path
+has 1111 - 450 - 450 - 35 = 176 ps to ``kp_tready`` and 1111 - 450 - 500 -
+35 = 126 ps to ``hom_valid``, before derates.
