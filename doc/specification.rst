@@ -295,7 +295,8 @@ The list holds up to 512 records in eight bins of 64 entries. Entry e of bin
 b is held in list macro ``e mod 2`` at address ``b * 32 + floor(e / 2)``.
 Entries of a bin are filled from 0 upward. A record goes into its ratio bin,
 or when that bin is full into the next worse bin (higher k) that has room.
-When no such bin has room the record is dropped and counted.
+When no such bin has room the record is dropped and counted. The count of
+dropped records saturates at 1023.
 
 4.8 Latency
 -----------
@@ -429,9 +430,14 @@ corners are ``w1 = fma(h31, W, 1.0)``, ``w2 = fma(h32, Hgt, 1.0)`` and
 ``w3 = fma(h32, Hgt, w1)``, with W and Hgt the image width and height of
 IMAGE_SIZE converted to FP32.
 
-A hypothesis is rejected when ``|den|`` of either quad is below DEN_MIN
-(both FP32, compared by magnitude), when any step's result, the reciprocal
-included, is infinite or NaN, or when any of w1, w2 and w3 is below W_MIN.
+A hypothesis is rejected when ``|den|`` of either quad is below DEN_MIN,
+compared as the unsigned integers of bits 30:0 of both words (so the sign of
+DEN_MIN is ignored), when any step's result, the reciprocal
+included, is infinite or NaN, or when any of w1, w2 and w3 is below W_MIN by the ordered FP32 comparison
+of exact values (W_MIN is not flushed, and -0 equals +0). NaN results are
+``0x7FC00000``, and recip(+0) and recip(-0) are infinities of the zero's
+sign. These occur only in rejected hypotheses, whose coefficients are never
+used.
 W at the image origin is 1.0. Rejection catches h33 = 0, which four
 well-spread points can give, because its reciprocal is infinite.
 
@@ -440,7 +446,8 @@ well-spread points can give, because its reciprocal is infinite.
 
 An accepted hypothesis is converted once into fixed point. Each coefficient
 v is converted to ``floor(v * 2^F)`` with F fractional bits, and a value
-outside the signed range of the format rejects the hypothesis.
+outside the signed range of the format rejects the hypothesis. A coefficient
+with a zero exponent field converts to 0.
 
 ============================ ====== ========== =============
 Coefficients                 Bits   Fractional Name
@@ -580,7 +587,8 @@ load it.
 
 The core loads a waiting configuration at a frame boundary only: before the
 first keypoint of a frame is issued, when no frame is in flight and the
-estimator is idle. A frame therefore runs on one configuration.
+estimator is idle. An idle core loads it without waiting for a keypoint. A
+frame therefore runs on one configuration.
 
 An APPLY written while a transfer is pending is remembered, and
 APPLY_PENDING stays 1. When the pending transfer completes, the live
@@ -598,6 +606,9 @@ frame after power-up runs on the documented defaults.
 
 The core keeps a status snapshot (frame count, TAG of the configuration in
 use, records N, dropped records, inliers and iterations of the last frame).
+A core reset clears the frame count, so the first frame that ends after it
+reports 1. The count wraps at 2^16. A fabric reset clears STAT_FRAME,
+STAT_LIST and STAT_EST to 0, and the core's count goes on.
 When a frame ends, the snapshot is loaded in one core cycle into the core's
 holding copy, and a four-phase handshake like the one in section 7.3 carries
 it to the fabric, which loads STAT_FRAME, STAT_LIST and STAT_EST in one cycle

@@ -1,0 +1,110 @@
+.. =============================================================================
+.. interface.rst            Port and register behaviour of fme
+.. =============================================================================
+
+=================================
+fme interface specification
+=================================
+
+1 Keypoint stream
+=================
+
+The keypoint port is an AXI4-Stream sink on ``core_clk``. A beat transfers
+on a rising edge at which ``kp_tvalid``, ``kp_tready`` and ``core_rst_n`` are
+high. The beat layout is given in section 3.1 of the Shyok-FME specification.
+``kp_tdata`` and ``kp_tlast`` are sampled only on a transfer edge.
+
+The conditions under which ``kp_tready`` is high are listed below. All must
+hold.
+
+================================ ===============================================================
+Condition                        Note
+================================ ===============================================================
+``core_rst_n`` is high           the pin gates the output directly
+a configuration has been loaded  after a core reset, about 15 to 30 core cycles
+the skid buffer has room         two beats
+================================ ===============================================================
+
+With ``kp_tvalid`` held high, one beat is accepted every five cycles. While
+the estimator owns the match list (from the issue of a tlast keypoint until
+the list is released), the ingest issues no keypoint of the next frame, so
+``kp_tready`` falls once two beats wait. The longest such stall is
+``MAX_ITER * 300 + 600`` cycles plus the time the previous result waits for
+``hom_ready``.
+
+2 Homography result
+===================
+
+The result port is a valid/ready source on ``core_clk``. A result transfers
+on an edge at which ``hom_valid``, ``hom_ready`` and ``core_rst_n`` are high.
+``hom_valid`` rises on the edge at which the result enters the output
+register, and ``hom_coef`` and ``hom_inliers`` hold until the transfer.
+Exactly one result is produced for each frame whose tlast beat was accepted
+and whose processing was not ended by a core reset. Results leave in frame
+order. A sink that holds ``hom_ready`` high takes each result exactly once.
+
+3 Configuration port
+====================
+
+The AHB-Lite slave on ``ahb_hclk`` accepts a transfer in every address phase
+in which ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high. It has
+no wait states and always answers OKAY. Every access is a word access, and
+``ahb_hsize`` is ignored. The registers are listed in section 7.2 of the
+Shyok-FME specification. ``irq`` is high while FRAME_DONE and IRQ_EN are both
+set.
+
+4 Requests that meet
+====================
+
+The outcome of every case in which two requests meet on one address or
+resource is listed below.
+
+============================================== ==================================================================
+Case                                           Outcome
+============================================== ==================================================================
+bank write against bank reads                  A keypoint's reads of the previous frame come before its own write,
+                                               in slots 1 to 4, and the write goes to the current frame's half of
+                                               the bank. The next keypoint's reads and writes follow it, so every
+                                               keypoint is written before the next one is processed.
+two keypoints for one full cell                The first four keypoints of a frame in a cell are stored in arrival
+                                               order. Later ones are matched but not stored.
+position read-modify-write                     The word read in slot 1 is written back in slot 5 with the new half.
+                                               Two keypoints that share a word are five cycles apart, so the second
+                                               reads the first one's write.
+record into a full bin                         The record goes to the next worse bin with room, else it is dropped
+                                               and counted in STAT_LIST.
+match list between frames                      The matcher owns the list until its tlast keypoint's record stage.
+                                               The estimator owns it from the next cycle until its result enters the
+                                               output register. Keypoints of the next frame wait in between.
+APPLY during a frame                           The core loads the new configuration before the first keypoint of the
+                                               next frame that starts after the holding copy has reached it. A frame
+                                               never runs on two configurations.
+APPLY while a transfer is pending              Remembered. APPLY_PENDING stays 1, and the live registers as they are
+                                               when the first transfer completes are sent next. Further APPLY writes
+                                               in that time add nothing.
+register write while a transfer is pending     The live register takes the value at once and reads it back. The core
+                                               receives it only with a later APPLY.
+read in the cycle after a write                Returns the value after the write, including APPLY_PENDING set by
+                                               that write.
+write of 1 to FRAME_DONE as a snapshot arrives The snapshot wins, and FRAME_DONE stays set.
+core reset during a configuration transfer     The transfer completes after the reset, or is repeated by the core's
+                                               own request. The core loads one whole copy.
+fabric reset during a configuration transfer   The transfer is abandoned. The core keeps its configuration. A copy
+                                               the core had loaded before the reset stays in use.
+core reset during a status transfer            The holding copy is not cleared. The fabric either receives the whole
+                                               snapshot or none, never a cleared one.
+fabric reset during a status transfer          STAT registers return to 0 and FRAME_DONE is cleared. The next
+                                               snapshot arrives normally.
+core reset with a result waiting               The result is dropped and ``hom_valid`` falls with the pin.
+core reset in mid-frame                        The frame is abandoned and gives no result. The next frame is the
+                                               first after reset and gives the identity.
+============================================== ==================================================================
+
+5 Resets
+========
+
+Each reset is a synchronous input of its own clock and must be held low for
+at least four of its clock cycles. The first AHB transfer whose address phase
+is in the first cycle after ``ahb_hresetn`` rises is accepted and answered
+normally. A keypoint beat offered in the first cycle after ``core_rst_n``
+rises waits until the core has loaded its configuration.
