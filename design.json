@@ -12,6 +12,7 @@
     "rtl/fme_pos_store.sv",
     "rtl/fme_match_list.sv",
     "rtl/fme_sampler.sv",
+    "rtl/fme_solver_lzc.sv",
     "rtl/fme_fp32_fma.sv",
     "rtl/fme_fp32_recip.sv",
     "rtl/fme_solver_schedule.sv",
