@@ -68,9 +68,9 @@ bank write against bank reads                  A keypoint's reads of the previou
                                                keypoint is written before the next one is processed.
 two keypoints for one full cell                The first four keypoints of a frame in a cell are stored in arrival
                                                order. Later ones are matched but not stored.
-position read-modify-write                     The word read in slot 1 is written back in slot 5 with the new half.
-                                               Two keypoints that share a word are five cycles apart, so the second
-                                               reads the first one's write.
+position read-modify-write                     The word is read and written back with the new half within the
+                                               keypoint's five slots. Two keypoints that share a word are five
+                                               cycles apart, so the second reads the first one's write.
 record into a full bin                         The record goes to the next worse bin with room, else it is dropped
                                                and counted in STAT_LIST.
 match list between frames                      The matcher owns the list until its tlast keypoint's record stage.
@@ -87,6 +87,10 @@ register write while a transfer is pending     The live register takes the value
 read in the cycle after a write                Returns the value after the write, including APPLY_PENDING set by
                                                that write.
 write of 1 to FRAME_DONE as a snapshot arrives The snapshot wins, and FRAME_DONE stays set.
+remembered APPLY served on a write edge        The holding copy takes the registers as they were before that write.
+                                               The write is sent with the next APPLY.
+read of STAT registers as a snapshot arrives   The read returns the previous snapshot. FRAME_DONE is already set
+                                               on that edge, so a read after it returns the new snapshot.
 core reset during a configuration transfer     The transfer completes after the reset, or is repeated by the core's
                                                own request. The core loads one whole copy.
 fabric reset during a configuration transfer   The transfer is abandoned. The core keeps its configuration. A copy
@@ -104,7 +108,8 @@ core reset in mid-frame                        The frame is abandoned and gives 
 ========
 
 Each reset is a synchronous input of its own clock and must be held low for
-at least four of its clock cycles. The first AHB transfer whose address phase
+at least four of its clock cycles. ``ahb_hresetn`` must also stay low for at
+least three ``core_clk`` cycles. The first AHB transfer whose address phase
 is in the first cycle after ``ahb_hresetn`` rises is accepted and answered
 normally. A keypoint beat offered in the first cycle after ``core_rst_n``
 rises waits until the core has loaded its configuration.

@@ -70,7 +70,10 @@ internal synchronizer, because ASAP7 scan flops have no asynchronous reset
 and because a synchronizer would delay the release past the first transfer.
 The chip's reset controller releases ``core_rst_n`` on a ``core_clk`` edge,
 and AHB-Lite releases HRESETn on an HCLK edge. Each reset must be held low for
-at least four cycles of its clock.
+at least four cycles of its clock. The fabric reset must also last at least
+three ``core_clk`` cycles, which four ``ahb_hclk`` cycles give at the
+specified clocks, so that a request pulse cut short by the reset has left the
+core's synchronizer before the fabric can load the holding copy again.
 
 ``kp_tready`` and ``hom_valid`` are the AND of a register and the
 ``core_rst_n`` pin, so no transfer completes on an edge at which the core

@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# run.sh                   Each project check on a good and a bad input
+# ==============================================================================
+
+# The inputs are generated into the folder given as the first argument. The
+# layout variables that the Makefile exports (STACK_DIR, CELL_LEFS,
+# MACRO_LEFS, SLOW_LIBS, MACRO_LIBS) must be set.
+set -u
+cd "$(dirname "$0")/../.."
+
+work=$(realpath -m "${1:-build/checks/faults}")
+simulator=${SCAN_SIMULATOR:-tools/scan_shift_sim.sh}
+cell_models=${CELL_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell}
+technology=${KLAYOUT_TECH:-$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt}
+python_klayout=${PYTHON_EXE:-python3}
+mkdir -p "$work"
+
+passed=0
+failed=0
+
+# expect pass|fail NAME LINE COMMAND...
+# The command must end as wanted and print a line that matches LINE, so a
+# bad input fails for the reason it was made for.
+expect() {
+    local wanted=$1 name=$2 line=$3
+    shift 3
+    local log="$work/$name.log"
+    local got=pass
+    "$@" > "$log" 2>&1 || got=fail
+    if [ "$got" = "$wanted" ] && grep -Eq -- "$line" "$log"; then
+        passed=$((passed + 1))
+        printf '%-18s %-4s as expected: %s\n' "$name" "$got" "$(grep -E -m1 -- "$line" "$log")"
+    else
+        failed=$((failed + 1))
+        printf '%-18s %-4s, expected %s with a line matching "%s", see %s\n' "$name" "$got" "$wanted" "$line" "$log"
+    fi
+}
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+scan_shift() {
+    python3 scripts/scan_shift/scan_shift.py --netlist "$work/$1.v" --cell-models "$cell_models" \
+        --simulator "$simulator" --work "$work/$1"
+}
+
+python3 tests/faults/make_scan_netlist.py --out "$work/scan_good.v"
+python3 tests/faults/make_scan_netlist.py --out "$work/scan_cut.v" --cut 4
+python3 tests/faults/make_scan_netlist.py --out "$work/scan_closed_gate.v" --closed-gate
+
+expect pass scan_good        'scan shift: 8 passed, 0 failed' scan_shift scan_good
+expect fail scan_cut         'chain 4 .*fail: broken after chain4_flop0' scan_shift scan_cut
+expect fail scan_closed_gate 'chain 2 .*fail: 96 of 96 bits wrong' scan_shift scan_closed_gate
+
+# ------------------------------------------------------------------------------
+# Threshold flavours
+# ------------------------------------------------------------------------------
+
+python3 tests/faults/make_vt_netlist.py --out "$work/vt_at_limit.v" --slvt 5
+python3 tests/faults/make_vt_netlist.py --out "$work/vt_above_limit.v" --slvt 6
+
+expect pass vt_at_limit    'SLVT 25.0 % .*pass' python3 scripts/check_vt_share.py "$work/vt_at_limit.v"
+expect fail vt_above_limit 'SLVT 30.0 % is above' python3 scripts/check_vt_share.py "$work/vt_above_limit.v"
+
+# ------------------------------------------------------------------------------
+# GDS layers
+# ------------------------------------------------------------------------------
+
+"$python_klayout" tests/faults/make_gds.py --out "$work/gds_good.gds"
+"$python_klayout" tests/faults/make_gds.py --out "$work/gds_m8.gds" --above-m7
+
+expect pass gds_good 'pass, no shape above M7' "$python_klayout" scripts/check_gds_layers.py "$work/gds_good.gds" --technology "$technology"
+expect fail gds_m8   '80/0 +M8 +1 +above M7' "$python_klayout" scripts/check_gds_layers.py "$work/gds_m8.gds" --technology "$technology"
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The small scan netlist is placed, then reported once with both clocks and
+# once with an SDC that leaves the fabric clock out.
+printf 'create_clock -name core_clk -period 1111 [get_ports core_clk]\n' > "$work/clock_core_only.sdc"
+cp "$work/clock_core_only.sdc" "$work/clock_both.sdc"
+printf 'create_clock -name ahb_hclk -period 2500 [get_ports ahb_hclk]\n' >> "$work/clock_both.sdc"
+
+FAULT_NETLIST="$work/scan_good.v" FAULT_DEF="$work/clock.def" \
+    openroad -no_init -no_splash -exit -threads 1 tests/faults/make_clock_def.tcl > "$work/clock_def.log" 2>&1
+
+clock_tree() {
+    CLOCK_DB="$work/clock.def" CLOCK_SDC="$work/$1.sdc" CLOCK_REPORT="$work/$1.txt" \
+        openroad -no_init -no_splash -exit -threads 1 scripts/report_clock_tree.tcl
+}
+
+expect pass clock_both      '^ahb_hclk +flops +4 ' clock_tree clock_both
+expect fail clock_core_only 'no clock reaches chain7_flop0/CLK' clock_tree clock_core_only
+
+echo "faults: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
