@@ -29,7 +29,7 @@ With ``kp_tvalid`` held high, one beat is accepted every five cycles. While
 the estimator owns the match list (from the issue of a tlast keypoint until
 the list is released), the ingest issues no keypoint of the next frame, so
 ``kp_tready`` falls once two beats wait. The longest such stall is
-``MAX_ITER * 300 + 600`` cycles plus the time the previous result waits for
+``MAX_ITER * 560 + 600`` cycles plus the time the previous result waits for
 ``hom_ready``.
 
 2 Homography result

@@ -495,10 +495,13 @@ reported in the status is the last i.
 5.7 Duration
 ------------
 
-A scoring pass of N records with two lanes takes ``ceil(N / 2)`` cycles plus
-one cycle for each non-empty bin and the pipeline depth, and the solver's
-schedule is shorter than a pass. The estimator takes at most
-``MAX_ITER * 300 + 600`` cycles from its start to the release of the list,
+The block is built with one scorer lane (``SCORE_LANES = 1``), chosen at the
+first synthesis to come nearest the planned 50,000 placed cells (section
+8.3). A scoring pass of N records takes ``ceil(N / SCORE_LANES)`` cycles
+plus one cycle for each non-empty bin and the pipeline depth, and the
+solver's schedule of 127 cycles is shorter than a pass of a full list. The
+estimator takes at most ``MAX_ITER * 560 + 600`` cycles from its start to
+the release of the list with one lane (``MAX_ITER * 300 + 600`` with two),
 which is the longest stall of the keypoint stream.
 
 6 Output
@@ -664,3 +667,27 @@ Every output comes straight from a flop, except ``kp_tready`` and
 ``hom_valid``, which pass one gate with the ``core_rst_n`` pin. That path
 has 1111 - 450 - 450 - 35 = 176 ps to ``kp_tready`` and 1111 - 450 - 500 -
 35 = 126 ps to ``hom_valid``, before derates.
+
+8.3 Size
+--------
+
+The scorer's lane count moves the area most. The first synthesis of the full
+RTL at the slow corner gave the cell counts below (macros left out), from
+which the placed count grows by about 8% through scan, taps, buffering and
+repair before the clock tree.
+
+=============== ================= =================
+Unit            SCORE_LANES = 2   SCORE_LANES = 1
+=============== ================= =================
+Scorer          19,976            12,274
+Ingest          12,149            12,258
+Solver          7,186             7,148
+Slices (4)      5,517             5,507
+Other units     11,214            11,343
+Total           56,042            48,530
+Placed, no tree 60,284            about 52,500
+=============== ================= =================
+
+One lane comes nearest the planned 50,000 placed cells once the clock tree
+and hold repair are added, so the block is built with one lane.
+

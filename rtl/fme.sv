@@ -5,7 +5,7 @@
 module fme
   import fme_pkg::*;
 #(
-  parameter int SCORE_LANES = 2
+  parameter int SCORE_LANES = 1
 ) (
   // Core clock and reset
   input  logic         core_clk,
@@ -348,7 +348,14 @@ module fme
   // ---------------------------------------------------------------------------
 
   status_t            status_now;
+  config_t            live_cfg;
+  logic               apply;
+  logic               apply_pending;
+  logic               apply_pending_next;
+  logic               status_load;
+  status_t            status_copy;
 
+  // The frame count is kept by the crossing unit
   assign status_now.frame_count = '0;
   assign status_now.tag         = cfg.tag;
   assign status_now.records     = list_records;
@@ -359,8 +366,21 @@ module fme
   fme_cdc u_cdc (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
+    .test_mode     (test_mode),
+    .cfg           (cfg),
+    .cfg_valid     (cfg_valid),
+    .cfg_hold      (cfg_hold),
+    .cfg_boundary  (cfg_boundary),
+    .frame_release (frame_release),
+    .status_now    (status_now),
     .ahb_hclk      (ahb_hclk),
-    .ahb_hresetn   (ahb_hresetn)
+    .ahb_hresetn   (ahb_hresetn),
+    .live_cfg      (live_cfg),
+    .apply         (apply),
+    .apply_pending (apply_pending),
+    .apply_pending_next (apply_pending_next),
+    .status_load   (status_load),
+    .status_copy   (status_copy)
   );
 
   fme_regs u_regs (
@@ -377,7 +397,13 @@ module fme
     .hreadyout     (ahb_hreadyout),
     .hresp         (ahb_hresp),
     .hrdata        (ahb_hrdata),
-    .irq           (irq)
+    .irq           (irq),
+    .live_cfg      (live_cfg),
+    .apply         (apply),
+    .apply_pending (apply_pending),
+    .apply_pending_next (apply_pending_next),
+    .status_load   (status_load),
+    .status_copy   (status_copy)
   );
 
   // Scan outputs until the chains are stitched
