@@ -50,3 +50,57 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.cfg_req*"]
+to     = ["u_cdc.u_cfg_req_sync.stage*"]
+reason = "configuration request level, fabric to core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.cfg_ack*", "u_cdc.cfg_free*", "u_cdc.cfg_need*"]
+to     = ["u_cdc.u_cfg_ack_sync.stage*", "u_cdc.u_cfg_free_sync.stage*", "u_cdc.u_cfg_need_sync.stage*"]
+reason = "configuration acknowledge, idle and request-after-reset levels, core to fabric"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.stat_req*"]
+to     = ["u_cdc.u_stat_req_sync.stage*"]
+reason = "status request level, core to fabric"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.stat_ack*"]
+to     = ["u_cdc.u_stat_ack_sync.stage*"]
+reason = "status acknowledge level, fabric to core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.cfg_copy*"]
+to     = ["u_cdc.cfg[*"]
+reason = "configuration holding copy, loaded one fabric cycle before the request rises and held until the acknowledge; the core loads it through a clock gate enabled from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.status_copy*"]
+to     = ["u_regs.stat[*"]
+reason = "status holding copy, loaded one core cycle before the request rises and held until the acknowledge; the fabric loads it with an enable from the synchronized request"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the slave has no wait states and never answers ERROR (specification 7.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["hom_coef[256]", "hom_coef[257]", "hom_coef[258]", "hom_coef[259]", "hom_coef[260]", "hom_coef[261]", "hom_coef[262]", "hom_coef[263]", "hom_coef[264]", "hom_coef[265]", "hom_coef[266]", "hom_coef[267]", "hom_coef[268]", "hom_coef[269]", "hom_coef[270]", "hom_coef[271]", "hom_coef[272]", "hom_coef[273]", "hom_coef[274]", "hom_coef[275]", "hom_coef[276]", "hom_coef[277]", "hom_coef[278]", "hom_coef[279]", "hom_coef[280]", "hom_coef[281]", "hom_coef[282]", "hom_coef[283]", "hom_coef[284]", "hom_coef[285]", "hom_coef[286]", "hom_coef[287]"]
+reason = "h33 is always 1.0 (specification 3.2)"
