@@ -288,7 +288,8 @@ Bits  Field
 ===== ==================================
 
 Frame parity is 0 after a core reset and toggles when the estimator releases
-the list at the end of a frame. Before the first keypoint of a frame is
+the list at the end of a frame. The list is empty at the start of every
+frame. Before the first keypoint of a frame is
 issued, the occupancy of every cell of the new current parity is cleared.
 
 4.7 Match list
@@ -441,8 +442,11 @@ of exact values (W_MIN is not flushed, and -0 equals +0). NaN results are
 ``0x7FC00000``, and recip(+0) and recip(-0) are infinities of the zero's
 sign. These occur only in rejected hypotheses, whose coefficients are never
 used.
-W at the image origin is 1.0. Rejection catches h33 = 0, which four
-well-spread points can give, because its reciprocal is infinite.
+W at the image origin is 1.0. Four well-spread points can give an exact h33
+of 0. In FP32, P33 then comes out small but not exactly zero, and the
+hypothesis is rejected by the corner test or by saturation in the scorer's
+conversion (section 5.5). When P33 is exactly zero, its reciprocal is
+infinite and the non-finite rule rejects it.
 
 5.5 Scorer formats
 ------------------
@@ -484,7 +488,8 @@ MAX_ITER (0 counts as 1), or when::
 
     K * I(I-1)(I-2)(I-3) * 256 >= CONFIDENCE * N(N-1)(N-2)(N-3)
 
-where I is the best count, CONFIDENCE is -ln(1 - confidence) in u4.8, and K
+where I is the best count, CONFIDENCE is -ln(1 - confidence) in u4.8 (0
+stops after the first hypothesis), and K
 counts the hypotheses so far that were drawn from the whole list
 (n(t(i)) = N). Draws from a smaller top set do not count in K, because they
 are not independent draws from the list. With I below 4 the left side is 0.
