@@ -29,14 +29,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ahb_hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ahb_hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "fme_tb",
-    "files": ["model/fme_model_pkg.sv", "tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "tb/fme_tb_pkg.sv", "tb/fme_tb.sv"],
+    "files": [
+      "model/fme_model_pkg.sv",
+      "tb/models/fakeram7_256x256.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/fme_tb_pkg.sv",
+      "tb/fme_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -52,14 +76,29 @@
       "+test=registers +seed=8",
       "+test=stop_rule +seed=9",
       "+test=recovery +seed=10",
-      "+test=cdc_sweep +seed=11"
+      "+test=cdc_sweep +seed=11",
+      "+test=random_configs +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fme_model_pkg.sv",
-  "macros": ["fakeram7_256x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["flow/constraints/fme_func.sdc"]},
-  "goal": {"figure": "placed_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/constraints/fme_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "placed_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
