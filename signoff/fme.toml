@@ -11,6 +11,20 @@ def   = "build/fme/final/fme.def"
 gds   = "build/fme/final/fme.gds"
 
 # -----------------------------------------------------------------------------
+# Seven-layer stack
+# -----------------------------------------------------------------------------
+
+# The technology LEF is derived at build time from the kit's, without M8, M9,
+# V7, V8 and the layers above them (flow/derive_stack.py).
+[platform]
+lef = [
+  "build/fme/stack/tech_7layer.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 

@@ -1,0 +1,215 @@
+# ==============================================================================
+# Makefile                 Build flow of the fme block
+# ==============================================================================
+
+DESIGN       := fme
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD        := build/$(DESIGN)
+STAMPS       := $(BUILD)/stamps
+REPORTS      := $(BUILD)/reports
+LOGS         := $(BUILD)/logs
+
+# The RTL files in the order of the design description
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC  := flow/constraints/fme_func.sdc
+SDC_SHIFT := flow/constraints/fme_shift.sdc
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Kit files
+# ------------------------------------------------------------------------------
+
+LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
+FLAVOURS := LVT RVT SLVT
+GROUPS   := AO INVBUF OA SIMPLE
+
+# Slow corner (SS, 0.63 V, 100 C) of every flavour
+SLOW_LIBS := $(foreach vt,$(FLAVOURS),\
+               $(foreach group,$(GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib
+
+CELL_LEFS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# Cells the flow never maps to: the platform's narrow cells, flops without a
+# scan twin, latches, and scan flops and clock gates, which only the RTL or the
+# scan step place.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
+
+export DESIGN PLATFORM_DIR SLOW_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS DONT_USE_CELLS THREADS
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs or settings changes, not
+# their dates. Each stamp holds the sha256 of its inputs and is rewritten only
+# when that sum changes.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+FORCE:
+
+.PHONY: FORCE
+
+# ------------------------------------------------------------------------------
+# Seven-layer stack
+# ------------------------------------------------------------------------------
+
+STACK_DIR := $(BUILD)/stack
+STACK     := $(STACK_DIR)/tech_7layer.lef
+export STACK_DIR
+
+STACK_INPUTS := flow/derive_stack.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl \
+                $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(STAMPS)/stack.sha: FORCE
+	$(call stamp,$(STACK_INPUTS),)
+
+$(STACK): $(STAMPS)/stack.sha
+	python3 flow/derive_stack.py --platform $(PLATFORM_DIR) --out $(STACK_DIR)
+
+stack: $(STACK)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_DIR := $(BUILD)/synth
+NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
+SYNC_LIST := $(SYNTH_DIR)/synchronizers.txt
+export SYNTH_DIR SYNC_LIST
+
+# Synthesis and the equivalence reference read one copy of the RTL, so that
+# both stand for the same text while the sources are being edited
+SYNTH_RTL := $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
+$(STAMPS)/synth.sha: FORCE $(STACK)
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(STACK) flow/report_units.py,\
+	             $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(SYNTH_DERATE))
+
+$(NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl && cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	RTL_FILES="$(SYNTH_RTL)" SDC_FUNC=$(SDC_FUNC) $(RUN_SYNTH) 2>&1 | tee $(LOGS)/1_synth.log
+	RTL_FILES="$(SYNTH_RTL)" SDC_FUNC=$(SDC_FUNC) $(RUN_SYNTH_UNITS) 2>&1 | tee $(LOGS)/1_synth_units.log
+	python3 flow/report_units.py --netlist $@ --units-netlist $(SYNTH_DIR)/units.v \
+	        --libs $(SLOW_LIBS) $(MACRO_LIBS) \
+	        --hier $(SYNTH_DIR)/units_hier.v --sync-out $(SYNC_LIST) \
+	        --area-out $(SYNTH_DIR)/cell_area.txt | tee $(REPORTS)/1_synth_units.txt
+
+synth: $(NETLIST)
+
+# Standard-cell area of the netlist, which sizes the outline until RTL freeze.
+# Set CORE_AREA_UM2 on the command line or here to fix the outline.
+CELL_AREA_UM2 = $(shell cat $(SYNTH_DIR)/cell_area.txt 2>/dev/null)
+CORE_AREA_UM2 ?=
+
+# ------------------------------------------------------------------------------
+# Floorplan, pins, taps, power grid and scan flops
+# ------------------------------------------------------------------------------
+
+LAYOUT_ENV = NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) BUILD_DIR=$(BUILD) \
+             REPORTS_DIR=$(REPORTS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+             CELL_AREA_UM2=$(CELL_AREA_UM2) CORE_AREA_UM2=$(CORE_AREA_UM2)
+
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_replace.tcl
+
+$(STAMPS)/floorplan.sha: FORCE $(NETLIST)
+	$(call stamp,$(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(LAYOUT_HOOKS) $(STACK_DIR)/make_tracks.tcl,\
+	             $(CELL_AREA_UM2) $(CORE_AREA_UM2))
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# ------------------------------------------------------------------------------
+# Placement and scan chains
+# ------------------------------------------------------------------------------
+
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl
+PLACED_DEF    := $(BUILD)/3_3_place.def
+
+$(STAMPS)/place.sha: FORCE $(BUILD)/2_floorplan.odb
+	$(call stamp,$(BUILD)/2_floorplan.odb $(PLACE_SCRIPTS) $(LAYOUT_HOOKS),)
+
+$(BUILD)/3_3_place.odb: $(STAMPS)/place.sha
+	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+place: $(BUILD)/3_3_place.odb
+
+# Picture of the placed block, drawn by OpenROAD from the DEF
+picture: $(BUILD)/3_3_place.odb
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+# ------------------------------------------------------------------------------
+# Later stages
+# ------------------------------------------------------------------------------
+
+include flow/backend.mk
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Placed design against the floorplan and scan targets
+check-floorplan: $(BUILD)/3_3_place.odb
+	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Constraints and taps of the placed layout, as sign-off reads them
+early: $(BUILD)/3_3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+# Four-state reset check of the RTL: no control output is unknown after reset
+xcheck:
+	@mkdir -p $(BUILD)/checks
+	$(RUN_XCHECK) $(BUILD)/checks/xcheck $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# Scan shift through every chain of the scan netlist
+SCAN_NETLIST ?= $(BUILD)/3_3_place.v
+scan-shift: $(SCAN_NETLIST)
+	@mkdir -p $(BUILD)/checks $(REPORTS)
+	python3 scripts/scan_shift/scan_shift.py --netlist $< --cell-models $(PLATFORM_DIR)/verilog/stdcell \
+	    --macro-models tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv \
+	    --simulator tools/scan_shift_sim.sh --work $(BUILD)/checks/scan_shift | tee $(REPORTS)/scan_shift.txt
+
+# SLVT share of the placed cells
+VT_DEF ?= $(PLACED_DEF)
+vt-share: $(VT_DEF)
+	@mkdir -p $(REPORTS)
+	python3 scripts/check_vt_share.py $< | tee $(REPORTS)/vt_share.txt
+
+# Each of the project's own checks fails once on a bad input
+check-faults: $(STACK)
+	tests/faults/run.sh $(BUILD)/checks/faults
+	tests/faults/xcheck_lost_reset.sh $(BUILD)/checks/faults/xcheck
+
+# What continuous integration runs: the flow through placement, its checks,
+# the equivalence of the placed netlist and the early sign-off run
+ci: place check-floorplan equivalence early
+
+clean:
+	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+# Commands of the synthesis, layout and check tools, and their own rules
+include tools/tools.mk
+
+.PHONY: all stack synth floorplan place picture cts route gds views check-floorplan early ci clean \
+        xcheck scan-shift vt-share check-faults

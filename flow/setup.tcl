@@ -1,0 +1,103 @@
+# ==============================================================================
+# setup.tcl                Libraries and settings of every layout step
+# ==============================================================================
+
+set design    $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set reports   $::env(REPORTS_DIR)
+set stack     $::env(STACK_DIR)
+
+file mkdir $reports
+
+# ------------------------------------------------------------------------------
+# Hooks
+# ------------------------------------------------------------------------------
+
+# A hook file may define hook_NAME procedures for commands that the layout
+# tool has beyond OpenROAD's; the steps run them by name where they apply.
+proc run_hook {name} {
+    if {[info commands hook_$name] ne ""} {
+        return [hook_$name]
+    }
+    return {}
+}
+
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# Seven-layer technology first, then cells and macros, and the slow corner of
+# every flavour for timing
+proc read_libraries {} {
+    read_lef $::stack/tech_7layer.lef
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Constraints and wire models
+# ------------------------------------------------------------------------------
+
+proc read_constraints {} {
+    read_sdc $::env(SDC_FUNC)
+    source $::stack/setRC.tcl
+    set_dont_use $::env(DONT_USE_CELLS)
+    if {[llength [[ord::get_db_block] getTrackGrids]]} {
+        set_layers
+    }
+    run_hook after_constraints
+}
+
+# Signals and clocks stay on M2 to M7 of the reduced stack
+proc set_layers {} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# ------------------------------------------------------------------------------
+# Saved steps
+# ------------------------------------------------------------------------------
+
+proc save_step {name} {
+    write_db  $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+}
+
+# ------------------------------------------------------------------------------
+# Common figures
+# ------------------------------------------------------------------------------
+
+set site_name    asap7sc7p5t
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set macro_halo   2.0
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Macros by master and by the unit and index in their instance path, such as
+# bank 2 for u_bank2.u_macro
+proc find_macro {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master matching $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
