@@ -1,0 +1,117 @@
+# ==============================================================================
+# backend.mk               Clock tree, routing, final layout and views
+# ==============================================================================
+
+# Fast corner (FF) of every flavour, for hold, from the same releases as the
+# slow corner's files
+FAST_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(SLOW_LIBS))
+CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+export FAST_LIBS
+
+FINAL_DIR := $(BUILD)/final
+VIEWS_DIR := $(BUILD)/views
+export FINAL_DIR VIEWS_DIR
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
+
+$(STAMPS)/cts.sha: FORCE $(BUILD)/3_3_place.odb
+	$(call stamp,$(BUILD)/3_3_place.odb $(CTS_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS))
+
+$(BUILD)/4_cts.odb: THREADS = 4
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
+	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+cts: $(BUILD)/4_cts.odb
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
+
+$(STAMPS)/route.sha: FORCE $(BUILD)/4_cts.odb
+	$(call stamp,$(BUILD)/4_cts.odb $(ROUTE_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS))
+
+# The detailed router takes eight threads
+$(BUILD)/5_route.odb: THREADS = 8
+$(BUILD)/5_route.odb: $(STAMPS)/route.sha
+	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+route: $(BUILD)/5_route.odb
+
+# ------------------------------------------------------------------------------
+# Final layout: fill, checks, netlist and parasitics
+# ------------------------------------------------------------------------------
+
+FINAL_SCRIPTS := flow/setup.tcl flow/final.tcl
+
+$(STAMPS)/final.sha: FORCE $(BUILD)/5_route.odb
+	$(call stamp,$(BUILD)/5_route.odb $(FINAL_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS))
+
+$(FINAL_DIR)/$(DESIGN).def: THREADS = 4
+$(FINAL_DIR)/$(DESIGN).def: $(STAMPS)/final.sha
+	@mkdir -p $(FINAL_DIR)
+	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+final: $(FINAL_DIR)/$(DESIGN).def
+
+# Scripted repair of the last violations on the final layout, run by hand
+eco: $(FINAL_DIR)/$(DESIGN).def
+	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+GDS := $(FINAL_DIR)/$(DESIGN).gds
+
+$(GDS): $(FINAL_DIR)/$(DESIGN).def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --tech-lef $(STACK) --lefs $(CELL_LEFS) $(MACRO_LEFS) \
+	    --gds $(CELL_GDS) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN) \
+	    --out $@ 2>&1 | tee $(LOGS)/6_gds.log
+
+gds: $(GDS)
+
+# Picture of the routed block for the README
+route-picture: $(FINAL_DIR)/$(DESIGN).def
+	PICTURE_DEF=$< PICTURE_PNG=$(REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/6_picture.log
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The timing views are written from the functional SDC without its driving
+# cells, which would otherwise count in every arc of the clock port.
+VIEW_SDC := $(VIEWS_DIR)/$(DESIGN)_views.sdc
+
+$(VIEW_SDC): $(SDC_FUNC)
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DIR)/$(DESIGN).def flow/views.tcl $(VIEW_SDC)
+	$(LAYOUT_ENV) VIEW_SDC=$(VIEW_SDC) VIEW_KIND=lef $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_view_lef.log
+
+$(VIEWS_DIR)/$(DESIGN)_ss.lib: $(FINAL_DIR)/$(DESIGN).def flow/views.tcl $(VIEW_SDC)
+	$(LAYOUT_ENV) VIEW_SDC=$(VIEW_SDC) VIEW_KIND=ss $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_view_ss.log
+
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(FINAL_DIR)/$(DESIGN).def flow/views.tcl $(VIEW_SDC)
+	$(LAYOUT_ENV) VIEW_SDC=$(VIEW_SDC) VIEW_KIND=ff $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_view_ff.log
+
+$(VIEWS_DIR)/%.sdc: flow/constraints/%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib: THREADS = 4
+
+VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib \
+         $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+
+views: $(VIEWS) $(GDS)
+
+.PHONY: cts route final eco gds route-picture views

@@ -1,0 +1,402 @@
+# ==============================================================================
+# cts.tcl                  Clock trees and timing repair at both corners
+# ==============================================================================
+
+source flow/setup.tcl
+
+# ------------------------------------------------------------------------------
+# Libraries, modes and corners
+# ------------------------------------------------------------------------------
+
+read_lef $stack/tech_7layer.lef
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_db $build_dir/3_3_place.odb
+
+# The macros have a typical view only, which serves both corners
+set slow_libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+set fast_libs [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
+
+proc read_modes {} {
+    read_sdc -mode func  $::env(SDC_FUNC)
+    read_sdc -mode shift $::env(SDC_SHIFT)
+}
+
+read_modes
+define_scene func_ss  -mode func  -liberty $slow_libs
+define_scene func_ff  -mode func  -liberty $fast_libs
+define_scene shift_ss -mode shift -liberty $slow_libs
+define_scene shift_ff -mode shift -liberty $fast_libs
+
+source $stack/setRC.tcl
+set_extraction_rules_file $stack/rcx_patterns.rules
+set_dont_use $::env(DONT_USE_CELLS)
+set_layers
+run_hook after_constraints
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+
+# The macros leave the tree while it is built, so the builder does not give
+# them a tree of their own, and join the register tree afterwards.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set clock_pin [$inst findITerm clk]
+        lappend macros [list $inst [[$clock_pin getNet] getName]]
+        $clock_pin disconnect
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# The platform prices clock wires at 51 ohm/um. The tree runs on M5 and
+# above, at about 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+set max_skew 25
+clock_tree_synthesis \
+    -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -max_skew $max_skew
+
+# ------------------------------------------------------------------------------
+# Macros on the register tree
+# ------------------------------------------------------------------------------
+
+# Flops whose outputs reach a macro's inputs through at most three gates
+proc is_flop {inst} {
+    regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getName]
+        }
+    }
+    return ""
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+proc source_flops {macro} {
+    set flops {}
+    set front {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+            lappend front [$iterm getNet]
+        }
+    }
+    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net [lsort -unique $front] {
+            set driver [driver_of $net]
+            if {$driver eq ""} {
+                continue
+            } elseif {[is_flop $driver]} {
+                dict set flops [$driver getName] $driver
+            } else {
+                foreach iterm [$driver getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                        lappend next [$iterm getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict values $flops]
+}
+
+proc clock_arrival {pin_name} {
+    get_property [get_pins $pin_name] arrival_max_rise
+}
+
+# The clock port net above a tree net, when only buffers stand between
+# them. A net behind a clock gate would stop the macro with the gated flops.
+proc tree_root {net} {
+    for {set level 0} {$level < 16} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A macro input needs 50 ps of hold at every corner. Each macro gets a clock
+# buffer of its own beside its clock pin, whose input joins a free tree net.
+# A buffer there gets about the arrival of the net's nearest pin plus the
+# wire to it. The five nets that promise an arrival nearest to 50 ps before
+# the macro's source flops are tried on all macros at once, and each macro
+# keeps the net whose arrival the timer then reads nearest its target. The
+# wire is priced at 0.5 ps/um and the buffer at 15 ps for the ranking only.
+set macro_lead     50.0
+set wire_ps_per_um 0.5
+set reach_um       120.0
+set buffer_ps      15.0
+set tries          5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set tree_pins {}
+foreach net [$block getNets] {
+    if {[string match clknet_* [$net getName]]} {
+        set root [tree_root $net]
+        if {$root eq ""} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                dict lappend tree_pins $root [list $iterm $net]
+            }
+        }
+    }
+}
+
+# Free pins within reach of a point, each net by its best promise
+proc promises {root_net pin_x pin_y reach_um target} {
+    set promise {}
+    foreach pair [dict get $::tree_pins $root_net] {
+        lassign $pair iterm net
+        lassign [pin_centre $iterm] x y
+        set reach [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        if {$reach > $reach_um} {
+            continue
+        }
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set gap [expr {abs([clock_arrival $name] + $::wire_ps_per_um * $reach - $target)}]
+        if {![dict exists $promise $net] || $gap < [dict get $promise $net]} {
+            dict set promise $net $gap
+        }
+    }
+    return $promise
+}
+
+set macro_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+proc macro_clock_buffer {macro} {
+    set clock_pin [$macro findITerm clk]
+    lassign [pin_centre $clock_pin] pin_x pin_y
+    set box [$macro getBBox]
+    set gap [dbu [expr {$::macro_halo + 1.0}]]
+    if {$pin_x - [$box xMin] > [$box xMax] - $pin_x} {
+        set x [expr {[$box xMax] + $gap}]
+    } else {
+        set x [expr {[$box xMin] - $gap - [$::macro_buffer_master getWidth]}]
+    }
+    set name [string map {. _} [$macro getName]]
+    set buffer [odb::dbInst_create $::block $::macro_buffer_master ${name}_clock_buffer]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    return [$buffer findITerm A]
+}
+
+set choices {}
+foreach entry $macros {
+    lassign $entry macro root_net
+    set flops [source_flops $macro]
+    set arrivals [lmap flop $flops { clock_arrival [$flop getName]/CLK }]
+    set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target [expr {$flop_mean - $macro_lead}]
+
+    lassign [pin_centre [$macro findITerm clk]] pin_x pin_y
+    set feed [macro_clock_buffer $macro]
+    set promise [promises $root_net $pin_x $pin_y $reach_um [expr {$target - $buffer_ps}]]
+    if {![dict size $promise]} {
+        error "no free $root_net tree pin within $reach_um um of [$macro getName]"
+    }
+    set nets [lrange [dict keys [lsort -stride 2 -index 1 -real $promise]] 0 [expr {$tries - 1}]]
+    dict set choices [$macro getName] [dict create feed $feed target $target \
+        flops [llength $flops] flop_mean $flop_mean nets $nets best "" gap inf]
+}
+
+for {set try 0} {$try < $tries} {incr try} {
+    dict for {name choice} $choices {
+        set net [lindex [dict get $choice nets] $try]
+        set feed [dict get $choice feed]
+        if {$net ne ""} {
+            if {[$feed getNet] ne "NULL"} {
+                $feed disconnect
+            }
+            $feed connect $net
+        }
+    }
+    estimate_parasitics -placement
+    dict for {name choice} $choices {
+        set net [lindex [dict get $choice nets] $try]
+        if {$net eq ""} {
+            continue
+        }
+        set gap [expr {abs([clock_arrival $name/clk] - [dict get $choice target])}]
+        if {$gap < [dict get $choice gap]} {
+            dict set choices $name gap $gap
+            dict set choices $name best $net
+        }
+    }
+}
+
+# Macros that share a net move each other's arrival, so the macros still
+# over 10 ps from their target try their nets once more, one at a time,
+# with every other macro on its chosen net.
+proc hang_chosen {} {
+    dict for {name choice} $::choices {
+        set feed [dict get $choice feed]
+        $feed disconnect
+        $feed connect [dict get $choice best]
+    }
+}
+
+hang_chosen
+estimate_parasitics -placement
+dict for {name choice} $choices {
+    dict set choices $name gap [expr {abs([clock_arrival $name/clk] - [dict get $choice target])}]
+}
+dict for {name choice} $choices {
+    if {[dict get $choice gap] <= 10.0} {
+        continue
+    }
+    set feed [dict get $choice feed]
+    foreach net [dict get $choice nets] {
+        $feed disconnect
+        $feed connect $net
+        estimate_parasitics -placement
+        set gap [expr {abs([clock_arrival $name/clk] - [dict get $choice target])}]
+        if {$gap < [dict get $choices $name gap]} {
+            dict set choices $name gap $gap
+            dict set choices $name best $net
+        }
+    }
+    $feed disconnect
+    $feed connect [dict get $choices $name best]
+}
+
+set macro_report {}
+dict for {name choice} $choices {
+    lappend macro_report [list $name [dict get $choice flops] [dict get $choice flop_mean] \
+        [[dict get $choice best] getName]]
+}
+
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Port budgets from the built tree
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+set tree_report [open $reports/4_cts_tree.txt w]
+puts $tree_report [format "%-24s %6s %10s %10s %8s  %s" macro flops flops_ps macro_ps lead_ps tree_net]
+foreach row $macro_report {
+    lassign $row name count flop_mean net
+    set arrival [clock_arrival $name/clk]
+    puts $tree_report [format "%-24s %6d %10.1f %10.1f %8.1f  %s" \
+        $name $count $flop_mean $arrival [expr {$flop_mean - $arrival}] $net]
+}
+close $tree_report
+report_clock_latency > $reports/4_cts_latency.txt
+report_clock_skew >> $reports/4_cts_latency.txt
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin 10
+set before_hold [lmap inst [$block getInsts] { $inst getName }]
+foreach scene {func_ss func_ff shift_ss shift_ff} {
+    report_checks -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 -format end \
+        > $reports/4_cts_hold_before_$scene.txt
+}
+
+# Hold is repaired at both corners and in both modes with a small margin
+repair_timing -hold -hold_margin 2 -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Hold cells at the macro inputs
+# ------------------------------------------------------------------------------
+
+foreach name $before_hold {
+    dict set old_insts $name 1
+}
+set macro_hold_cells 0
+foreach entry $macros {
+    set macro [lindex $entry 0]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [driver_of [$iterm getNet]]
+        while {$driver ne "" && ![dict exists $old_insts [$driver getName]]} {
+            incr macro_hold_cells
+            set input [input_net $driver]
+            set driver [expr {$input eq "" ? "" : [driver_of $input]}]
+        }
+    }
+}
+set hold_cells [expr {[llength [$block getInsts]] - [llength $before_hold]}]
+
+save_step 4_cts
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set summary [open $reports/4_cts.txt w]
+foreach scene {func_ss shift_ss} {
+    puts $summary [format "Setup %-9s worst %8.1f ps  total %10.1f ps" $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene]]
+}
+foreach scene {func_ss func_ff shift_ss shift_ff} {
+    puts $summary [format "Hold  %-9s worst %8.1f ps" $scene [worst_slack -min -scene $scene]]
+}
+puts $summary [format "Hold cells added          %6d" $hold_cells]
+puts $summary [format "Hold cells at macro pins  %6d" $macro_hold_cells]
+close $summary
+report_checks -path_delay max -scenes func_ss -sort_by_slack -group_path_count 30 -format end > $reports/4_cts_setup.txt
+report_checks -path_delay min -sort_by_slack -group_path_count 30 -format end > $reports/4_cts_hold.txt
+report_checks -path_delay max -scenes func_ss -sort_by_slack -group_path_count 5 -digits 1 \
+    -fields {fanout cap slew} > $reports/4_cts_paths.txt

@@ -1,0 +1,89 @@
+# ==============================================================================
+# route.tcl                Global and detailed routing on M1 to M7
+# ==============================================================================
+
+source flow/setup.tcl
+
+# ------------------------------------------------------------------------------
+# Libraries, modes and corners
+# ------------------------------------------------------------------------------
+
+read_lef $stack/tech_7layer.lef
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_db $build_dir/4_cts.odb
+
+set slow_libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+set fast_libs [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
+
+set ::clock_tree_built 1
+read_sdc -mode func  $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+define_scene func_ss  -mode func  -liberty $slow_libs
+define_scene func_ff  -mode func  -liberty $fast_libs
+define_scene shift_ss -mode shift -liberty $slow_libs
+define_scene shift_ff -mode shift -liberty $fast_libs
+
+source $stack/setRC.tcl
+set_extraction_rules_file $stack/rcx_patterns.rules
+set_dont_use $::env(DONT_USE_CELLS)
+set_layers
+run_hook after_constraints
+
+proc report_scenes {file} {
+    set out [open $file w]
+    foreach scene {func_ss shift_ss} {
+        puts $out [format "Setup %-9s worst %8.1f ps  total %10.1f ps" $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene]]
+    }
+    foreach scene {func_ss func_ff shift_ss shift_ff} {
+        puts $out [format "Hold  %-9s worst %8.1f ps" $scene [worst_slack -min -scene $scene]]
+    }
+    close $out
+}
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Share of each layer's tracks held back from the global router
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.25
+set_global_routing_layer_adjustment M7 0.25
+
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_scenes $reports/5_1_global_before_repair.txt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/5_1_global_setup.txt
+
+# ------------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_scenes $reports/5_1_global.txt
+save_step 5_1_grt
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
+run_hook after_detailed_route
+
+check_antennas -report_file $reports/5_2_antennas.txt
+save_step 5_route
