@@ -696,3 +696,81 @@ Placed, no tree 60,284            about 52,500
 One lane comes nearest the planned 50,000 placed cells once the clock tree
 and hold repair are added, so the block is built with one lane.
 
+
+8.4 Floorplan
+-------------
+
+The outline is a rectangle three times as wide as it is tall, sized for a
+starting utilization of 50% of cells, taps and macros over the core. With
+13,981 um2 of macros and 7,142 um2 of synthesized cells, the core is
+358.02 x 119.34 um and the die 364.50 x 121.50 um, both exactly 3:1, and the
+starting utilization is 49.5%. The outline is fixed from the cell area at
+RTL freeze.
+
+The macros stand in one row against the north edge and follow the data flow
+from west to east. The table below gives their order and orientation, and the
+width of the channels between them.
+
+================================ =========== ====================================
+Position, west to east           Orientation Channel after it
+================================ =========== ====================================
+``u_bank0``                      MY          26.85 um, slices 0 and 1
+``u_bank1``                      R0          halo only
+``u_pos0``                       MY          41.13 um, ingest and match select
+``u_pos1``                       R0          halo only
+``u_bank2``                      MY          26.85 um, slices 2 and 3
+``u_bank3``                      R0          halo only
+``u_list0`` above ``u_list1``    MY          68.02 um, estimator and registers
+================================ =========== ====================================
+
+Each bank's M4 pins face the slice that reads it. Signal pins use M5 and M3
+on the long edges and M4 and M6 on the short ones, by the port groups of
+section 3.
+
+8.5 Power grid
+--------------
+
+The grid has rails on M1 and M2 and strap pairs on M5, M6 and M7. The M7
+straps are the block's VDD and VSS pins, where the chip's grid lands, and
+nothing is drawn above M7. The straps were sized by the static drop of the
+placed block at SS, 0.63 V, with about 105 mW (cells at a toggle rate of 0.1,
+macros by their Liberty), fed over all M7 straps, against the limit of 3%
+(18.9 mV). The chosen straps are listed below.
+
+===== ========== =========== ================== ===========================
+Layer Width (um) Pitch (um)  Tracks closed      Drop at this step
+===== ========== =========== ================== ===========================
+M5    0.216      2.69        13 of 56           16 mV (2.5%) with all three
+M6    0.288      5.38        12 of 84
+M7    0.544      10.75       20 of 168
+===== ========== =========== ================== ===========================
+
+The drop follows the M5 straps, which collect the rails through via stacks
+from M2. The choice leaves 86% of the M6 tracks and 88% of the M7 tracks to
+the read buses and the query broadcast. Vias between M6 and M7 are drawn at a
+cut pitch the kit's spacing rule accepts.
+
+8.6 Clock plan
+--------------
+
+``core_clk`` enters at the centre of the north edge and is built as one tree
+over the whole outline. ``ahb_hclk`` enters on the east edge. The macros'
+clock pins are hung on the register tree one level above the flops, not on a
+separate macro tree, so they are clocked about 50 ps ahead of the flops that
+drive their inputs. The macros' inputs need 50 ps of hold at every corner
+with their typical-only Liberty, and the early clock pays for it from the
+setup slack of those paths instead of some 1,360 hold buffers.
+
+Clock gates stand on the query registers and candidate registers of the
+slices, the scorer's lanes and coefficient registers, the solver's register
+file and sample latch, and the configuration registers. ``test_mode``
+enables every clock gate.
+
+8.7 Scan
+--------
+
+Every flop is replaced by its scan twin after the floorplan and stitched by
+location after a first global placement into eight chains: seven of
+``core_clk`` flops (1,334 or 1,335 each) and one of ``ahb_hclk`` flops (609).
+No chain crosses a domain or ends on a synchronizer's first stage. ASAP7's
+scan flops have an inverted output only, so data inverts at every stage.
