@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+# =============================================================================
+# draw_layout.py           Unit map of a placed or routed DEF
+# =============================================================================
+
+import argparse
+import re
+import struct
+import zlib
+
+import numpy as np
+
+UNITS = [
+    ("u_ingest", (230, 159, 0)),
+    ("g_slice", (86, 180, 233)),
+    ("u_match_select", (0, 158, 115)),
+    ("u_pos_store", (0, 158, 115)),
+    ("u_match_list", (240, 228, 66)),
+    ("u_sampler", (240, 228, 66)),
+    ("u_solver", (213, 94, 0)),
+    ("u_scorer", (204, 121, 167)),
+    ("u_output", (0, 114, 178)),
+    ("u_regs", (150, 150, 255)),
+    ("u_cdc", (150, 150, 255)),
+]
+OTHER = (110, 110, 110)
+MACRO = (60, 60, 60)
+OUTLINE = (200, 200, 200)
+
+
+def read_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def colour_of(instance, master):
+    if master.startswith("fakeram"):
+        return MACRO
+    for prefix, colour in UNITS:
+        if instance.startswith(prefix):
+            return colour
+    return OTHER
+
+
+def write_png(path, image):
+    height, width, _ = image.shape
+    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", header))
+        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("png")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--width", type=int, default=1000)
+    args = parser.parse_args()
+
+    sizes = read_sizes(args.lef)
+    text = open(args.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    scale = args.width / (die[2] - die[0])
+    height = int(round((die[3] - die[1]) * scale))
+    image = np.zeros((height, args.width, 3), dtype=np.uint8)
+
+    # Components
+    section = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
+    pattern = re.compile(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
+    drawn = 0
+    for match in pattern.finditer(section):
+        instance, master, x, y, orient = match.groups()
+        if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        width, tall = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, tall = tall, width
+        x0 = (int(x) / units - die[0]) * scale
+        y0 = (int(y) / units - die[1]) * scale
+        x1 = x0 + max(width * scale, 1.0)
+        y1 = y0 + max(tall * scale, 1.0)
+        rows = slice(max(height - int(np.ceil(y1)), 0), height - int(y0))
+        cols = slice(int(x0), int(np.ceil(x1)))
+        image[rows, cols] = colour_of(instance.replace("\\", ""), master)
+        drawn += 1
+
+    image[0, :] = OUTLINE
+    image[-1, :] = OUTLINE
+    image[:, 0] = OUTLINE
+    image[:, -1] = OUTLINE
+    write_png(args.png, image)
+    print(f"{drawn} instances drawn, {args.width} x {height} pixels")
+
+
+if __name__ == "__main__":
+    main()
