@@ -227,6 +227,9 @@ module fme_tb;
       fail($sformatf("frame %0d: at most %0d inliers expected, got %0d", fr.index, want.max_inliers, fr.dut_inliers));
     if (want.iterations >= 0 && fr.expected.iterations != want.iterations)
       fail($sformatf("frame %0d: %0d iterations expected, model gives %0d", fr.index, want.iterations, fr.expected.iterations));
+    if (want.coef_index >= 0 && fr.dut_coef[want.coef_index*32 +: 32] !== want.coef_value)
+      fail($sformatf("frame %0d: coefficient %0d is %08h, %08h expected", fr.index, want.coef_index,
+                     fr.dut_coef[want.coef_index*32 +: 32], want.coef_value));
     // The translation terms follow the fit's small rotation and scale errors
     // out to the image origin, so the image centre is checked instead
     if (want.near_identity) begin
@@ -1075,6 +1078,18 @@ module fme_tb;
       send(beats, 0, gap_last, 1'b0, expect_index);
     endfunction
 
+    function automatic void send_spaced(tb_point_t points[$], int gaps[$], int expect_index);
+      src_beat_t item;
+      foreach (points[n]) begin
+        item.data         = beat_at(points[n].x, points[n].y, points[n].desc);
+        item.last         = (n == points.size() - 1);
+        item.gap          = gaps[n];
+        item.timed        = 1'b0;
+        item.expect_index = item.last ? expect_index : -1;
+        src_q.push_back(item);
+      end
+    endfunction
+
     function automatic void set_core_tag(int tag);
       core_tag = tag;
     endfunction
@@ -1550,6 +1565,7 @@ module fme_tb;
       frame_expect_t want;
       int            cells[$];
       int            none[$];
+      int            gaps[$];
       int            pick;
       int            shown_count;
       int            shown_tag;
@@ -1639,6 +1655,39 @@ module fme_tb;
       send_points(current, 0, add_expect(want));
       wait_idle(40000);
       check_status(1'b0, shown_count, shown_tag);
+
+      // One cell's four keypoints move 9 pixels right and 6 up in each of
+      // three frames. The second is issued exactly eight cycles after the
+      // first, so its position write falls on the edge where the first reads
+      // the previous frame's word that holds both partners. Three frames
+      // cover both parities.
+      previous.delete();
+      previous.push_back(cell_point(6, 3, cfg, 0.30, 0.35, rng.desc()));
+      previous.push_back(cell_point(6, 3, cfg, 0.62, 0.40, rng.desc()));
+      previous.push_back(cell_point(6, 3, cfg, 0.35, 0.70, rng.desc()));
+      previous.push_back(cell_point(6, 3, cfg, 0.60, 0.66, rng.desc()));
+      gaps = '{QUIET_GAP, 12, 7, 12, 12};
+      for (int frame = 0; frame < 3; frame++) begin
+        current.delete();
+        current.push_back(cell_point(12, 6, cfg, 0.5, 0.5, rng.desc()));
+        foreach (previous[n]) begin
+          point = previous[n];
+          if (frame > 0) begin
+            point.x    = point.x + 9.0;
+            point.y    = point.y - 6.0;
+            point.desc = rng.flip(point.desc, 3);
+          end
+          current.push_back(point);
+        end
+        want = expect_none();
+        if (frame > 0) begin
+          want.records     = 4;
+          want.min_inliers = 4;
+        end
+        send_spaced(current, gaps, add_expect(want));
+        wait_idle(20000);
+        previous = current[1:$];
+      end
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1808,6 +1857,9 @@ module fme_tb;
       real           line_x[4];
       real           prev_xy[4][2];
       real           cur_xy[4][2];
+      int            quad_xy[4][4];
+      logic [287:0]  beats[$];
+      logic [287:0]  partner_beats[$];
       int            shown_count;
       int            shown_tag;
 
@@ -1918,6 +1970,60 @@ module fme_tb;
       want         = expect_none();
       want.records = 4;
       send_points(current, 0, add_expect(want));
+      wait_idle(20000);
+
+      // A mirror with a scale of 8 gives exactly h11 = -8.0, the most
+      // negative value of its scorer format, which must still be scored
+      wide.tag      = 'h73;
+      wide.max_iter = 4;
+      wide.seed     = 32'(rng.next());
+      apply_config(wide, 1'b1);
+      set_core_tag('h73);
+      cur_xy = '{'{64.0, 64.0}, '{80.0, 64.0}, '{80.0, 80.0}, '{64.0, 80.0}};
+      previous.delete();
+      current.delete();
+      for (int n = 0; n < 4; n++) begin
+        point.x    = 700.0 - 8.0 * cur_xy[n][0];
+        point.y    = cur_xy[n][1];
+        point.desc = rng.desc();
+        previous.push_back(point);
+        point.x    = cur_xy[n][0];
+        point.desc = rng.flip(point.desc, 3);
+        current.push_back(point);
+      end
+      send_points(previous, 0, -1);
+      want             = expect_none();
+      want.records     = 4;
+      want.min_inliers = 4;
+      want.coef_index  = 0;
+      want.coef_value  = 32'hC100_0000;
+      send_points(current, 0, add_expect(want));
+      wait_idle(20000);
+
+      // Records as {X, Y, UP, VP} in raw u12.4. The current quad's den is
+      // exactly -132997.66796875, three quarters of an ulp past an even FP32
+      // value, so it rounds away from the tie only on the sticky bit below
+      // its guard bit. Seed 6 draws the records in arrival order first, and
+      // that hypothesis is the result.
+      wide.tag  = 'h74;
+      wide.seed = 32'd6;
+      apply_config(wide, 1'b1);
+      set_core_tag('h74);
+      quad_xy = '{'{5936, 5784, 5870, 5832}, '{54, 5911, 37, 5832}, '{55, 141, 76, 219}, '{5955, 4544, 5895, 4596}};
+      beats.delete();
+      partner_beats.delete();
+      for (int n = 0; n < 4; n++) begin
+        decoy = rng.desc();
+        partner_beats.push_back(make_beat(quad_xy[n][2], quad_xy[n][3], decoy));
+        beats.push_back(make_beat(quad_xy[n][0], quad_xy[n][1], rng.flip(decoy, 3)));
+      end
+      send(partner_beats, 0, 0, 1'b0, -1);
+      want             = expect_none();
+      want.records     = 4;
+      want.min_inliers = 4;
+      want.coef_index  = 0;
+      want.coef_value  = 32'h3F77_722D;
+      send(beats, 0, 0, 1'b0, add_expect(want));
       wait_idle(20000);
     endtask
 

@@ -98,6 +98,8 @@ package fme_tb_pkg;
     int iterations;
     bit near_identity;
     bit stop_bound;
+    int coef_index;
+    logic [31:0] coef_value;
   } frame_expect_t;
 
   function automatic frame_expect_t expect_none();
@@ -110,6 +112,8 @@ package fme_tb_pkg;
     value.iterations    = -1;
     value.near_identity = 1'b0;
     value.stop_bound    = 1'b0;
+    value.coef_index    = -1;
+    value.coef_value    = '0;
     return value;
   endfunction
 
