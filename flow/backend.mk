@@ -45,13 +45,27 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.sha
 route: $(BUILD)/5_route.odb
 
 # ------------------------------------------------------------------------------
+# Repair round on the routed database
+# ------------------------------------------------------------------------------
+
+# Run by hand for the last violations; make ECO=1 then takes its result on
+$(BUILD)/5_3_eco.odb: THREADS = 8
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl
+	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
+eco: $(BUILD)/5_3_eco.odb
+
+# ------------------------------------------------------------------------------
 # Final layout: fill, checks, netlist and parasitics
 # ------------------------------------------------------------------------------
 
+ROUTED := $(if $(filter 1,$(ECO)),5_3_eco,5_route)
+export ROUTED
+
 FINAL_SCRIPTS := flow/setup.tcl flow/final.tcl
 
-$(STAMPS)/final.sha: FORCE $(BUILD)/5_route.odb
-	$(call stamp,$(BUILD)/5_route.odb $(FINAL_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS))
+$(STAMPS)/final.sha: FORCE $(BUILD)/$(ROUTED).odb
+	$(call stamp,$(BUILD)/$(ROUTED).odb $(FINAL_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS))
 
 $(FINAL_DIR)/$(DESIGN).def: THREADS = 4
 $(FINAL_DIR)/$(DESIGN).def: $(STAMPS)/final.sha
@@ -59,10 +73,6 @@ $(FINAL_DIR)/$(DESIGN).def: $(STAMPS)/final.sha
 	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 final: $(FINAL_DIR)/$(DESIGN).def
-
-# Scripted repair of the last violations on the final layout, run by hand
-eco: $(FINAL_DIR)/$(DESIGN).def
-	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -77,9 +87,9 @@ $(GDS): $(FINAL_DIR)/$(DESIGN).def flow/gds.py
 
 gds: $(GDS)
 
-# Picture of the routed block for the README
-route-picture: $(FINAL_DIR)/$(DESIGN).def
-	PICTURE_DEF=$< PICTURE_PNG=$(REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
+# Picture of the routed block for the README, drawn before the fill
+route-picture: $(BUILD)/5_route.odb
+	PICTURE_DEF=$(BUILD)/5_route.def PICTURE_PNG=$(REPORTS)/5_route.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/6_picture.log
 
 # ------------------------------------------------------------------------------

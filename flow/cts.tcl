@@ -73,7 +73,6 @@ clock_tree_synthesis \
 # Macros on the register tree
 # ------------------------------------------------------------------------------
 
-# Flops whose outputs reach a macro's inputs through at most three gates
 proc is_flop {inst} {
     regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]
 }
@@ -82,15 +81,6 @@ proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-proc output_pin {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getName]
         }
     }
     return ""
@@ -105,6 +95,7 @@ proc input_net {inst} {
     return ""
 }
 
+# Flops whose outputs reach a macro's inputs through at most three gates
 proc source_flops {macro} {
     set flops {}
     set front {}

@@ -18,7 +18,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
-read_db $build_dir/5_route.odb
+read_db $build_dir/$::env(ROUTED).odb
 
 set slow_libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
 set fast_libs [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
@@ -59,7 +59,10 @@ foreach supply {VDD VSS} {
 write_db  $build_dir/6_final.odb
 write_def $final_dir/$design.def
 
-set physical_cells [concat $tap_master {*}[lmap flavour {L R SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
+set physical_cells [list $tap_master]
+foreach flavour {L R SL} {
+    lappend physical_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 write_verilog -remove_cells $physical_cells $final_dir/$design.v
 
 # ------------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -23,17 +24,19 @@ args = parser.parse_args()
 # ------------------------------------------------------------------------------
 
 # The platform's technology gives the layer map. Its LEF list names the
-# nine-layer file, so the seven-layer one and the cell LEFs replace it.
+# nine-layer file, so the seven-layer one and the cell LEFs replace it. The
+# options come back as copies, so the changed reader settings are put back.
 tech = db.Technology()
 tech.load(args.lyt)
 options = tech.load_layout_options
 config = options.lefdef_config
-config.lef_files = [args.tech_lef] + args.lefs
+config.lef_files = [os.path.abspath(lef) for lef in [args.tech_lef] + args.lefs]
 config.read_lef_with_def = False
 config.produce_placement_blockages = False
 config.produce_regions = False
 config.produce_obstructions = False
 config.produce_blockages = False
+options.lefdef_config = config
 
 layout = db.Layout()
 layout.read(args.def_file, options)
@@ -46,8 +49,15 @@ if top is None:
 # ------------------------------------------------------------------------------
 
 # Every instance master is emptied of its LEF view and filled from the kit's
-# GDS by name. The fakeram macros have no GDS and stay empty instances.
-masters = {layout.cell(index).name for index in top.each_child_cell()}
+# GDS by name. The fakeram macros have no GDS and stay empty instances. The
+# other children of the top are the DEF's own vias.
+kit_cells = set()
+for gds in args.gds:
+    kit = db.Layout()
+    kit.read(gds)
+    kit_cells.update(cell.name for cell in kit.each_cell())
+children = {layout.cell(index).name for index in top.each_child_cell()}
+masters = {name for name in children if name in kit_cells or name.startswith("fakeram")}
 for name in masters:
     layout.cell(name).clear()
 
@@ -59,7 +69,7 @@ for gds in args.gds:
 # Cells of the kit that the design does not use
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
-        cell.delete_tree()
+        cell.prune_cell()
 
 empty = sorted(name for name in masters if layout.cell(name).is_empty())
 unexpected = [name for name in empty if not name.startswith("fakeram")]

@@ -47,10 +47,50 @@ proc report_scenes {file} {
 }
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every switching port meets a buffer or an inverter first: each input at
+# all its loads, each output at its driver. The repairs of the clock tree
+# step leave some inputs that feed logic and the two outputs gated by
+# core_rst_n without one.
+set block [ord::get_db_block]
+set port_buffer_master BUFx4f_ASAP7_75t_R
+set clock_ports {core_clk ahb_hclk}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        set sink [expr {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]}]
+        if {$sink && ![regexp {^(BUF|INV)} $master]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        set buffer [insert_buffer -buffer_cell $port_buffer_master -net [$net getName] \
+            -buffer_name port_buffer -net_name port_net]
+        lappend port_buffers [$buffer getName]
+    }
+}
+
+# Later repairs would take the new buffers out again
+set_dont_touch [get_cells $port_buffers]
+puts "Port buffers inserted: [llength $port_buffers]"
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
-# Share of each layer's tracks held back from the global router
+# Share of each layer's tracks held back from the global router. With a
+# quarter held back on every layer the congestion map peaks at 23% use on
+# M4 and M6 and leaves a few M6 edges one track over, which the detailed
+# router clears, so no layer needs more.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.25
@@ -61,7 +101,7 @@ set_global_routing_layer_adjustment M7 0.25
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_scenes $reports/5_1_global_before_repair.txt
-report_checks -path_delay max -group_path_count 20 -format end > $reports/5_1_global_setup.txt
+report_checks -path_delay max -scenes func_ss -sort_by_slack -group_path_count 20 -format end > $reports/5_1_global_setup.txt
 
 # ------------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -70,7 +110,7 @@ report_checks -path_delay max -group_path_count 20 -format end > $reports/5_1_gl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 2
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
 

@@ -40,5 +40,6 @@ read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(FINAL_DIR)/${design}_$kind.spef
+run_hook before_timing_view
 
 write_timing_model -library_name ${design}_$kind $views_dir/${design}_$kind.lib

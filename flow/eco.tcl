@@ -1,0 +1,83 @@
+# ==============================================================================
+# eco.tcl                  Repair round on the routed database
+# ==============================================================================
+
+source flow/setup.tcl
+
+# ------------------------------------------------------------------------------
+# Libraries, modes and corners
+# ------------------------------------------------------------------------------
+
+read_lef $stack/tech_7layer.lef
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_db $build_dir/5_route.odb
+
+set slow_libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+set fast_libs [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
+
+set ::clock_tree_built 1
+read_sdc -mode func  $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+define_scene func_ss  -mode func  -liberty $slow_libs
+define_scene func_ff  -mode func  -liberty $fast_libs
+define_scene shift_ss -mode shift -liberty $slow_libs
+define_scene shift_ff -mode shift -liberty $fast_libs
+
+source $stack/setRC.tcl
+set_extraction_rules_file $stack/rcx_patterns.rules
+set_dont_use $::env(DONT_USE_CELLS)
+set_layers
+run_hook after_constraints
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Nets at the router's last markers
+# ------------------------------------------------------------------------------
+
+# The wires of every signal net that the router's report names at a marker
+# are removed, so the incremental route lays them again from new guides.
+# The router itself lays again the wires of cells that the repair moves.
+set marker_nets {}
+if {[file exists $reports/5_2_route_drc.rpt]} {
+    set report [open $reports/5_2_route_drc.rpt]
+    foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
+        if {[string match net:* $name]} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set marker_nets $name $net
+        }
+    }
+    close $report
+}
+
+# ------------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $stack/rcx_patterns.rules
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 2
+repair_timing -hold -hold_margin 2
+detailed_placement
+
+dict for {name net} $marker_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $marker_nets] nets at markers routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/5_3_eco_antennas.txt
+save_step 5_3_eco
