@@ -8,35 +8,7 @@ source flow/setup.tcl
 # Libraries, modes and corners
 # ------------------------------------------------------------------------------
 
-read_lef $stack/tech_7layer.lef
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
-}
-foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
-}
-read_db $build_dir/3_3_place.odb
-
-# The macros have a typical view only, which serves both corners
-set slow_libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
-set fast_libs [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
-
-proc read_modes {} {
-    read_sdc -mode func  $::env(SDC_FUNC)
-    read_sdc -mode shift $::env(SDC_SHIFT)
-}
-
-read_modes
-define_scene func_ss  -mode func  -liberty $slow_libs
-define_scene func_ff  -mode func  -liberty $fast_libs
-define_scene shift_ss -mode shift -liberty $slow_libs
-define_scene shift_ff -mode shift -liberty $fast_libs
-
-source $stack/setRC.tcl
-set_extraction_rules_file $stack/rcx_patterns.rules
-set_dont_use $::env(DONT_USE_CELLS)
-set_layers
-run_hook after_constraints
+read_corners $build_dir/3_3_place.odb
 
 set block [ord::get_db_block]
 

@@ -11,29 +11,8 @@ file mkdir $final_dir
 # Libraries, modes and corners
 # ------------------------------------------------------------------------------
 
-read_lef $stack/tech_7layer.lef
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
-}
-foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
-}
-read_db $build_dir/$::env(ROUTED).odb
-
-set slow_libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
-set fast_libs [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
-
 set ::clock_tree_built 1
-read_sdc -mode func  $::env(SDC_FUNC)
-read_sdc -mode shift $::env(SDC_SHIFT)
-define_scene func_ss  -mode func  -liberty $slow_libs
-define_scene func_ff  -mode func  -liberty $fast_libs
-define_scene shift_ss -mode shift -liberty $slow_libs
-define_scene shift_ff -mode shift -liberty $fast_libs
-
-source $stack/setRC.tcl
-set_extraction_rules_file $stack/rcx_patterns.rules
-run_hook after_constraints
+read_corners $build_dir/$::env(ROUTED).odb
 
 set block [ord::get_db_block]
 
@@ -77,10 +56,7 @@ file copy -force $final_dir/${design}_ss.spef $final_dir/${design}_ff.spef
 
 read_spef -name ss $final_dir/${design}_ss.spef
 read_spef -name ff $final_dir/${design}_ff.spef
-define_scene func_ss  -mode func  -liberty $slow_libs -spef ss
-define_scene func_ff  -mode func  -liberty $fast_libs -spef ff
-define_scene shift_ss -mode shift -liberty $slow_libs -spef ss
-define_scene shift_ff -mode shift -liberty $fast_libs -spef ff
+define_scenes {-spef ss} {-spef ff}
 
 # ------------------------------------------------------------------------------
 # Reports

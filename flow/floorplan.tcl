@@ -121,7 +121,9 @@ set x [expr {$x + $bank_width + $slice_gap}]
 place_flush $bank3 $x $bank_y R0
 set x [expr {$x + $bank_width + $abut_gap}]
 place_flush $list0 $x $small_y MY
-place_flush $list1 $x [expr {[microns [[$list0 getBBox] yMin]] - $small_height}] MY
+# The two list macros stack with their halos apart, because abutted their M4
+# pins and obstructions meet closer than the spacing rule allows
+place_flush $list1 $x [expr {[microns [[$list0 getBBox] yMin]] - $small_height - $abut_gap}] MY
 
 foreach inst [list $bank0 $bank1 $bank2 $bank3 $pos0 $pos1 $list0 $list1] {
     $inst setPlacementStatus FIRM

@@ -101,3 +101,44 @@ proc find_macro {master pattern} {
     }
     return [lindex $found 0]
 }
+
+# ------------------------------------------------------------------------------
+# Both modes at both corners
+# ------------------------------------------------------------------------------
+
+# From the clock tree on, every step times func and shift at SS and FF. The
+# macros have a typical view only, which serves both corners.
+proc read_modes {} {
+    read_sdc -mode func  $::env(SDC_FUNC)
+    read_sdc -mode shift $::env(SDC_SHIFT)
+}
+
+proc define_scenes {args} {
+    define_scene func_ss  -mode func  -liberty $::slow_libs {*}[lindex $args 0]
+    define_scene func_ff  -mode func  -liberty $::fast_libs {*}[lindex $args 1]
+    define_scene shift_ss -mode shift -liberty $::slow_libs {*}[lindex $args 0]
+    define_scene shift_ff -mode shift -liberty $::fast_libs {*}[lindex $args 1]
+}
+
+proc read_corners {database} {
+    read_lef $::stack/tech_7layer.lef
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
+    read_db $database
+
+    set ::slow_libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+    set ::fast_libs [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
+    read_modes
+    define_scenes
+
+    source $::stack/setRC.tcl
+    set_extraction_rules_file $::stack/rcx_patterns.rules
+    set_dont_use $::env(DONT_USE_CELLS)
+    set_layers
+    run_hook after_constraints
+}
+
