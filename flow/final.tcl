@@ -20,6 +20,13 @@ set block [ord::get_db_block]
 # Fill and checks
 # ------------------------------------------------------------------------------
 
+# The strips kept free of cells before the macros' pin edges are filled too.
+# Left empty, they part the n-well of a channel's rows from the taps at the
+# row ends.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
 # Plain fillers only, because decap cells added after routing can break the
 # spacing to wires already drawn
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -86,6 +86,13 @@ report_checks -path_delay max -scenes func_ss -sort_by_slack -group_path_count 2
 
 global_route -start_incremental
 repair_design
+
+# scan_en and test_mode are held by case analysis in both modes, so the timer
+# gives their trees no slew and the repair above leaves them alone. The hold
+# is lifted for one more repair with a margin, then the modes are read again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20
+read_modes
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 2
 detailed_placement

@@ -118,3 +118,8 @@ reason = "the slave has no wait states and never answers ERROR (specification 7.
 what   = "constant_output"
 names  = ["hom_coef[256]", "hom_coef[257]", "hom_coef[258]", "hom_coef[259]", "hom_coef[260]", "hom_coef[261]", "hom_coef[262]", "hom_coef[263]", "hom_coef[264]", "hom_coef[265]", "hom_coef[266]", "hom_coef[267]", "hom_coef[268]", "hom_coef[269]", "hom_coef[270]", "hom_coef[271]", "hom_coef[272]", "hom_coef[273]", "hom_coef[274]", "hom_coef[275]", "hom_coef[276]", "hom_coef[277]", "hom_coef[278]", "hom_coef[279]", "hom_coef[280]", "hom_coef[281]", "hom_coef[282]", "hom_coef[283]", "hom_coef[284]", "hom_coef[285]", "hom_coef[286]", "hom_coef[287]"]
 reason = "h33 is always 1.0 (specification 3.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]"]
+reason = "every access is a word access and HSIZE is not decoded; a transfer starts on HTRANS[1], so NONSEQ and SEQ are alike (specification 7.1)"
