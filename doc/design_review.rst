@@ -46,8 +46,8 @@ R7   medium   A one-sided reset could hand the core a mixed or        Holding co
                                                                       status (specification 7.3, 7.4).
 R8   high     A registered ``hom_ready`` made every result transfer   ``hom_ready`` enters the next state of ``hom_valid``       ``backpressure``,
               twice.                                                  directly (specification 6.1).                              setup report
-R9   medium   The size was set from synthesized cells and left out   ``SCORE_LANES`` is chosen from the placed count, and the   placement run record
-              hold repair on 1,360 macro inputs.                      macros are clocked about 50 ps early.
+R9   medium   The size was set from synthesized cells and left out    ``SCORE_LANES`` is chosen from the placed count, and the   placement run records
+              hold repair on 1,360 macro inputs.                      macros are clocked about 50 ps early.                      1 and 3
 ==== ======== ======================================================= ========================================================== =========================
 
 3 Second review

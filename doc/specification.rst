@@ -22,21 +22,21 @@ gives the identity and an inlier count of zero.
 
 The block contains the units listed below.
 
-=================== ==================================================================
-Unit                Function
-=================== ==================================================================
-``fme_ingest``      skid buffer, frame parity, prediction, cell choice, occupancy, slots
-``fme_hamming`` x4  query and candidate registers, distance, best and second best
+==================== ==================================================================
+Unit                 Function
+==================== ==================================================================
+``fme_ingest``       skid buffer, frame parity, prediction, cell choice, occupancy, slots
+``fme_hamming`` x4   query and candidate registers, distance, best and second best
 ``fme_match_select`` merge of the slices, ratio test, bin, position read, record
-``fme_pos_store``   two 256x64 macros, positions of both frames
-``fme_match_list``  two 256x64 macros, bins, counters and read ports
-``fme_sampler``     top set, random draw of four distinct records
-``fme_solver``      four-point homography on one FP32 FMA and one reciprocal
-``fme_scorer``      ``SCORE_LANES`` lanes, inlier count, best hypothesis, stop test
-``fme_output``      result register and handshake, prediction for the next frame
-``fme_regs``        AHB-Lite slave, register file, interrupt
-``fme_cdc``         configuration and status transfer between the clock domains
-=================== ==================================================================
+``fme_pos_store``    two 256x64 macros, positions of both frames
+``fme_match_list``   two 256x64 macros, bins, counters and read ports
+``fme_sampler``      top set, random draw of four distinct records
+``fme_solver``       four-point homography on one FP32 FMA and one reciprocal
+``fme_scorer``       ``SCORE_LANES`` lanes, inlier count, best hypothesis, stop test
+``fme_output``       result register and handshake, prediction for the next frame
+``fme_regs``         AHB-Lite slave, register file, interrupt
+``fme_cdc``          configuration and status transfer between the clock domains
+==================== ==================================================================
 
 Every SRAM, clock gate and synchronizer is instantiated through a wrapper
 (``fme_sram_256x256``, ``fme_sram_256x64``, ``fme_clock_gate``,
@@ -50,12 +50,12 @@ Every SRAM, clock gate and synchronizer is instantiated through a wrapper
 
 The block has two clocks, which are asynchronous to each other.
 
-============ ================= ================= ==========================================
-Clock        Functional period Scan shift period Logic
-============ ================= ================= ==========================================
-``core_clk`` 1.111 ns (900 MHz) 10 ns            everything but the configuration interface
-``ahb_hclk`` 2.5 ns (400 MHz)  10 ns             AHB-Lite slave, register file, interrupt
-============ ================= ================= ==========================================
+============ ================== ================= ==========================================
+Clock        Functional period  Scan shift period Logic
+============ ================== ================= ==========================================
+``core_clk`` 1.111 ns (900 MHz) 10 ns             everything but the configuration interface
+``ahb_hclk`` 2.5 ns (400 MHz)   10 ns             AHB-Lite slave, register file, interrupt
+============ ================== ================= ==========================================
 
 Setup uncertainty is 35 ps and hold uncertainty 10 ps on both clocks in both
 modes. Timing is signed off with 5% OCV at SS (0.63 V, 100 C) for setup, and
@@ -112,37 +112,37 @@ enables low.
 The ports are listed below by interface. The edge is the side of the outline
 on which the pins are placed.
 
-================ ====== ===== ========= ===================================================
-Port             Dir    Width Edge      Description
-================ ====== ===== ========= ===================================================
-``core_clk``     in     1     north     core clock
-``core_rst_n``   in     1     north     core reset, active low, synchronous
-``kp_tvalid``    in     1     north     keypoint beat valid
-``kp_tready``    out    1     north     keypoint beat accepted
-``kp_tdata``     in     288   north     keypoint beat (section 3.1)
-``kp_tlast``     in     1     north     last keypoint of the frame
-``hom_valid``    out    1     south     result valid
-``hom_ready``    in     1     south     result taken
-``hom_coef``     out    288   south     nine FP32 coefficients, h11 in bits 31:0
-``hom_inliers``  out    10    south     inlier count of the result
-``ahb_hclk``     in     1     east      fabric clock
-``ahb_hresetn``  in     1     east      fabric reset, active low, synchronous
-``ahb_hsel``     in     1     east      AHB-Lite select
-``ahb_haddr``    in     12    east      byte address
-``ahb_htrans``   in     2     east      transfer type
-``ahb_hwrite``   in     1     east      write
-``ahb_hsize``    in     3     east      size (not decoded)
-``ahb_hwdata``   in     32    east      write data
-``ahb_hready``   in     1     east      previous transfer complete
-``ahb_hreadyout`` out   1     east      always 1 (no wait states)
-``ahb_hresp``    out    1     east      always 0 (OKAY)
-``ahb_hrdata``   out    32    east      read data
-``irq``          out    1     east      frame-done interrupt, level, fabric domain
-``scan_en``      in     1     west      scan shift enable
-``test_mode``    in     1     west      test mode
-``scan_in``      in     8     west      scan chain inputs
-``scan_out``     out    8     west      scan chain outputs
-================ ====== ===== ========= ===================================================
+================= ====== ===== ========= ===================================================
+Port              Dir    Width Edge      Description
+================= ====== ===== ========= ===================================================
+``core_clk``      in     1     north     core clock
+``core_rst_n``    in     1     north     core reset, active low, synchronous
+``kp_tvalid``     in     1     north     keypoint beat valid
+``kp_tready``     out    1     north     keypoint beat accepted
+``kp_tdata``      in     288   north     keypoint beat (section 3.1)
+``kp_tlast``      in     1     north     last keypoint of the frame
+``hom_valid``     out    1     south     result valid
+``hom_ready``     in     1     south     result taken
+``hom_coef``      out    288   south     nine FP32 coefficients, h11 in bits 31:0
+``hom_inliers``   out    10    south     inlier count of the result
+``ahb_hclk``      in     1     east      fabric clock
+``ahb_hresetn``   in     1     east      fabric reset, active low, synchronous
+``ahb_hsel``      in     1     east      AHB-Lite select
+``ahb_haddr``     in     12    east      byte address
+``ahb_htrans``    in     2     east      transfer type
+``ahb_hwrite``    in     1     east      write
+``ahb_hsize``     in     3     east      size (not decoded)
+``ahb_hwdata``    in     32    east      write data
+``ahb_hready``    in     1     east      previous transfer complete
+``ahb_hreadyout`` out    1     east      always 1 (no wait states)
+``ahb_hresp``     out    1     east      always 0 (OKAY)
+``ahb_hrdata``    out    32    east      read data
+``irq``           out    1     east      frame-done interrupt, level, fabric domain
+``scan_en``       in     1     west      scan shift enable
+``test_mode``     in     1     west      test mode
+``scan_in``       in     8     west      scan chain inputs
+``scan_out``      out    8     west      scan chain outputs
+================= ====== ===== ========= ===================================================
 
 3.1 Keypoint beat
 -----------------

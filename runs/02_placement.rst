@@ -15,31 +15,31 @@ Before setup repair at placement the longest paths were in the scorer lane
 and the crossing unit's configuration fan-out, as given below. Repair closed
 all of them without an RTL change.
 
-============================================== ================
-Path                                           Slack before repair
-============================================== ================
-scorer lane ``t3`` to ``inlier``               -121 ps
-scorer lane ``up2``/``vp2`` to ``eu3``/``ev3`` -88 ps
-``u_cdc.cfg`` to ``u_match_select``            -82 ps
-match list ``rd_data`` to lane ``u_x1``        -70 ps
-============================================== ================
+=============================================== ================
+Path                                            Slack before repair
+=============================================== ================
+scorer lane ``t3`` to ``inl ier``               -121 ps
+scorer lane ``up2``/``vp2``  to ``eu3``/``ev3`` -88 ps
+``u_cdc.cfg`` to ``u_match_ select``            -82 ps
+match list ``rd_data`` to l ane ``u_x1``        -70 ps
+=============================================== ================
 
 After repair and legalization the worst setup slack is +3.2 ps, on the
 reset-gated port paths ``core_rst_n`` to ``hom_valid`` and ``kp_tready``
 (budgets of 126 ps and 176 ps), with no failing endpoint. The placement
 meets the target of the first pass, a worst slack no worse than -55 ps.
 
-=========================== =========
-Figure                      Value
-=========================== =========
+============================ =========
+Figure                       Value
+============================ =========
 Placed cells (taps left out) 51,644
-Utilization                 52.1%
-SLVT share                  8.5%
-Worst setup slack           +3.2 ps
-Total negative slack        0
-Static drop, VDD (estimate) 2.69%
-Static drop, VSS (estimate) 2.55%
-=========================== =========
+Utilization                  52.1%
+SLVT share                   8.5%
+Worst setup slack            +3.2 ps
+Total negative slack         0
+Static drop, VDD (estimate)  2.69%
+Static drop, VSS (estimate)  2.55%
+============================ =========
 
 The equivalence of the placed scan netlist with the RTL was proved with scan
 enable held at 0. The floorplan check passed on ratio, halos, pin sides and
