@@ -169,8 +169,18 @@ include flow/backend.mk
 # ------------------------------------------------------------------------------
 
 # Placed design against the floorplan and scan targets
+# The same check then runs on a copy with two macro faults and must fail on
+# both of them
+BAD_FLOORPLAN := $(BUILD)/checks/faults/bad_floorplan.odb
 check-floorplan: $(BUILD)/3_3_place.odb
 	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	@mkdir -p $(dir $(BAD_FLOORPLAN))
+	$(LAYOUT_ENV) BAD_DB=$(BAD_FLOORPLAN) $(RUN_LAYOUT) tests/faults/make_bad_floorplan.tcl > $(LOGS)/bad_floorplan.log 2>&1
+	@if $(LAYOUT_ENV) CHECK_DB=$(BAD_FLOORPLAN) $(RUN_LAYOUT) flow/check_floorplan.tcl > $(LOGS)/check_bad_floorplan.log 2>&1; then \
+	    echo "floorplan check passed a bad floorplan, see $(LOGS)/check_bad_floorplan.log"; exit 1; fi
+	@grep -E "^FAIL  u_match_list.u_list1.u_macro flush" $(LOGS)/check_bad_floorplan.log
+	@grep -E "^FAIL  u_bank1.u_macro is R0" $(LOGS)/check_bad_floorplan.log
+	@echo "floorplan check fails on the bad floorplan, as it must"
 
 # Constraints and taps of the placed layout, as sign-off reads them
 early: $(BUILD)/3_3_place.odb

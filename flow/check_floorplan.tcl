@@ -5,7 +5,13 @@
 source flow/setup.tcl
 
 read_libraries
-read_db $build_dir/3_3_place.odb
+# CHECK_DB names another database to judge, such as a bad copy that the
+# check must fail on
+if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
+    read_db $::env(CHECK_DB)
+} else {
+    read_db $build_dir/3_3_place.odb
+}
 
 set block [ord::get_db_block]
 set failures 0
@@ -110,13 +116,17 @@ foreach {master pattern orientation} $expected {
     lappend macros $inst
     set box [$inst getBBox]
     result [expr {[$inst getOrient] eq $orientation}] "[$inst getName] is $orientation ([$inst getOrient])"
-    # list1 stands directly below list0, so its own top meets the macro above
+    # list1 stands below list0 with the two halos between them (the floorplan
+    # keeps their M4 pins apart), so its top lies two halos under the macro above
     set edge [$core yMax]
+    set gap 0
     if {[regexp {u_list1\.} [$inst getName]]} {
         set edge [[[find_macro fakeram_256x64 {u_list0\.}] getBBox] yMin]
+        set gap [dbu [expr {2 * $macro_halo}]]
     }
-    result [expr {[$box yMax] <= $edge && $edge - [$box yMax] <= [dbu 0.1]}] \
-        "[$inst getName] flush with the core edge or the macro above [box_text $box]"
+    set under [expr {$edge - [$box yMax]}]
+    result [expr {$under >= $gap && $under - $gap <= [dbu 0.1]}] \
+        "[$inst getName] flush with the core edge or two halos under the macro above [box_text $box]"
     result [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "[$inst getName] is fixed ([$inst getPlacementStatus])"
 }
 

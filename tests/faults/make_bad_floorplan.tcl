@@ -1,0 +1,40 @@
+# ==============================================================================
+# make_bad_floorplan.tcl   A placed database that breaks the floorplan rules
+# ==============================================================================
+
+# Reads the placed database and writes a copy with two macro faults that the
+# floorplan check must report: list1 abutting list0 (no halos between their
+# M4 pins) and bank1 mirrored, so that its pins face the wrong channel.
+# BAD_DB names the copy.
+
+source flow/setup.tcl
+
+read_libraries
+read_db $build_dir/3_3_place.odb
+set block [ord::get_db_block]
+
+proc macro {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+            return $inst
+        }
+    }
+    error "no macro matches $pattern"
+}
+
+set list0 [macro {u_list0\.}]
+set list1 [macro {u_list1\.}]
+set bank1 [macro {u_bank1\.}]
+
+foreach inst [list $list1 $bank1] {
+    $inst setPlacementStatus PLACED
+}
+set height [expr {[[$list1 getBBox] yMax] - [[$list1 getBBox] yMin]}]
+$list1 setLocation [[$list1 getBBox] xMin] [expr {[[$list0 getBBox] yMin] - $height}]
+$bank1 setOrient MY
+foreach inst [list $list1 $bank1] {
+    $inst setPlacementStatus FIRM
+}
+
+write_db $::env(BAD_DB)
+puts "bad floorplan written to $::env(BAD_DB)"
