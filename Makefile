@@ -205,6 +205,38 @@ vt-share: $(VT_DEF)
 	@mkdir -p $(REPORTS)
 	python3 scripts/check_vt_share.py $< | tee $(REPORTS)/vt_share.txt
 
+# No shape above M7 in the final GDS
+gds-layers: $(GDS)
+	@mkdir -p $(REPORTS)
+	$(PYTHON_EXE) scripts/check_gds_layers.py $< --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    | tee $(REPORTS)/gds_layers.txt
+
+# Insertion delay and skew of each clock on the final layout
+clock-tree: $(FINAL_DIR)/$(DESIGN).def
+	@mkdir -p $(REPORTS)
+	CLOCK_DB=$(FINAL_DIR)/$(DESIGN).def CLOCK_SDC=$(SDC_FUNC) CLOCK_REPORT=$(REPORTS)/clock_tree.txt \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/report_clock_tree.tcl
+
+# The whole sign-off: every stage to the GDS and the hand-off views, the
+# sign-off command with its figures recorded in runs/signoff.csv, and the
+# project's own checks on the final layout. Every step runs; the target
+# fails at the end if any of them failed.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_OUT  ?= $(BUILD)/signoff/whole
+signoff: views route-picture
+	@failed=""; \
+	for step in "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)" \
+	            "$(MAKE) -s xcheck" \
+	            "$(MAKE) -s scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v" \
+	            "$(MAKE) -s vt-share VT_DEF=$(FINAL_DIR)/$(DESIGN).def" \
+	            "$(MAKE) -s gds-layers" \
+	            "$(MAKE) -s clock-tree"; do \
+	    echo "=== $$step"; \
+	    $$step || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo -e "whole sign-off: failed steps:$$failed"; exit 1; fi; \
+	echo "whole sign-off: every step passed"
+
 # Each of the project's own checks fails once on a bad input
 check-faults: $(STACK)
 	tests/faults/run.sh $(BUILD)/checks/faults
@@ -225,4 +257,4 @@ clean:
 include tools/tools.mk
 
 .PHONY: all stack synth floorplan place picture cts route gds views check-floorplan early ci clean \
-        xcheck scan-shift vt-share check-faults
+        xcheck scan-shift vt-share check-faults gds-layers clock-tree signoff
