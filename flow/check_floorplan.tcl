@@ -85,11 +85,12 @@ foreach inst [$block getInsts] {
     }
 }
 set start [expr {($::env(CELL_AREA_UM2) + $macro_area + $tap_area) / $core_area}]
-if {$::env(CORE_AREA_UM2) eq ""} {
-    result [expr {abs($start - 0.50) <= 0.01}] [format "starting utilization %.1f %% of a 50 %% target" [expr {100 * $start}]]
-} else {
-    puts [format "NOTE  outline fixed at %s um2, starting utilization %.1f %%" $::env(CORE_AREA_UM2) [expr {100 * $start}]]
+# Once the outline is fixed at RTL freeze, the synthesized area must still
+# give the planned starting utilization in it
+if {$::env(CORE_AREA_UM2) ne ""} {
+    puts [format "NOTE  outline fixed at %s um2" $::env(CORE_AREA_UM2)]
 }
+result [expr {abs($start - 0.50) <= 0.01}] [format "starting utilization %.1f %% of a 50 %% target" [expr {100 * $start}]]
 set placed [expr {($cell_area + $macro_area + $tap_area) / $core_area}]
 result [expr {$slvt_cells <= 0.25 * $logic_cells}] \
     [format "SLVT share %.1f %% of %d cells (at most 25 %%)" [expr {100.0 * $slvt_cells / $logic_cells}] $logic_cells]
