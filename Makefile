@@ -42,10 +42,13 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/faker
 # scan step place.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
 
+# Delay cells that hold repair may take although the list above bars them
+HOLD_CELLS ?=
+
 # Every tool run is held to this many threads
 THREADS ?= 4
 
-export DESIGN PLATFORM_DIR SLOW_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS DONT_USE_CELLS THREADS
+export DESIGN PLATFORM_DIR SLOW_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS DONT_USE_CELLS HOLD_CELLS THREADS
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -220,14 +223,16 @@ clock-tree: $(FINAL_DIR)/$(DESIGN).def
 	    openroad -no_init -no_splash -exit -threads 1 scripts/report_clock_tree.tcl
 
 # The whole sign-off: every stage to the GDS and the hand-off views, the
-# sign-off command with its figures recorded in runs/signoff.csv, and the
-# project's own checks on the final layout. Every step runs; the target
-# fails at the end if any of them failed.
-SIGNOFF_JOBS ?= 12
-SIGNOFF_OUT  ?= $(BUILD)/signoff/whole
+# sign-off command, and the project's own checks on the final layout. Every
+# step runs; the target fails at the end if any of them failed. The sign-off
+# compares its main figures with runs/signoff.csv; after a change that moves
+# them, SIGNOFF_FLAGS=--record writes them anew, to be committed.
+SIGNOFF_JOBS  ?= 12
+SIGNOFF_OUT   ?= $(BUILD)/signoff/whole
+SIGNOFF_FLAGS ?=
 signoff: views route-picture
 	@failed=""; \
-	for step in "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)" \
+	for step in "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" \
 	            "$(MAKE) -s xcheck" \
 	            "$(MAKE) -s scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v" \
 	            "$(MAKE) -s vt-share VT_DEF=$(FINAL_DIR)/$(DESIGN).def" \

@@ -20,7 +20,7 @@ export FINAL_DIR VIEWS_DIR
 CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
 
 $(STAMPS)/cts.sha: FORCE $(BUILD)/3_3_place.odb
-	$(call stamp,$(BUILD)/3_3_place.odb $(CTS_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS))
+	$(call stamp,$(BUILD)/3_3_place.odb $(CTS_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS) $(HOLD_CELLS))
 
 $(BUILD)/4_cts.odb: THREADS = 4
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
@@ -35,7 +35,7 @@ cts: $(BUILD)/4_cts.odb
 ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
 
 $(STAMPS)/route.sha: FORCE $(BUILD)/4_cts.odb
-	$(call stamp,$(BUILD)/4_cts.odb $(ROUTE_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS))
+	$(call stamp,$(BUILD)/4_cts.odb $(ROUTE_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS) $(HOLD_CELLS))
 
 # The detailed router takes eight threads
 $(BUILD)/5_route.odb: THREADS = 8
@@ -65,7 +65,7 @@ export ROUTED
 FINAL_SCRIPTS := flow/setup.tcl flow/final.tcl
 
 $(STAMPS)/final.sha: FORCE $(BUILD)/$(ROUTED).odb
-	$(call stamp,$(BUILD)/$(ROUTED).odb $(FINAL_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS))
+	$(call stamp,$(BUILD)/$(ROUTED).odb $(FINAL_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS) $(HOLD_CELLS))
 
 $(FINAL_DIR)/$(DESIGN).def: THREADS = 4
 $(FINAL_DIR)/$(DESIGN).def: $(STAMPS)/final.sha

@@ -313,6 +313,7 @@ foreach scene {func_ss func_ff shift_ss shift_ff} {
 }
 
 # Hold is repaired at both corners and in both modes with a small margin
+free_hold_cells
 repair_timing -hold -hold_margin 2 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

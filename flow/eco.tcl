@@ -43,6 +43,7 @@ extract_parasitics -ext_model_file $stack/rcx_patterns.rules
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 2
+free_hold_cells
 repair_timing -hold -hold_margin 2
 detailed_placement
 

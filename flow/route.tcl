@@ -94,6 +94,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20
 read_modes
 repair_timing -setup -setup_margin 5
+free_hold_cells
 repair_timing -hold -hold_margin 2
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt

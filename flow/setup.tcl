@@ -46,6 +46,16 @@ proc read_libraries {} {
 # Constraints and wire models
 # ------------------------------------------------------------------------------
 
+# Delay cells for hold repair. The list of cells not to use bars every xp
+# cell, and with it the kit's hold buffers; HOLD_CELLS names those that hold
+# repair may take all the same. It is called just before each hold repair,
+# and the next step's setup reads the list of cells not to use again.
+proc free_hold_cells {} {
+    if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+        unset_dont_use $::env(HOLD_CELLS)
+    }
+}
+
 proc read_constraints {} {
     read_sdc $::env(SDC_FUNC)
     source $::stack/setRC.tcl
