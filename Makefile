@@ -42,8 +42,10 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/faker
 # scan step place.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
 
-# Delay cells that hold repair may take although the list above bars them
-HOLD_CELLS ?=
+# Delay cells that hold repair may take although the list above bars them.
+# One delay cell stands in for two to four buffers at the keypoint inputs,
+# whose hold budget is zero, and on short scan paths.
+HOLD_CELLS ?= HB*xp67_ASAP7_75t_R
 
 # Every tool run is held to this many threads
 THREADS ?= 4
@@ -230,7 +232,7 @@ clock-tree: $(FINAL_DIR)/$(DESIGN).def
 SIGNOFF_JOBS  ?= 12
 SIGNOFF_OUT   ?= $(BUILD)/signoff/whole
 SIGNOFF_FLAGS ?=
-signoff: views route-picture
+signoff: views handoff route-picture
 	@failed=""; \
 	for step in "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" \
 	            "$(MAKE) -s xcheck" \
