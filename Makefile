@@ -212,6 +212,10 @@ vt-share: $(VT_DEF)
 	@mkdir -p $(REPORTS)
 	python3 scripts/check_vt_share.py $< | tee $(REPORTS)/vt_share.txt
 
+# Unit map of the final layout for the README (doc/fme_layout.png)
+layout-picture: $(FINAL_DIR)/$(DESIGN).def
+	python3 scripts/draw_layout.py $< doc/fme_layout.png --lef $(STACK) $(CELL_LEFS) $(MACRO_LEFS)
+
 # No shape above M7 in the final GDS
 gds-layers: $(GDS)
 	@mkdir -p $(REPORTS)
@@ -266,4 +270,4 @@ clean:
 include tools/tools.mk
 
 .PHONY: all stack synth floorplan place picture cts route gds views check-floorplan early ci clean \
-        xcheck scan-shift vt-share check-faults gds-layers clock-tree signoff
+        xcheck scan-shift vt-share check-faults gds-layers clock-tree signoff layout-picture
