@@ -123,3 +123,21 @@ reason = "h33 is always 1.0 (specification 3.2)"
 what   = "unread_input"
 names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]"]
 reason = "every access is a word access and HSIZE is not decoded; a transfer starts on HTRANS[1], so NONSEQ and SEQ are alike (specification 7.1)"
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The committed abstract and timing views must equal those of the layout
+# just built (make handoff)
+[[rebuilt]]
+committed = "handoff/fme.lef"
+built     = "build/fme/handoff/fme.lef"
+
+[[rebuilt]]
+committed = "handoff/fme_ss.lib"
+built     = "build/fme/handoff/fme_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/fme_ff.lib"
+built     = "build/fme/handoff/fme_ff.lib"
