@@ -694,7 +694,9 @@ Placed, no tree 60,284            about 52,500
 =============== ================= =================
 
 One lane comes nearest the planned 50,000 placed cells once the clock tree
-and hold repair are added, so the block is built with one lane.
+and hold repair are added, so the block is built with one lane. The final
+layout of one lane holds 58,602 cells, 17% over the plan, of which 5,893
+are hold cells (run 5 of the run table).
 
 
 8.4 Floorplan

@@ -18,10 +18,10 @@ all of them without an RTL change.
 =============================================== ================
 Path                                            Slack before repair
 =============================================== ================
-scorer lane ``t3`` to ``inl ier``               -121 ps
+scorer lane ``t3`` to ``inlier``                -121 ps
 scorer lane ``up2``/``vp2``  to ``eu3``/``ev3`` -88 ps
-``u_cdc.cfg`` to ``u_match_ select``            -82 ps
-match list ``rd_data`` to l ane ``u_x1``        -70 ps
+``u_cdc.cfg`` to ``u_match_select``             -82 ps
+match list ``rd_data`` to lane ``u_x1``         -70 ps
 =============================================== ================
 
 After repair and legalization the worst setup slack is +3.2 ps, on the
