@@ -22,10 +22,10 @@ buffers) in mid grey.
 
 ## Status
 
-The block is **signed off**: `make signoff` at commit `ef6ea30` (run 5)
-rebuilt the layout, and the whole run of the installed `signoff` command on
-it gave `SIGNOFF PASS`, with the project's own checks passing on the same
-layout. Only SIGNOFF PASS from the `signoff` command counts as signed off.
+The block is **signed off**: `make signoff` rebuilt the layout of commit
+`ef6ea30` (run 5), and the whole run of the installed `signoff` command on
+it, with the configuration of commit `7c2a01a`, gave `SIGNOFF PASS` (29
+passed), with the project's own checks passing on the same layout. Only SIGNOFF PASS from the `signoff` command counts as signed off.
 One target of the plan that the command does not judge is missed: the
 placed cell count (see the open items). The RTL is frozen at its state of
 commit `95cdb11`, and the outline is fixed in the Makefile.
