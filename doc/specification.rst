@@ -696,7 +696,9 @@ Placed, no tree 60,284            about 52,500
 One lane comes nearest the planned 50,000 placed cells once the clock tree
 and hold repair are added, so the block is built with one lane. The final
 layout of one lane holds 58,602 cells, 17% over the plan, of which 5,893
-are hold cells (run 5 of the run table).
+are hold cells (run 5 of the run table). The sign-off limits hold the placed
+count under a ceiling of 100,000 cells, twice the estimate, because synthesis
+settings alone move the count by half.
 
 
 8.4 Floorplan

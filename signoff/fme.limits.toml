@@ -4,6 +4,9 @@
 
 kind  = "block"
 kit   = "asap7"
+
+# Ceiling of twice the estimate of about 50,000 placed cells, because
+# synthesis settings alone move the count by half
 cells = 100000
 
 [limits]
@@ -110,5 +113,16 @@ max    = 5.0
 
 # beat to match record, worst uncontended keypoint of any run
 [[goal]]
-figure = "bench_max_match_latency_cycles"
+figure = "bench_match_latency_cycles"
 max    = 20.0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# die of 364.50 x 121.50 um, three to one, from 50% starting utilization at
+# RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min    = 44250
+max    = 44300
