@@ -53,22 +53,25 @@ R9   medium   The size was set from synthesized cells and left out    ``SCORE_LA
 3 Second review
 ===============
 
-The cases of the second review are listed below with their outcome.
+The cases of the second review are listed below with their severity and
+outcome. As in section 2, a case is rated high when it stops the block or
+gives wrong results until a reset, and medium when it degrades a result or
+the block recovers on its own.
 
-==== ======================================================= ========================================================== ==================
-Item Failing case                                            Fix                                                        Covered by
-==== ======================================================= ========================================================== ==================
-S1   After a pan the prediction points 2.5 cells away. When  A frame with fewer than MIN_INLIERS inliers returns the    ``recovery``
-     the camera stops, too few matches are found to replace  prediction to the identity (specification 6.3).
-     it, and matching fails until reset.
-S2   At power-up the core loads a holding copy that was      After a fabric reset the holding copy is marked as         ``registers``
-     never written, and runs on random settings.             default and is loaded with the reset values before it
-                                                             answers the core (specification 7.3).
-S3   With four records in the best bin and slow growth, the  K counts only draws from the whole list                    ``stop_rule``
-     stop rule counts repeated draws of one sample as        (specification 5.6).
-     independent draws from the whole list.
-S4   A read right after a write returns the old value,       Read data is forwarded from the next state of the          ``registers``
-     including a stale APPLY_PENDING.                        registers (specification 7.1).
-S5   The outcome of a second APPLY during a pending          The second APPLY is remembered and sent after the first    ``registers``,
-     transfer was open.                                      transfer completes (specification 7.3).                    ``cdc_sweep``
-==== ======================================================= ========================================================== ==================
+==== ======== ======================================================= ========================================================== ==================
+Item Severity Failing case                                            Fix                                                        Covered by
+==== ======== ======================================================= ========================================================== ==================
+S1   high     After a pan the prediction points 2.5 cells away. When  A frame with fewer than MIN_INLIERS inliers returns the    ``recovery``
+              the camera stops, too few matches are found to replace  prediction to the identity (specification 6.3).
+              it, and matching fails until reset.
+S2   high     At power-up the core loads a holding copy that was      After a fabric reset the holding copy is marked as         ``registers``
+              never written, and runs on random settings.             default and is loaded with the reset values before it
+                                                                      answers the core (specification 7.3).
+S3   medium   With four records in the best bin and slow growth, the  K counts only draws from the whole list                    ``stop_rule``
+              stop rule counts repeated draws of one sample as        (specification 5.6).
+              independent draws from the whole list.
+S4   medium   A read right after a write returns the old value,       Read data is forwarded from the next state of the          ``registers``
+              including a stale APPLY_PENDING.                        registers (specification 7.1).
+S5   medium   The outcome of a second APPLY during a pending          The second APPLY is remembered and sent after the first    ``registers``,
+              transfer was open.                                      transfer completes (specification 7.3).                    ``cdc_sweep``
+==== ======== ======================================================= ========================================================== ==================
