@@ -2,9 +2,21 @@
 # layout_hooks.tcl         Steps of laypnr beyond OpenROAD's commands
 # ==============================================================================
 
-# Timing, repair and reports aim at what sign-off will read
+# Timing, repair and reports aim at what sign-off will read. Before the tree
+# the aim foretells the routed design; from the tree on, the design is timed
+# as sign-off times it, by the libraries' tables alone on grounded wires,
+# since its timer models no crosstalk.
 proc hook_after_constraints {} {
-    set_signoff_aim
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_signoff_aim -placed
+    } else {
+        set_signoff_aim
+    }
+}
+
+# Hold repair pads no end that meets the margin
+proc hook_hold_repair_options {} {
+    return {-hold_missed_only}
 }
 
 # Tracks that miss the cells' pins are moved into step with the rows
@@ -20,7 +32,7 @@ proc hook_global_placement_options {} {
 # Timing repair on extracted wires after the detailed route, which routes
 # and extracts again round by round
 proc hook_after_detailed_route {} {
-    repair_routed_timing -rounds 3 -hold_margin 2 \
+    repair_routed_timing -rounds 3 -hold_margin $::env(HOLD_MARGIN_PS) -hold_args {-hold_missed_only} \
         -extract_args [list -ext_model_file $::stack/rcx_patterns.rules]
 }
 
