@@ -20,7 +20,7 @@ export FINAL_DIR VIEWS_DIR
 CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
 
 $(STAMPS)/cts.sha: FORCE $(BUILD)/3_3_place.odb
-	$(call stamp,$(BUILD)/3_3_place.odb $(CTS_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS) $(HOLD_CELLS))
+	$(call stamp,$(BUILD)/3_3_place.odb $(CTS_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS) $(HOLD_CELLS) $(HOLD_MARGIN_PS))
 
 $(BUILD)/4_cts.odb: THREADS = 4
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
@@ -35,7 +35,7 @@ cts: $(BUILD)/4_cts.odb
 ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
 
 $(STAMPS)/route.sha: FORCE $(BUILD)/4_cts.odb
-	$(call stamp,$(BUILD)/4_cts.odb $(ROUTE_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS) $(HOLD_CELLS))
+	$(call stamp,$(BUILD)/4_cts.odb $(ROUTE_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS) $(HOLD_CELLS) $(HOLD_MARGIN_PS))
 
 # The detailed router takes eight threads
 $(BUILD)/5_route.odb: THREADS = 8
@@ -65,7 +65,7 @@ export ROUTED
 FINAL_SCRIPTS := flow/setup.tcl flow/final.tcl
 
 $(STAMPS)/final.sha: FORCE $(BUILD)/$(ROUTED).odb
-	$(call stamp,$(BUILD)/$(ROUTED).odb $(FINAL_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS) $(HOLD_CELLS))
+	$(call stamp,$(BUILD)/$(ROUTED).odb $(FINAL_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS) $(HOLD_CELLS) $(HOLD_MARGIN_PS))
 
 $(FINAL_DIR)/$(DESIGN).def: THREADS = 4
 $(FINAL_DIR)/$(DESIGN).def: $(STAMPS)/final.sha
@@ -73,6 +73,21 @@ $(FINAL_DIR)/$(DESIGN).def: $(STAMPS)/final.sha
 	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 final: $(FINAL_DIR)/$(DESIGN).def
+
+# Worst hold path of every endpoint in each mode and corner, with the hold
+# cells on it, for reading the hold repair by endpoint class
+CENSUS_DB   ?= $(BUILD)/6_final.odb
+CENSUS_SPEF ?= $(FINAL_DIR)/$(DESIGN)_ss.spef
+CENSUS_DIR  ?= $(REPORTS)/hold_census
+hold-census: THREADS = 2
+hold-census:
+	@mkdir -p $(CENSUS_DIR) && rm -f $(CENSUS_DIR)/*.tsv
+	for scene in func_ss func_ff shift_ss shift_ff; do \
+	    $(LAYOUT_ENV) CENSUS_DB=$(CENSUS_DB) CENSUS_SPEF=$(CENSUS_SPEF) CENSUS_MODE=$${scene%_*} \
+	        CENSUS_CORNER=$${scene#*_} CENSUS_OUT=$(CENSUS_DIR)/$$scene.tsv \
+	        $(RUN_LAYOUT) flow/hold_census.tcl > $(CENSUS_DIR)/$$scene.log 2>&1 & \
+	done; wait
+	python3 scripts/hold_census.py $(CENSUS_DIR) | tee $(CENSUS_DIR)/summary.txt
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -145,4 +160,4 @@ handoff: $(HANDOFF)
 update-handoff: $(HANDOFF)
 	cp $(HANDOFF) handoff/
 
-.PHONY: cts route final eco gds route-picture views handoff update-handoff
+.PHONY: cts route final eco gds route-picture views handoff update-handoff hold-census

@@ -286,6 +286,7 @@ detailed_placement
 
 set ::clock_tree_built 1
 read_modes
+run_hook after_constraints
 estimate_parasitics -placement
 
 set tree_report [open $reports/4_cts_tree.txt w]
@@ -312,9 +313,10 @@ foreach scene {func_ss func_ff shift_ss shift_ff} {
         > $reports/4_cts_hold_before_$scene.txt
 }
 
-# Hold is repaired at both corners and in both modes with a small margin
+# Hold is repaired at both corners and in both modes, only where an end
+# misses the margin
 free_hold_cells
-repair_timing -hold -hold_margin 2 -max_buffer_percent 30
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30 {*}[run_hook hold_repair_options]
 detailed_placement
 check_placement -verbose
 

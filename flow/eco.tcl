@@ -44,7 +44,7 @@ extract_parasitics -ext_model_file $stack/rcx_patterns.rules
 global_route -start_incremental
 repair_timing -setup -setup_margin 2
 free_hold_cells
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) {*}[run_hook hold_repair_options]
 detailed_placement
 
 dict for {name net} $marker_nets {

@@ -95,7 +95,7 @@ repair_design -slew_margin 20
 read_modes
 repair_timing -setup -setup_margin 5
 free_hold_cells
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) {*}[run_hook hold_repair_options]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
 
