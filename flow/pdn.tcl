@@ -43,7 +43,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # whole number of tracks from the first.
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.688  -offset 1.344 -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.376  -offset 2.688 -snap_to_grid
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.752 -offset 5.376 -snap_to_grid
+
+# The chip has no layer above M7, so its straps meet the block's on M7 at the
+# north and south edges. The M7 straps therefore run to the die's edges.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.752 -offset 5.376 -snap_to_grid \
+    -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
