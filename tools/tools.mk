@@ -65,6 +65,9 @@ TOOL_VERSIONS += eqcheck
 # Four-state reset check of the RTL
 RUN_XCHECK = tools/xcheck_sim.sh
 
+# Unit testbenches
+RUN_UNIT = tools/unit_sim.sh
+
 TOOL_VERSIONS += poppy
 
 # ------------------------------------------------------------------------------
