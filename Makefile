@@ -202,6 +202,15 @@ xcheck:
 	@mkdir -p $(BUILD)/checks
 	$(RUN_XCHECK) $(BUILD)/checks/xcheck $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
+# Unit testbenches: the FMA classes, FMA and reciprocal against the model,
+# and the model's own arithmetic
+UNIT_DIR   := $(BUILD)/checks/unit
+UNIT_MODEL := rtl/fme_pkg.sv model/fme_model_pkg.sv
+unit:
+	$(RUN_UNIT) $(UNIT_DIR) fme_fp32_fma_tb $(UNIT_MODEL) rtl/fme_solver_lzc.sv rtl/fme_fp32_fma.sv tb/unit/fme_fp32_fma_tb.sv
+	$(RUN_UNIT) $(UNIT_DIR) fme_fp32_tb $(UNIT_MODEL) rtl/fme_solver_lzc.sv rtl/fme_fp32_fma.sv rtl/fme_fp32_recip.sv tb/unit/fme_fp32_tb.sv
+	$(RUN_UNIT) $(UNIT_DIR) fme_model_check $(UNIT_MODEL) tb/unit/fme_model_check.sv
+
 # Scan shift through every chain of the scan netlist
 SCAN_NETLIST ?= $(BUILD)/3_3_place.v
 scan-shift: $(SCAN_NETLIST)
@@ -274,4 +283,4 @@ clean:
 include tools/tools.mk
 
 .PHONY: all stack synth floorplan place picture cts route gds views check-floorplan early ci clean \
-        xcheck scan-shift vt-share check-faults gds-layers clock-tree signoff layout-picture
+        xcheck scan-shift vt-share check-faults gds-layers clock-tree signoff layout-picture unit

@@ -78,7 +78,7 @@ module fme_fp32_tb;
       3: begin
         a = normal(80, 170);
         b = normal(80, 170);
-        c = fp32_neg(fp32_fma(a, b, 32'h8000_0000));
+        c = fp32_fma(a, b, 32'h8000_0000) ^ 32'h8000_0000;
         c[2:0] = 3'($urandom);
       end
       4: begin
