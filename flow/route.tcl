@@ -30,34 +30,51 @@ proc report_scenes {file} {
 # Every switching port meets a buffer or an inverter first: each input at
 # all its loads, each output at its driver. The repairs of the clock tree
 # step leave some inputs that feed logic and the two outputs gated by
-# core_rst_n without one.
+# core_rst_n without one. A repair buffer that already serves a port is kept
+# as its buffer, since a later repair may otherwise rebuild it into logic,
+# and the ports are checked again after the repairs at global route.
 set block [ord::get_db_block]
 set port_buffer_master BUFx4f_ASAP7_75t_R
 set clock_ports {core_clk ahb_hclk}
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
-        continue
-    }
-    set bare 0
-    foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        set sink [expr {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]}]
-        if {$sink && ![regexp {^(BUF|INV)} $master]} {
-            set bare 1
+
+proc buffer_ports {} {
+    set inserted {}
+    set kept {}
+    foreach bterm [$::block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $::clock_ports} {
+            continue
+        }
+        set bare 0
+        set buffers {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set sink [expr {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]}]
+            if {!$sink} {
+                continue
+            }
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend buffers [$inst getName]
+            } else {
+                set bare 1
+            }
+        }
+        if {$bare} {
+            set buffer [insert_buffer -buffer_cell $::port_buffer_master -net [$net getName] \
+                -buffer_name port_buffer -net_name port_net]
+            lappend inserted [$buffer getName]
+        } else {
+            lappend kept {*}$buffers
         }
     }
-    if {$bare} {
-        set buffer [insert_buffer -buffer_cell $port_buffer_master -net [$net getName] \
-            -buffer_name port_buffer -net_name port_net]
-        lappend port_buffers [$buffer getName]
+    if {[llength $inserted] || [llength $kept]} {
+        set_dont_touch [get_cells [concat $inserted $kept]]
     }
+    puts "Port buffers inserted: [llength $inserted], kept: [llength $kept]"
+    return [llength $inserted]
 }
 
-# Later repairs would take the new buffers out again
-set_dont_touch [get_cells $port_buffers]
-puts "Port buffers inserted: [llength $port_buffers]"
+buffer_ports
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -96,6 +113,7 @@ read_modes
 repair_timing -setup -setup_margin 5
 free_hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) {*}[run_hook hold_repair_options]
+buffer_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
 
