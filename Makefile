@@ -182,11 +182,11 @@ include flow/backend.mk
 # Placed design against the floorplan and scan targets
 # The same check then runs on a copy with two macro faults and must fail on
 # both of them
-BAD_FLOORPLAN := $(BUILD)/checks/faults/bad_floorplan.odb
+BAD_FLOORPLAN := $(BUILD)/checks/cases/bad_floorplan.odb
 check-floorplan: $(BUILD)/3_3_place.odb
 	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	@mkdir -p $(dir $(BAD_FLOORPLAN))
-	$(LAYOUT_ENV) BAD_DB=$(BAD_FLOORPLAN) $(RUN_LAYOUT) tests/faults/make_bad_floorplan.tcl > $(LOGS)/bad_floorplan.log 2>&1
+	$(LAYOUT_ENV) BAD_DB=$(BAD_FLOORPLAN) $(RUN_LAYOUT) tests/cases/make_bad_floorplan.tcl > $(LOGS)/bad_floorplan.log 2>&1
 	@if $(LAYOUT_ENV) CHECK_DB=$(BAD_FLOORPLAN) $(RUN_LAYOUT) flow/check_floorplan.tcl > $(LOGS)/check_bad_floorplan.log 2>&1; then \
 	    echo "floorplan check passed a bad floorplan, see $(LOGS)/check_bad_floorplan.log"; exit 1; fi
 	@grep -E "^FAIL  u_match_list.u_list1.u_macro flush" $(LOGS)/check_bad_floorplan.log
@@ -265,8 +265,71 @@ signoff: views handoff route-picture
 
 # Each of the project's own checks fails once on a bad input
 check-faults: $(STACK)
-	tests/faults/run.sh $(BUILD)/checks/faults
-	tests/faults/xcheck_lost_reset.sh $(BUILD)/checks/faults/xcheck
+	tests/cases/run.sh $(BUILD)/checks/cases
+	tests/cases/xcheck_lost_reset.sh $(BUILD)/checks/cases/xcheck
+	tests/cases/fma_sticky_mutant.sh $(BUILD)/checks/cases/fma
+
+# Hand-off SDC of each mode, read with only the kit's Liberty of one corner,
+# the hand-off netlist and SPEF: plain SDC, the same constraints as the mode's
+# own SDC, and port timing within a few ps of the last whole sign-off. The
+# same check then runs on a copy with two port faults and must fail on both.
+HANDOFF_CHECK  := $(BUILD)/checks/handoff_sdc
+SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/timing
+
+# The kit's clock gates time CLK to GCLK only when ENA or SE is low, so the
+# timer passes no edge through a gate that test_mode holds open in scan
+# shift and leaves its registers untimed. The check reads copies of the
+# sequential libraries without that condition, which is how sign-off times
+# those registers.
+gate_libs  = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_CHECK)/liberty/$(notdir $(lib)),$(lib)))
+GATE_LIBS := $(filter $(HANDOFF_CHECK)/liberty/%,$(call gate_libs,$(SLOW_LIBS) $(FAST_LIBS)))
+
+$(HANDOFF_CHECK)/liberty/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d}' $< > $@
+	@if cmp -s $< $@; then echo "no conditional clock gate arc found in $<"; exit 1; fi
+
+HANDOFF_STA = CHECK_SLOW_LIBS="$(call gate_libs,$(SLOW_LIBS))" CHECK_FAST_LIBS="$(call gate_libs,$(FAST_LIBS))" \
+              CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v CHECK_SPEF=$(HANDOFF_CHECK_SPEF) \
+              sta -no_init -no_splash -threads 1 -exit flow/check_handoff_sdc.tcl
+HANDOFF_CHECK_SPEF ?= $(HANDOFF_DIR)/$(DESIGN).spef
+
+check-handoff-sdc: $(HANDOFF_SDC) $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_CHECK_SPEF) $(GATE_LIBS)
+	@mkdir -p $(HANDOFF_CHECK) $(REPORTS)
+	for mode in func shift; do \
+	    CHECK_CORNER=SS CHECK_SDC=flow/constraints/$(DESIGN)_$$mode.sdc CHECK_TIMING=0 \
+	        CHECK_OUT=$(HANDOFF_CHECK)/$${mode}_source $(HANDOFF_STA) > $(HANDOFF_CHECK)/$${mode}_source.log 2>&1 & \
+	    for corner in SS FF; do \
+	        CHECK_CORNER=$$corner CHECK_SDC=$(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc \
+	            CHECK_OUT=$(HANDOFF_CHECK)/$${mode}_$$corner $(HANDOFF_STA) > $(HANDOFF_CHECK)/$${mode}_$$corner.log 2>&1 & \
+	    done; \
+	    wait; \
+	done
+	@failed=0; \
+	{ python3 scripts/check_handoff_sdc.py lint $(HANDOFF_SDC) || failed=1; \
+	  for mode in func shift; do \
+	      python3 scripts/check_handoff_sdc.py constraints --mode $$mode --source $(HANDOFF_CHECK)/$${mode}_source_read.sdc \
+	          --handoff $(HANDOFF_CHECK)/$${mode}_SS_read.sdc || failed=1; \
+	      for corner in SS FF; do \
+	          python3 scripts/check_handoff_sdc.py timing --mode $$mode --corner $$corner \
+	              --handoff $(HANDOFF_CHECK)/$${mode}_$$corner.tsv --log $(HANDOFF_CHECK)/$${mode}_$$corner.log \
+	              --signoff $(SIGNOFF_TIMING)/$$mode/$$corner/sta.tsv || failed=1; \
+	      done; \
+	  done; } > $(REPORTS)/handoff_sdc.txt 2>&1; \
+	cat $(REPORTS)/handoff_sdc.txt; \
+	echo $$failed > $(HANDOFF_CHECK)/failed
+	python3 tests/cases/make_bad_handoff_sdc.py --sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc --out $(HANDOFF_CHECK)/bad_func.sdc
+	CHECK_CORNER=SS CHECK_SDC=$(HANDOFF_CHECK)/bad_func.sdc CHECK_OUT=$(HANDOFF_CHECK)/bad_func_SS \
+	    $(HANDOFF_STA) > $(HANDOFF_CHECK)/bad_func_SS.log 2>&1
+	@if python3 scripts/check_handoff_sdc.py timing --mode func --corner SS --handoff $(HANDOFF_CHECK)/bad_func_SS.tsv \
+	        --log $(HANDOFF_CHECK)/bad_func_SS.log --signoff $(SIGNOFF_TIMING)/func/SS/sta.tsv \
+	        > $(HANDOFF_CHECK)/bad_func_SS.txt 2>&1; then \
+	    echo "hand-off SDC check passed a bad SDC, see $(HANDOFF_CHECK)/bad_func_SS.txt"; exit 1; fi
+	@grep -E "^func +SS +setup +port to port +core_rst_n to hom_valid .*FAIL" $(HANDOFF_CHECK)/bad_func_SS.txt
+	@grep -E "^func +SS +hold +input to register +hom_ready .*FAIL" $(HANDOFF_CHECK)/bad_func_SS.txt
+	@echo "hand-off SDC check fails on the bad SDC, as it must"
+	@if [ "$$(cat $(HANDOFF_CHECK)/failed)" != 0 ]; then \
+	    echo "hand-off SDC check failed, see $(REPORTS)/handoff_sdc.txt"; exit 1; fi
 
 # What continuous integration runs: the flow through placement, its checks,
 # the equivalence of the placed netlist and the early sign-off run
@@ -283,4 +346,4 @@ clean:
 include tools/tools.mk
 
 .PHONY: all stack synth floorplan place picture cts route gds views check-floorplan early ci clean \
-        xcheck scan-shift vt-share check-faults gds-layers clock-tree signoff layout-picture unit
+        xcheck scan-shift vt-share check-faults gds-layers clock-tree signoff layout-picture unit check-handoff-sdc

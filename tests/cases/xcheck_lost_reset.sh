@@ -6,7 +6,7 @@
 # Deliberate test bug: the output unit's valid flop loses its reset, so
 # hom_valid is unknown after reset and the four-state check must fail.
 set -uo pipefail
-work="${1:-build/checks/faults/xcheck}"
+work="${1:-build/checks/cases/xcheck}"
 mkdir -p "$work"
 sed 's/valid_q <= 1.b0;/valid_q <= valid_q;/' rtl/fme_output.sv > "$work/fme_output.sv"
 files=$(python3 -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if not f.endswith('fme_output.sv')))")

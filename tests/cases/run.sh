@@ -9,7 +9,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-work=$(realpath -m "${1:-build/checks/faults}")
+work=$(realpath -m "${1:-build/checks/cases}")
 simulator=${SCAN_SIMULATOR:-tools/scan_shift_sim.sh}
 cell_models=${CELL_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell}
 technology=${KLAYOUT_TECH:-$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt}
@@ -46,9 +46,9 @@ scan_shift() {
         --simulator "$simulator" --work "$work/$1"
 }
 
-python3 tests/faults/make_scan_netlist.py --out "$work/scan_good.v"
-python3 tests/faults/make_scan_netlist.py --out "$work/scan_cut.v" --cut 4
-python3 tests/faults/make_scan_netlist.py --out "$work/scan_closed_gate.v" --closed-gate
+python3 tests/cases/make_scan_netlist.py --out "$work/scan_good.v"
+python3 tests/cases/make_scan_netlist.py --out "$work/scan_cut.v" --cut 4
+python3 tests/cases/make_scan_netlist.py --out "$work/scan_closed_gate.v" --closed-gate
 
 expect pass scan_good        'scan shift: 8 passed, 0 failed' scan_shift scan_good
 expect fail scan_cut         'chain 4 .*fail: broken after chain4_flop0' scan_shift scan_cut
@@ -58,8 +58,8 @@ expect fail scan_closed_gate 'chain 2 .*fail: 96 of 96 bits wrong' scan_shift sc
 # Threshold flavours
 # ------------------------------------------------------------------------------
 
-python3 tests/faults/make_vt_netlist.py --out "$work/vt_at_limit.v" --slvt 5
-python3 tests/faults/make_vt_netlist.py --out "$work/vt_above_limit.v" --slvt 6
+python3 tests/cases/make_vt_netlist.py --out "$work/vt_at_limit.v" --slvt 5
+python3 tests/cases/make_vt_netlist.py --out "$work/vt_above_limit.v" --slvt 6
 
 expect pass vt_at_limit    'SLVT 25.0 % .*pass' python3 scripts/check_vt_share.py "$work/vt_at_limit.v"
 expect fail vt_above_limit 'SLVT 30.0 % is above' python3 scripts/check_vt_share.py "$work/vt_above_limit.v"
@@ -68,8 +68,8 @@ expect fail vt_above_limit 'SLVT 30.0 % is above' python3 scripts/check_vt_share
 # GDS layers
 # ------------------------------------------------------------------------------
 
-"$python_klayout" tests/faults/make_gds.py --out "$work/gds_good.gds"
-"$python_klayout" tests/faults/make_gds.py --out "$work/gds_m8.gds" --above-m7
+"$python_klayout" tests/cases/make_gds.py --out "$work/gds_good.gds"
+"$python_klayout" tests/cases/make_gds.py --out "$work/gds_m8.gds" --above-m7
 
 expect pass gds_good 'pass, no shape above M7' "$python_klayout" scripts/check_gds_layers.py "$work/gds_good.gds" --technology "$technology"
 expect fail gds_m8   '80/0 +M8 +1 +above M7' "$python_klayout" scripts/check_gds_layers.py "$work/gds_m8.gds" --technology "$technology"
@@ -85,7 +85,7 @@ cp "$work/clock_core_only.sdc" "$work/clock_both.sdc"
 printf 'create_clock -name ahb_hclk -period 2500 [get_ports ahb_hclk]\n' >> "$work/clock_both.sdc"
 
 FAULT_NETLIST="$work/scan_good.v" FAULT_DEF="$work/clock.def" \
-    openroad -no_init -no_splash -exit -threads 1 tests/faults/make_clock_def.tcl > "$work/clock_def.log" 2>&1
+    openroad -no_init -no_splash -exit -threads 1 tests/cases/make_clock_def.tcl > "$work/clock_def.log" 2>&1
 
 clock_tree() {
     CLOCK_DB="$work/clock.def" CLOCK_SDC="$work/$1.sdc" CLOCK_REPORT="$work/$1.txt" \
@@ -94,6 +94,34 @@ clock_tree() {
 
 expect pass clock_both      '^ahb_hclk +flops +4 ' clock_tree clock_both
 expect fail clock_core_only 'no clock reaches chain7_flop0/CLK' clock_tree clock_core_only
+
+# ------------------------------------------------------------------------------
+# Hand-off SDC
+# ------------------------------------------------------------------------------
+
+# A small SDC in the form that the timer writes, the same without its
+# reference pin, and the functional mode's own SDC, which sources a file and
+# keeps its budgets in Tcl variables
+cat > "$work/sdc_plain.sdc" << 'EOF'
+current_design fme
+create_clock -name core_clk -period 1111.0000 [get_ports {core_clk}]
+set_input_delay 500.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_output.valid_q$_DFF_P_/CLK}] [get_ports {hom_ready}]
+set_max_delay -ignore_clock_latency\
+    -from [get_clocks {core_clk}]\
+    -to [get_clocks {core_clk}] 1111.0000
+EOF
+sed 's/ -reference_pin \[get_pins {[^}]*}\]//' "$work/sdc_plain.sdc" > "$work/sdc_no_reference.sdc"
+
+expect pass sdc_plain        'pass .*: 0 lines that are not plain SDC' \
+    python3 scripts/check_handoff_sdc.py lint "$work/sdc_plain.sdc"
+expect fail sdc_source       'source is no SDC command' \
+    python3 scripts/check_handoff_sdc.py lint flow/constraints/fme_func.sdc
+expect pass sdc_same         'constraints func: pass' \
+    python3 scripts/check_handoff_sdc.py constraints --mode func \
+        --source "$work/sdc_plain.sdc" --handoff "$work/sdc_plain.sdc"
+expect fail sdc_no_reference 'with a reference pin +1 +0 +FAIL' \
+    python3 scripts/check_handoff_sdc.py constraints --mode func \
+        --source "$work/sdc_plain.sdc" --handoff "$work/sdc_no_reference.sdc"
 
 echo "faults: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
