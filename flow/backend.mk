@@ -89,6 +89,20 @@ hold-census:
 	done; wait
 	python3 scripts/hold_census.py $(CENSUS_DIR) | tee $(CENSUS_DIR)/summary.txt
 
+# Static drop of the final layout under the grid's sizing rule and under the
+# workload's power map of the last whole sign-off of the same layout
+IR_POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
+ir-drop: $(FINAL_DIR)/$(DESIGN).def
+	$(LAYOUT_ENV) POWER_TABLE=$(IR_POWER_TABLE) $(RUN_LAYOUT) flow/ir_drop.tcl 2>&1 | tee $(LOGS)/ir_drop.log
+
+# Slack of the reset feedthroughs to kp_tready and hom_valid in the flow's
+# own view, with the reference spread that the router's timer charges, beside
+# the last whole sign-off of the same layout
+timing-compare: THREADS = 4
+timing-compare: $(FINAL_DIR)/$(DESIGN).def
+	$(LAYOUT_ENV) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/func $(RUN_LAYOUT) flow/timing_compare.tcl \
+	    2>&1 | tee $(LOGS)/6_timing_compare.log
+
 # ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
@@ -188,4 +202,4 @@ handoff: $(HANDOFF_DIR)/SHA256SUMS
 update-handoff: $(HANDOFF_VIEWS)
 	cp $(HANDOFF_VIEWS) handoff/
 
-.PHONY: cts route final eco gds route-picture views handoff update-handoff hold-census
+.PHONY: cts route final eco gds route-picture views handoff update-handoff hold-census ir-drop timing-compare
