@@ -62,10 +62,11 @@ export DESIGN PLATFORM_DIR SLOW_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS DONT_USE_CE
 
 # A stage is redone when the content of its inputs or settings changes, not
 # their dates. Each stamp holds the sha256 of its inputs and is rewritten only
-# when that sum changes.
+# when that sum changes. Only the contents count, not the paths, so that a
+# build folder reached by another path is not built again.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
