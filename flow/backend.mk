@@ -184,13 +184,20 @@ $(HANDOFF_DIR)/%.sdc: $(VIEWS_DIR)/%.sdc
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(GDS)
 $(HANDOFF_DIR)/$(DESIGN).v: $(FINAL_DIR)/$(DESIGN).v
-$(HANDOFF_DIR)/$(DESIGN).spef: $(FINAL_DIR)/$(DESIGN)_ss.spef
 $(HANDOFF_DIR)/derive_stack.py: flow/derive_stack.py
 $(HANDOFF_DIR)/tech_7layer.lef: $(STACK)
-$(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef \
+$(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v \
 $(HANDOFF_DIR)/derive_stack.py $(HANDOFF_DIR)/tech_7layer.lef:
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# The SPEF is extracted again from the final DEF as sign-off extracts it, with
+# the kit's rules and via resistances. The flow's own parasitics, read with
+# the stack's trimmed rules and no via resistance, time the ports apart from
+# sign-off beyond the hand-off check's 5 ps.
+$(HANDOFF_DIR)/$(DESIGN).spef: $(FINAL_DIR)/$(DESIGN).def flow/handoff_spef.tcl $(STACK) $(PLATFORM_DIR)/rcx_patterns.rules
+	@mkdir -p $(HANDOFF_DIR)
+	SPEF_OUTPUT=$@ openroad -no_init -no_splash -threads 1 -exit flow/handoff_spef.tcl 2>&1 | tee $(LOGS)/7_handoff_spef.log
 
 $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
