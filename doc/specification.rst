@@ -385,6 +385,7 @@ FP32 rules:
   below 2^-126 is returned as zero of its sign.
 - A result too large for FP32 is infinity. Any operation with a NaN operand,
   and inf * 0 and inf - inf, give NaN.
+- An exact zero sum of nonzero terms is +0.
 - The reciprocal is correctly rounded. recip(0) is infinity.
 
 The solver follows these steps, first for the current points (quad c, from
@@ -693,12 +694,31 @@ Total           56,042            48,530
 Placed, no tree 60,284            about 52,500
 =============== ================= =================
 
-One lane comes nearest the planned 50,000 placed cells once the clock tree
-and hold repair are added, so the block is built with one lane. The final
-layout of one lane holds 58,602 cells, 17% over the plan, of which 5,893
-are hold cells (run 5 of the run table). The sign-off limits hold the placed
-count under a ceiling of 100,000 cells, twice the estimate, because synthesis
-settings alone move the count by half.
+One lane comes nearest the estimate of about 50,000 placed cells once the
+clock tree and hold repair are added, so the block is built with one lane.
+The planned size is the placed count of the final layout (run 7 of the run
+table), 52,902 cells, broken down below. The synthesized netlist holds
+47,930 cells, of which repair rebuilds or removes a few hundred. Taps and
+row-end cells are placed as well but are not counted as placed cells.
+
+=================== ========
+Origin              Cells
+=================== ========
+Synthesis           47,223
+Scan                173
+Clock tree          413
+Repair              4,576
+Hold cells          517
+Placed cells        52,902
+Taps and row ends   4,330
+=================== ========
+
+Repair holds the port buffers, the buffers and resized copies of timing and
+slew repair, and rebuilt logic. Most hold cells sit on the keypoint beat
+register, whose inputs have a minimum delay of zero (section 8.2). The
+sign-off limits hold the placed count under a ceiling of 100,000 cells,
+twice the estimate, because synthesis settings alone move the count by half.
+``scripts/cell_breakdown.py`` gives the breakdown from the final layout.
 
 
 8.4 Floorplan
@@ -737,9 +757,10 @@ section 3.
 The grid has rails on M1 and M2 and strap pairs on M5, M6 and M7. The M7
 straps are the block's VDD and VSS pins, where the chip's grid lands, and
 nothing is drawn above M7. The straps were sized by the static drop of the
-placed block at SS, 0.63 V, with about 105 mW (cells at a toggle rate of 0.1,
-macros by their Liberty), fed over all M7 straps, against the limit of 3%
-(18.9 mV). The chosen straps are listed below.
+placed block at SS, 0.63 V, fed over all M7 straps, against the limit of 3%
+(18.9 mV). The sizing rule toggles every net at a rate of 0.1 and takes the
+macros by their Liberty, which gives about 105 mW, of which about 85 mW is
+in the cells. The chosen straps are listed below.
 
 ===== ========== =========== ================== ===========================
 Layer Width (um) Pitch (um)  Tracks closed      Drop at this step
@@ -749,10 +770,25 @@ M6    0.288      5.38        12 of 84
 M7    0.544      10.75       20 of 168
 ===== ========== =========== ================== ===========================
 
-The drop follows the M5 straps, which collect the rails through via stacks
-from M2. The choice leaves 86% of the M6 tracks and 88% of the M7 tracks to
-the read buses and the query broadcast. Vias between M6 and M7 are drawn at a
-cut pitch the kit's spacing rule accepts.
+The drop follows the cells' current, which climbs from the M1 and M2 rails
+through via stacks to the M5 straps. The macros draw their current at their
+M4 pins under the M5 straps and move the worst drop little. The sizing rule
+draws about six times the cell power of the workload, so it bounds the drop
+and does not estimate it. The figure that holds for the chip's grid landing
+on the M7 straps is the drop at the workload's power, fed over all M7
+straps, which the whole sign-off reports: about 0.22% of 0.70 V on each
+rail (0.27% if the same current is drawn at 0.63 V). This is the block's own
+share of the chip's budget of 3%. The workload's power is about 60 mW at TT,
+three quarters of it in the macros with the fixed macro power of the
+sign-off limits. Analysed by the flow with the same power map, the layout of
+run 5 reads 1.39 mV at 0.70 V against sign-off's 1.52 mV, and 1.7% under the
+sizing rule (``make ir-drop``). Because the macros' power rests on their
+typical-only Liberty, these figures are estimates.
+
+The M7 straps run to the north and south die edges, where the chip's M7
+straps meet them. The choice leaves 86% of the M6 tracks and 88% of the M7
+tracks to the read buses and the query broadcast. Vias between M6 and M7 are
+drawn at a cut pitch the kit's spacing rule accepts.
 
 8.6 Clock plan
 --------------
@@ -763,7 +799,9 @@ clock pins are hung on the register tree one level above the flops, not on a
 separate macro tree, so they are clocked about 50 ps ahead of the flops that
 drive their inputs. The macros' inputs need 50 ps of hold at every corner
 with their typical-only Liberty, and the early clock pays for it from the
-setup slack of those paths instead of some 1,360 hold buffers.
+setup slack of those paths instead of some 1,360 hold buffers. Timed as
+sign-off times it, every macro input then meets hold without a hold cell,
+with at least 17.7 ps to spare (run 7).
 
 Clock gates stand on the query registers and candidate registers of the
 slices, the scorer's lanes and coefficient registers, the solver's register
