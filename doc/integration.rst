@@ -14,7 +14,7 @@ feature detector (north) and the warp engine (south) of one camera pipeline.
 It is laid out flat on ASAP7 with the seven-layer stack (M1 to M7) and is
 supplied over its M7 straps. Its function, ports and registers are given in
 the Shyok-FME specification and the fme interface specification. The figures
-in these notes come from the final layout of run 5 of the run table, unless
+in these notes come from the final layout of run 7 of the run table, unless
 a row says otherwise.
 
 The main figures of the block are listed below.
@@ -28,7 +28,7 @@ Metal               M1 to M7, no shape above M7
 Timing corners      SS 0.63 V 100 C, FF 0.77 V 0 C
 Clocks              ``core_clk`` 900 MHz, ``ahb_hclk`` 400 MHz, asynchronous
 Signal pins         700
-Cells               58,602 placed standard cells and eight SRAM macros (run 5)
+Cells               52,902 placed standard cells and eight SRAM macros (run 7)
 =================== =================================================================
 
 2 Abstract
@@ -158,8 +158,8 @@ files.
 Nothing is drawn above M7. Signals are routed on M2 to M7 and clocks on M4
 to M7, and the grid ends on the M7 straps. ``make gds-layers`` counts the
 shapes of the final GDS by layer and fails on any layer above M7 or on any
-layer that it cannot name. On run 5 it found none above M7 (25,427 M7
-shapes and 66 M7 pin shapes, the straps of section 2.2), and sign-off found
+layer that it cannot name. On run 7 it found none above M7 (17,103 M7
+shapes and 198 M7 pin shapes on the 66 straps of section 2.2), and sign-off found
 no net routed above M7.
 
 4 Timing
@@ -172,7 +172,7 @@ Each clock enters on one pin and drives one tree over the whole block. The
 core clock's tree also clocks the eight macros, one level above the flops,
 so the macros are clocked about 50 ps ahead of the flops that drive their
 inputs (Shyok-FME specification, section 8.6). The clocks are listed below
-with sign-off's insertion delays on the final layout of run 5, taken with
+with sign-off's insertion delays on the final layout of run 7, taken with
 extracted parasitics and 5% OCV. Each delay is the mean over the clock's
 flops, followed by the earliest and the latest flop. Macros and clock gates
 are not counted.
@@ -180,8 +180,8 @@ are not counted.
 ============ ============================ ======== ===== ======================== ========================
 Clock        Pin                          Period   Flops Insertion delay, SS (ps) Insertion delay, FF (ps)
 ============ ============================ ======== ===== ======================== ========================
-``core_clk`` north edge, M3, x 139.545 um 1.111 ns 9,342 290.0 (279.1 to 300.2)   184.3 (176.2 to 193.1)
-``ahb_hclk`` east edge, M6, y 20.752 um   2.5 ns   609   170.3 (167.3 to 173.4)   105.4 (102.5 to 107.7)
+``core_clk`` north edge, M3, x 139.545 um 1.111 ns 9,342 286.1 (275.2 to 294.3)   181.3 (173.8 to 188.7)
+``ahb_hclk`` east edge, M6, y 20.752 um   2.5 ns   609   169.8 (166.6 to 172.8)   105.0 (102.0 to 107.2)
 ============ ============================ ======== ===== ======================== ========================
 
 The registers that face the ports are held close to that mean, as listed
@@ -190,8 +190,8 @@ below for SS. Sign-off's limit is 5% of the period.
 ============ ============== ====================== =======
 Clock        Port registers Farthest from the mean Limit
 ============ ============== ====================== =======
-``core_clk`` 1,975          7.4 ps                 55.6 ps
-``ahb_hclk`` 373            3.1 ps                 125 ps
+``core_clk`` 1,975          7.0 ps                 55.6 ps
+``ahb_hclk`` 373            3.0 ps                 125 ps
 ============ ============== ====================== =======
 
 Both clocks run at 100 MHz in scan shift. Setup uncertainty is 35 ps and
@@ -205,8 +205,8 @@ tree to balance against.
 
 Every port budget counts from the mean arrival of its clock at the block's
 registers, because both neighbours abut. Each budget is referenced to the
-register whose clock arrival is nearest that mean (at SS in run 5, for
-``core_clk`` ``g_slice[3].u_slice.query[13]`` at 290.0 ps), and the hand-off
+register whose clock arrival is nearest that mean (at SS in run 7, for
+``core_clk`` ``u_scorer.cur_coef[108]`` at 286.1 ps), and the hand-off
 SDCs name such a register as a fixed reference pin. A budget holds
 at the chip level when the neighbour's register is clocked at that same
 mean arrival. The chip's tree must therefore balance the neighbours' port
@@ -240,12 +240,12 @@ mean arrival of its own domain's clock, with a load of 5 fF.
 ``core_rst_n`` gates ``kp_tready`` and ``hom_valid`` in one gate each, so
 the reset pin has a path to both outputs within one cycle. That path has
 1111 - 450 - 450 - 35 = 176 ps to ``kp_tready`` and 126 ps to
-``hom_valid`` inside the block, and it is the worst setup path of the block
-at sign-off (+37.9 ps at SS, run 5). The block's own final timing reads the
-path to ``hom_valid`` 72.7 ps more pessimistic (-34.8 ps in run 5). The
-Liberty views are written by the same timer from the same parasitics, and a
-chip check with them can show these two paths tighter than sign-off found
-them.
+``hom_valid`` inside the block, and sign-off gives it +40.1 ps at SS in
+run 7. The layout tool's timer reads it 48.8 ps more pessimistic (-8.7 ps),
+because it charges the spread between early and late clock arrival at the
+reference register, which sign-off's timer does not. The Liberty views are
+written by that timer, and a chip check with them can show these two paths
+tighter than sign-off found them.
 
 4.3 Clock-domain crossings
 --------------------------
@@ -272,7 +272,7 @@ status holding copy ``status_copy``               core to fabric  STAT registers
                                                                   the synchronized request
 ================================================= =============== ===========================================
 
-Sign-off found 316 crossings in run 5, all of them in these groups. Paths
+Sign-off found 316 crossings in run 7, all of them in these groups. Paths
 between the clocks are bounded to 1.111 ns without clock latency, for the
 data to settle before the synchronized level arrives, and hold is not
 checked between them. No scan chain crosses between the domains.
@@ -353,22 +353,23 @@ and is an estimate.
 ========================================= ==================================================
 Figure                                    Value
 ========================================= ==================================================
-Power at TT, workload (sign-off, run 5)   59.9 mW, of which 46.5 mW in the macros
-Standard cells alone                      13.4 mW, of which 0.09 mW leakage
+Power at TT, workload (sign-off, run 7)   59.5 mW, of which 46.5 mW in the macros
+Standard cells alone                      13.0 mW, of which 0.04 mW leakage
 Macros by their Liberty alone             20.5 mW, of which 1.03 mW leakage
 Static drop at TT 0.70 V, at the power    0.22 % on VDD and on VSS (1.51 mV and 1.52 mV)
-above (sign-off, run 5)
-Static drop at SS 0.63 V, about 106 mW,   2.25 % on VDD (14.2 mV), 2.17 % on VSS (13.6 mV)
-cells at a toggle rate of 0.1, macros by
-their Liberty (placement of run 5)
+above (sign-off, run 7)
+Static drop at SS 0.63 V, 109 mW, cells   1.44 % on VDD (9.06 mV), 1.45 % on VSS (9.11 mV)
+at a toggle rate of 0.1, macros by their
+Liberty (``make ir-drop``, run 7)
 ========================================= ==================================================
 
 Both drop analyses hold every M7 strap at the supply and measure the drop
 from the straps to the cells and macro pins. The chip's own drop from its
 supply to the straps adds to the block's. The block's limit of 3% per rail
 (18.9 mV at 0.63 V) is its own share of the chip's budget, and the chip's
-grid must hold the straps within the remainder. At the sizing condition the
-block uses 2.25% of the supply.
+grid must hold the straps within the remainder. The drop at the workload's
+power is the block's share; the sizing condition, with about six times the
+workload's cell power, bounds it.
 
 7 Test
 ======
@@ -379,7 +380,7 @@ one the ``ahb_hclk`` flops. No chain crosses a domain or ends on the first
 stage of a synchronizer. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, and the scan ports stand on the west edge.
 
-The chains of the final netlist of run 5 are listed below. The kit's scan
+The chains of the final netlist of run 7 are listed below. The kit's scan
 flops have an inverted output only. Data therefore invert at each stage,
 and repair has added inverter pairs on some chains. The last column gives the
 parity of all inversions from ``scan_in`` to ``scan_out``. A chain with odd
@@ -390,9 +391,9 @@ flops.
 Chain Input            Output            Clock        Flops Inversions Parity
 ===== ================ ================= ============ ===== ========== ======
 0     ``scan_in[0]``   ``scan_out[0]``   ``core_clk`` 1,334 1,334      even
-1     ``scan_in[1]``   ``scan_out[1]``   ``core_clk`` 1,335 1,335      odd
-2     ``scan_in[2]``   ``scan_out[2]``   ``core_clk`` 1,334 1,338      even
-3     ``scan_in[3]``   ``scan_out[3]``   ``core_clk`` 1,335 1,337      odd
+1     ``scan_in[1]``   ``scan_out[1]``   ``core_clk`` 1,335 1,353      odd
+2     ``scan_in[2]``   ``scan_out[2]``   ``core_clk`` 1,334 1,350      even
+3     ``scan_in[3]``   ``scan_out[3]``   ``core_clk`` 1,335 1,341      odd
 4     ``scan_in[4]``   ``scan_out[4]``   ``core_clk`` 1,334 1,338      even
 5     ``scan_in[5]``   ``scan_out[5]``   ``core_clk`` 1,335 1,335      odd
 6     ``scan_in[6]``   ``scan_out[6]``   ``core_clk`` 1,335 1,337      odd
@@ -403,9 +404,9 @@ Chain Input            Output            Clock        Flops Inversions Parity
 enables all clock gates and holds the macros' chip enables low. The macros
 are then idle, and the chains do not test them. Both are held at 1 in
 shift, at 100 MHz on both clocks, and at 0 in the functional mode. Only
-scan shift is a timed test mode, with a setup slack of +814 ps at SS in
-run 5. ``make scan-shift`` simulates a 96-bit pattern through each chain
-of the final netlist, and all eight passed on run 5. The order of the flops
+scan shift is a timed test mode, with a setup slack of +810 ps at SS in
+run 7. ``make scan-shift`` simulates a 96-bit pattern through each chain
+of the final netlist, and all eight passed on run 7. The order of the flops
 in each chain is written by the flow to
 ``build/fme/reports/scan_chains.tsv``.
 
@@ -432,11 +433,11 @@ View                    Built from                                       Checked
                         corner in each session
 ``fme.v``               the final database, without fill and tap cells   sign-off equivalence and gate-level testbench,
                                                                          ``make scan-shift``
-``fme.spef``            extraction of the final layout with the derived  read by the final timing and the Liberty views, while
-                        rules                                            sign-off extracts its own parasitics
-``fme_func.sdc``,       the timed final layout, with the port budgets    not checked on their own
-``fme_shift.sdc``       resolved to fixed references, so that they need
-                        no other file
+``fme.spef``            extraction of the final DEF with the kit's rules equal to sign-off's own extraction apart from its
+                        and via resistances (``flow/handoff_spef.tcl``)  date
+``fme_func.sdc``,       the timed final layout, with the port budgets    ``make check-handoff-sdc``: plain SDC, same commands
+``fme_shift.sdc``       resolved to fixed references, so that they need  as the mode's own, port timing within 5 ps of
+                        no other file (``flow/handoff_sdc.tcl``)         sign-off with only Liberty, netlist and SPEF
 ``derive_stack.py``,    ``flow/derive_stack.py`` and its output          sign-off, which reads the derived LEF for its layout
 ``tech_7layer.lef``                                                       checks
 ======================= ================================================ ======================================================
@@ -448,6 +449,13 @@ The views carry the following caveats:
   both modes.
 - The kit has one set of extraction rules. The SS and FF views read the
   same wire parasitics and differ only by their cells.
+- The SDCs hold times in ps and loads in fF. Their port delays count from
+  the named reference register's clock pin, which stands for the mean clock
+  arrival. Read in plain OpenSTA with the kit's Liberty, the registers
+  behind clock gates are untimed in scan shift, because the gates' clock
+  arcs carry a condition that fails once ``test_mode`` holds SE at 1. The
+  sequential libraries must be read without that condition, as
+  ``make check-handoff-sdc`` does.
 - The kit has no antenna rules, and no antenna check has been run on the
   block. Sign-off marks its antenna check as not applicable.
 - The kit has no layout of the SRAM macros. The GDS holds the eight macros
@@ -457,7 +465,7 @@ The views carry the following caveats:
 - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the pins of the cells and extracted no devices.
 - Sign-off's DRC ran the kit's deck on 97 of the 481 windows of the die in
-  run 5, and did not judge 80,019 markers in the 13 rules that stock blocks
+  run 7, and did not judge 77,032 markers in the 13 rules that stock blocks
   also break.
 - The netlist was proved equal to the synthesized netlist. Against the RTL,
   8,923 of 9,951 next states were proved and the rest were compared in 64

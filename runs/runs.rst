@@ -12,14 +12,17 @@ is at SS and FF. Area is standard-cell area without taps and fill. A dash
 means the stage was not reached; n/r means the figure was not recorded.
 Runs 3 to 5 give sign-off's figures (setup at SS, hold at the worst of
 SS, TT and FF, DRC beyond the stock markers). Run 3 failed four sign-off
-checks; runs 4 and 5 gave SIGNOFF PASS.
+checks; runs 4, 5 and 7 gave SIGNOFF PASS, and run 6 failed one item.
+Run 7 is release 1.0.
 
-=== ==================== ========== ======== ======== ======== ======== ====== ======== ========= ===============================
+=== ==================== ========== ======== ======== ======== ======== ====== ======== ========= ==============================================================
 Run Commit               Stage      WNS (ps) TNS (ps) Hold     Overflow DRC    Cells    Area um2  Record
-=== ==================== ========== ======== ======== ======== ======== ====== ======== ========= ===============================
+=== ==================== ========== ======== ======== ======== ======== ====== ======== ========= ==============================================================
 1   95cdb11 (2 lanes)    placement  +0.9     0        --       --       --     61,076   9,510     ``01_first_synthesis.rst``
 2   6445c37 (1 lane)     placement  +3.2     0        --       --       --     51,644   8,168     ``02_placement.rst``
 3   61fb620 (1 lane)     sign-off   +41.0    0        +10.8    0        0      59,442   n/r       ``03_clock_tree_and_route.rst``
 4   6ff659e (1 lane)     sign-off   +38.0    0        +10.5    0        0      59,432   8,969     ``04_signoff_pass.rst``
 5   ef6ea30 (1 lane)     sign-off   +37.9    0        +10.6    0        0      58,602   8,781     ``05_hold_delay_cells.rst``
-=== ==================== ========== ======== ======== ======== ======== ====== ======== ========= ===============================
+6   738d9b8 (1 lane)     sign-off   +19.5    0        +4.1     0        0      52,845   8,379     ``06_hold_repair.rst``
+7   4d6eeda (1 lane)     sign-off   +22.7    0        +3.3     0        0      52,902   8,384     ``06_hold_repair.rst``, ``07_correlation.rst``, ``08_release.rst``
+=== ==================== ========== ======== ======== ======== ======== ====== ======== ========= ==============================================================

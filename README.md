@@ -12,7 +12,7 @@ seven-layer stack (M1 to M7) at 900 MHz.
 
 ![Unit map of the final layout](doc/fme_layout.png)
 
-The picture is the final layout of run 5 (north up), drawn from its DEF by
+The picture is the final layout of run 7 (north up), drawn from its DEF by
 `make layout-picture`: SRAM macros in dark grey, the Hamming slices in light
 blue beside their banks, the ingest in orange, match select and position
 store in green, match list and sampler in yellow, the solver in vermilion,
@@ -20,60 +20,97 @@ the scorer in pink, the output in blue, the configuration logic in lavender,
 and cells that carry no unit's name (flattened glue, repair and hold
 buffers) in mid grey.
 
+## Release 1.0
+
+Release 1.0 is the layout of run 7, built from commit `5c71e78`.
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with
+an empty build folder rebuilt every stage, wrote the same final DEF byte for
+byte as the recorded run (SHA-256 `7f6eb08ee902...`), and gave
+
+    SIGNOFF PASS fme: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with every own check passing. The flow took about 15 minutes and the
+whole sign-off with the own checks 32 minutes (`runs/08_release.rst`). Only SIGNOFF PASS
+from the installed `signoff` command counts as signed off.
+
+The hand-off views are built by `make handoff` into `build/fme/handoff/`
+with their SHA-256 sums: GDS, LEF abstract, Liberty at SS and FF, the
+scan-inserted netlist, SPEF, the SDC of each mode with every port budget
+resolved, the stack derivation script and the derived technology LEF. The
+LEF and Liberty are also committed in `handoff/`. How to place, supply, time
+and test the block is in `doc/integration.rst`.
+
+Sign-off reported four checks as not applicable:
+
+| Check | Reason |
+|---|---|
+| `frozen` | the configuration freezes no file, so nothing is held against a frozen copy |
+| `antenna` | the ASAP7 kit has no antenna rules |
+| `levels` | no macro is a hardened block with a GDS and no netlist, so there is one level |
+| `faults` | no fault is listed for the run; the project's own checks are held to their bad inputs by `make check-faults` |
+
+In the recording run `record` is not applicable too, because that run
+writes `runs/signoff.csv` instead of comparing with it.
+
 ## Status
 
-The block is **signed off**: `make signoff` rebuilt the layout of commit
-`ef6ea30` (run 5), and the whole run of the installed `signoff` command on
-it, with the configuration of commit `7c2a01a`, gave `SIGNOFF PASS` (29
-passed), with the project's own checks passing on the same layout. Only SIGNOFF PASS from the `signoff` command counts as signed off.
-One target of the plan that the command does not judge is missed: the
-placed cell count (see the open items). The RTL is frozen at its state of
-commit `95cdb11`, and the outline is fixed in the Makefile.
-`runs/05_hold_delay_cells.rst` holds the run record and excerpts of the
-sign-off report, and `runs/signoff.csv` holds its figures.
+The block is **signed off** and released. The whole sign-off of the layout
+of run 7 gave `SIGNOFF PASS` with an empty `signoff/pending`, recorded in
+`runs/signoff.csv`, and the release run above passed on the same layout.
+The RTL is frozen at its state of commit `95cdb11`, and the outline is
+fixed in the Makefile.
 
-The table gives the targets against the measured results of run 5 (layout
-of commit `ef6ea30`); the source column names the report.
+The table gives the targets against the measured results of run 7; the
+source column names the report.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +37.9 ps worst slack (port `hom_valid`), +121 ps register to register | sign-off slack |
-| Hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +10.6 ps worst (FF, scan path) | sign-off slack |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +22.7 ps worst slack (register to register), +40.1 ps at the ports | sign-off slack |
+| Hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +3.3 ps worst (FF, scan input), +15.2 ps at SS | sign-off slack |
 | Fabric clock | 2.5 ns | met in both modes | sign-off slack |
-| Scan shift mode, setup and hold | 0 ps | +814 ps setup, +10.6 ps hold | sign-off slack |
+| Scan shift mode, setup and hold | 0 ps | +810 ps setup, +3.3 ps hold | sign-off slack |
 | Sustained keypoint interval | at most 5.0 cycles | 4.998 cycles | sign-off bench, workload |
 | Beat to match record, uncontended | at most 20 cycles | 17 cycles | sign-off bench, all runs |
-| Placed cells | about 50,000 | **58,602**, 17% over (47,930 after synthesis, 5,893 hold cells) | sign-off report |
-| Outline | 3:1 | core 358.02 x 119.34 um, die 364.50 x 121.50 um | sign-off report |
-| Starting / final utilization | 50% | 49.5% / 53.6% | floorplan check / sign-off report |
-| SLVT share | at most 25% | 13.4% of the final cells | `make vt-share` |
-| Clock latency and skew, core_clk at SS | port registers within 55.6 ps | 290 ps latency, 21.1 ps skew, 7.4 ps at port registers | sign-off clocks |
+| Placed cells | about 50,000 estimated; 52,902 planned in specification section 8.3 | 52,902 (47,930 after synthesis, 517 hold cells); limit 100,000 | sign-off report, `scripts/cell_breakdown.py` |
+| Outline | 3:1, die 44,250 to 44,300 um2 | core 358.02 x 119.34 um, die 364.50 x 121.50 um (44,287 um2) | sign-off report |
+| Starting / final utilization | 50% | 49.5% / 52.6% | floorplan check / sign-off report |
+| SLVT share | at most 25% | 4.7% of the final cells | `make vt-share` |
+| Clock latency and skew, core_clk at SS | port registers within 55.6 ps | 286 ps latency, 19.1 ps skew, 7.0 ps at port registers | sign-off clocks |
 | Static IR drop | at most 3% per rail | 0.22% VDD and VSS (fed over the M7 straps) | sign-off ir |
-| Power, workload at TT | reported | 59.9 mW (46.5 mW in the macros) | sign-off power |
+| Power, workload at TT | reported | 59.5 mW (46.5 mW in the macros) | sign-off power |
 | DRC, LVS, routing | clean | 0 violations beyond the stock markers, LVS clean, 0 router violations | sign-off drc, lvs, routing |
 | Line and branch coverage | at least 90% | 99.7% lines, 99.3% branches | sign-off coverage |
 | Mutants caught | at least 85%, 70% in control | 30 of 30, 20 of 20 | sign-off mutants |
 | Equivalence, final netlist to synthesis and RTL | equivalent | proved to the synthesized netlist; to the RTL, outputs, clocks, resets and macro inputs proved, 8,923 of 9,951 next states proved and the rest compared in 64 random runs | sign-off equiv, rtl |
+| FP32 FMA unit tests | sticky bit decides more than one case | 240,049 operations in 13 classes; the sticky bit alone decides 5,053 cases with the addend below the product and 4,998 with the product below the addend | `make unit` |
 | Scan chains | 8, by location | 8 of 8 shift correctly on the final netlist | `make scan-shift` |
 | Shapes above M7 | none | none | `make gds-layers` |
-| Hand-off views | equal to the layout's | LEF and Liberty (SS, FF) equal to the rebuilt ones | sign-off rebuilt |
+| Hand-off views | equal to the layout's, self-contained | LEF and Liberty equal to the rebuilt ones; both SDCs plain and within 5 ps of sign-off at the ports | sign-off rebuilt, `make check-handoff-sdc` |
 
 Figures that involve the SRAM macros rest on their typical-only Liberty and
-are estimates.
+are estimates. `runs/06_hold_repair.rst` explains the hold cells and
+`runs/07_correlation.rst` the flow's drop, port timing and hand-off
+parasitics against sign-off's.
 
 ### Open items
 
-- The placed count, 58,602, is 17% over the planned about 50,000 cells
-  (`signoff/pending`, `placed_cells`). The excess is hold cells on the
-  keypoint inputs, whose minimum input delay is 0, on short scan paths and
-  at the early-clocked macro inputs, and repair buffers.
-- The limits file plans 100,000 cells, where the specification plans about
-  50,000 (section 8.3); `signoff/pending` lists it (`planned_size`), and
-  the block is held to the specification's figure by its own count.
 - The kit has one set of extraction rules, so the slow and fast corners read
   the same wire parasitics.
-- The flow's own routed timing reads 60 to 80 ps more pessimistic than
-  sign-off's on the reset-gated ports `kp_tready` and `hom_valid`.
+- The router's timer charges the spread between early and late clock
+  arrival at a port's reference register on port paths (47 ps at SS), which
+  sign-off's timer does not. The flow's own port slack reads that much
+  lower; `make timing-compare` shows both, and they agree within 1.6 ps once
+  the spread is added back.
+- The flow's own extraction, used by its repairs and reports, reads about
+  4.5% more net capacitance than sign-off's, partly because the stack
+  derivation's rewrite of the extraction rules changes more than the
+  removed layers. The hand-off SPEF is extracted as sign-off extracts.
+- The worst hold slack at sign-off, +3.3 ps, lies under the repair's margin
+  of 5 ps that is kept for the chip's flat timing.
+- Sign-off's RTL check proves 8,923 of 9,951 next states, and compares the
+  rest in random runs.
+- DRC ran on 97 of the die's 481 windows, as the sign-off command draws
+  them.
 
 ## Layout of the repository
 
@@ -82,13 +119,13 @@ are estimates.
 | `rtl/` | SystemVerilog RTL, one module per file; `fme.sv` is the top |
 | `model/` | bit-exact reference model (SystemVerilog package) |
 | `tb/` | top-level testbench, macro models, unit testbenches |
-| `doc/` | specification, interface specification, design review record |
+| `doc/` | specification, interface specification, integration notes, design review record |
 | `flow/` | constraints, stack derivation, floorplan, grid, scan, placement, clock tree, routing and views |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and the solver schedule generator |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `runs/` | table of flow runs and a record of each run that decided something |
-| `tests/` | the four-state reset check and the bad inputs that each own check must fail on |
+| `tests/` | generators of the bad inputs of the project's own checks (`cases/`), and the four-state reset testbench (`xcheck/`) |
 | `handoff/` | LEF abstract and Liberty views of the final layout, generated by `make views handoff` |
 
 ## Building and checking
@@ -100,9 +137,12 @@ sign-off command `signoff`, and the tools listed in `tools/README.rst`.
 |---|---|
 | `make place` | synthesis, stack derivation, floorplan, grid, scan and placement into `build/fme/` |
 | `make equivalence` | equivalence of the placed scan netlist with the RTL |
-| `make check-floorplan scan-shift vt-share xcheck` | the project's own checks |
+| `make check-floorplan scan-shift vt-share xcheck unit` | the project's own checks and the unit testbenches |
+| `make check-faults` | each own check on its bad input, which it must fail |
 | `make cts route final gds views` | clock tree, routing, final layout, GDS and hand-off views |
-| `make handoff` | copies of the abstract and timing views for `handoff/` |
+| `make handoff` | every hand-off view in `build/fme/handoff/` with SHA256SUMS; `make update-handoff` renews the committed LEF and Liberty |
+| `make check-handoff-sdc` | hand-off SDC read with only Liberty, netlist and SPEF, against the mode's SDC and sign-off's port timing |
+| `make hold-census timing-compare ir-drop` | hold cells by endpoint class, port timing and static drop beside sign-off's |
 | `make gds-layers clock-tree` | layers of the GDS, clock tree report of the final layout |
 | `make layout-picture` | the unit map above, from the final DEF |
 | `make signoff` | every stage to the GDS and views, the whole sign-off, then the project's own checks on the final layout |
@@ -113,12 +153,16 @@ sign-off command `signoff`, and the tools listed in `tools/README.rst`.
 
 ## Hand-off views
 
-`handoff/` holds the views that chip integration reads, generated by
-`make views handoff` from the final layout: the LEF abstract on the
-seven-layer stack (every layer up to M7 blocked, supply pins on the M7
-straps) and the Liberty timing views at SS and FF, each written in a session
-with only its own corner loaded and from the functional SDC without its
-driving cells. Sign-off holds them equal to the views of the layout that it
-checks (`rebuilt`). The netlist, the SPEF, the GDS and the SDCs are built
-into `build/fme/final/` and `build/fme/views/` by the same command, and are
-not committed because of their size.
+`handoff/` holds the LEF abstract on the seven-layer stack (every layer up
+to M7 blocked, supply pins on the M7 straps, which run from edge to edge)
+and the Liberty timing views at SS and FF, each written in a session with
+only its own corner loaded and from the functional SDC without its driving
+cells. Sign-off holds them equal to the views of the layout that it checks
+(`rebuilt`). `make handoff` gathers them with the GDS, the scan netlist,
+the SPEF, the SDC of each mode, the stack derivation script and the derived
+technology LEF in `build/fme/handoff/`. The SDCs are written by the layout
+tool on the final layout with every port budget resolved to a value and a
+reference pin, so they need no other file. The SPEF is extracted from the
+final DEF as sign-off extracts it. The GDS, netlist and SPEF are not
+committed because of their size. `doc/integration.rst` gives the abstract,
+the timing, resets, power and test of the block for integration.
