@@ -45,26 +45,26 @@ and for more than its misses, for four causes.
 Causes
 ------
 
-**The router's aim.** The router's sign-off aim, which the flow set after
-every reading of the constraints, adds what it expects crosstalk and
-slower tables to take: early edges come sooner and late data later. The
-sign-off timer models neither, and on the run-5 layout the aim read hold
-12 ps (scan inputs) to 41 ps (macro inputs) worse than sign-off. From the
-clock tree on, the aim now takes the libraries' tables on grounded wires
-(``set_signoff_aim -placed``, in the layout hooks), which read the same
-figures as sign-off to 0.6 ps. Before the tree it still foretells the
-routed design, so that placement is unchanged.
+**The router's estimate.** The router's estimate of sign-off, which the
+flow set after every reading of the constraints, adds what it expects
+crosstalk and slower tables to take: early edges come sooner and late data
+later. The sign-off timer models neither, and on the run-5 layout the
+estimate read hold 12 ps (scan inputs) to 41 ps (macro inputs) worse than
+sign-off. From the clock tree on, the layout hooks now set the estimate to
+the libraries' tables on grounded wires, which read the same figures as
+sign-off to 0.6 ps. Before the tree it still foretells the routed design,
+so that placement is unchanged.
 
 **Padding of ends that meet.** By default the router's hold repair also
 pads ends that meet hold narrowly. At global route in run 5 it found 11
 ends under the margin and inserted 1,954 hold cells, 1,070 of them on scan
-inputs. A trial with the new aim alone still inserted 840 cells at global
+inputs. A trial with the new estimate alone still inserted 840 cells at global
 route for 12 ends, on scan inputs whose slack in sign-off's view was 4.6
 ps and more (median 13.1 ps). Every hold repair now pads no end that meets
 its margin.
 
 **Placement estimates against routed wires.** The repair at the tree works
-on placement estimates. There, in a trial build with the new aim, the
+on placement estimates. There, in a trial build with the new estimate, the
 keypoint beat register read -15.6 ps on the mean without hold cells, while
 on the routed layout its cells cover a need of 6.8 ps on the mean. One
 delay cell is the smallest repair, so this class keeps about one cell a
@@ -94,7 +94,7 @@ Three further candidates were read and found to add no cells:
 Result
 ------
 
-Run 6 changed the aim from the tree on, the padding and the margin, and
+Run 6 changed the estimate from the tree on, the padding and the margin, and
 ran the M7 straps to the die edges. The RTL, the netlist and the placement
 are those of run 5. Its whole sign-off failed one item: a repair buffer
 that served ``hom_valid`` as its port buffer had been rebuilt into the
@@ -130,7 +130,7 @@ Leakage, TT                    1.118 mW       1.071 mW
 The hold cells by stage were 3,802, 1,954 and 137 in run 5 (tree, global
 route, after routing) and 451, 50 and 16 in run 7. Of the 517 in run 7, 220
 are HB1, 61 HB2, 52 HB3, 148 HB4 and 36 buffers. The setup margin shrank
-because the repairs no longer work against the aim's slower reading: the
+because the repairs no longer work against the estimate's slower reading: the
 register paths now close at the repair's own margin, and the worst,
 ``u_scorer.g_one.macro_pipe[1]`` to ``u_scorer.g_lane[0].u_lane.u_x1[37]``,
 keeps 22.7 ps. The worst hold, 3.3 ps at FF on a scan input, lies 1.7 ps

@@ -49,7 +49,7 @@ The flow's routed timing read ``core_rst_n`` to ``hom_valid`` 72 ps worse
 than sign-off at SS on run 5 (-34.8 ps against +37.9 ps). Three causes add
 up:
 
-- The router's sign-off aim slowed the data path by about 23 ps. From the
+- The router's estimate of sign-off slowed the data path by about 23 ps. From the
   clock tree on, the flow now times with the libraries' tables, as sign-off
   does (run 6).
 - The port budgets count from a reference register's clock arrival. The
