@@ -71,6 +71,11 @@ $(FINAL_DIR)/$(DESIGN).def: THREADS = 4
 $(FINAL_DIR)/$(DESIGN).def: $(STAMPS)/final.sha
 	@mkdir -p $(FINAL_DIR)
 	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+	EXTRACT_TECH_LEF=$(STACK) EXTRACT_RULES=$(STACK_DIR)/rcx_patterns.rules EXTRACT_LAYER_RC=$(STACK_DIR)/setRC.tcl \
+	    EXTRACT_DEF=$(FINAL_DIR)/$(DESIGN).def SPEF_OUTPUT=$(FINAL_DIR)/$(DESIGN)_ss.spef $(EXTRACT) \
+	    2>&1 | tee $(LOGS)/6_extract.log
+	cp $(FINAL_DIR)/$(DESIGN)_ss.spef $(FINAL_DIR)/$(DESIGN)_ff.spef
+	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/final_report.tcl 2>&1 | tee $(LOGS)/6_final_report.log
 
 final: $(FINAL_DIR)/$(DESIGN).def
 
@@ -95,13 +100,22 @@ IR_POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
 ir-drop: $(FINAL_DIR)/$(DESIGN).def
 	$(LAYOUT_ENV) POWER_TABLE=$(IR_POWER_TABLE) $(RUN_LAYOUT) flow/ir_drop.tcl 2>&1 | tee $(LOGS)/ir_drop.log
 
-# Slack of the reset feedthroughs to kp_tready and hom_valid in the flow's
-# own view, with the reference spread that the router's timer charges, beside
-# the last whole sign-off of the same layout
-timing-compare: THREADS = 4
+# Slack of sign-off's worst register and port endpoints of each mode, setup
+# at SS and hold at FF, in the flow's own view of the final step beside the
+# last whole sign-off of the same layout. Port endpoints also get the spread
+# that the router's timer charges at their reference register. The report
+# fails on an endpoint that the flow lacks, never on a difference.
+COMPARE_TABLE := $(REPORTS)/timing_compare_flow.tsv
+timing-compare: THREADS = 2
 timing-compare: $(FINAL_DIR)/$(DESIGN).def
-	$(LAYOUT_ENV) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/func $(RUN_LAYOUT) flow/timing_compare.tcl \
-	    2>&1 | tee $(LOGS)/6_timing_compare.log
+	@mkdir -p $(LOGS) $(REPORTS) && rm -f $(COMPARE_TABLE)
+	for corner in ss ff; do \
+	    $(LAYOUT_ENV) COMPARE_CORNER=$$corner COMPARE_TABLE=$(COMPARE_TABLE:.tsv=_$$corner.tsv) \
+	        $(RUN_LAYOUT) flow/timing_compare.tcl > $(LOGS)/6_timing_compare_$$corner.log 2>&1 & \
+	done; wait
+	{ head -n -1 $(COMPARE_TABLE:.tsv=_ss.tsv) && tail -n +2 $(COMPARE_TABLE:.tsv=_ff.tsv); } > $(COMPARE_TABLE)
+	python3 scripts/timing_compare.py --flow $(COMPARE_TABLE) --signoff $(SIGNOFF_TIMING) \
+	    --summary $(REPORTS)/timing_compare.txt | tee $(REPORTS)/timing_compare_endpoints.txt
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -191,13 +205,42 @@ $(HANDOFF_DIR)/derive_stack.py $(HANDOFF_DIR)/tech_7layer.lef:
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# The SPEF is extracted again from the final DEF as sign-off extracts it, with
-# the kit's rules and via resistances. The flow's own parasitics, read with
-# the stack's trimmed rules and no via resistance, time the ports apart from
-# sign-off beyond the hand-off check's 5 ps.
-$(HANDOFF_DIR)/$(DESIGN).spef: $(FINAL_DIR)/$(DESIGN).def flow/handoff_spef.tcl $(STACK) $(PLATFORM_DIR)/rcx_patterns.rules
+# The final SPEF is extracted by OpenROAD, as sign-off extracts it, with the
+# stack's rules and via resistances
+EXTRACT = CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" openroad -no_init -no_splash -threads 1 -exit flow/extract_def.tcl
+
+$(HANDOFF_DIR)/$(DESIGN).spef: $(FINAL_DIR)/$(DESIGN).def
 	@mkdir -p $(HANDOFF_DIR)
-	SPEF_OUTPUT=$@ openroad -no_init -no_splash -threads 1 -exit flow/handoff_spef.tcl 2>&1 | tee $(LOGS)/7_handoff_spef.log
+	cp $(FINAL_DIR)/$(DESIGN)_ss.spef $@
+
+# The final DEF extracted with the stack's rules on the stack, and with the
+# kit's rules on the kit's nine-metal technology, must give the same
+# resistance and capacitance. The kit's rules read on the seven-metal
+# technology index the wrong tables, and the same comparison must fail on
+# that reading. The DEF's clock rule gets entries for M8 and M9, which the
+# kit's technology asks of every non-default rule.
+STACK_RC     := $(BUILD)/checks/stack_rc
+KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+check-stack-rc: $(FINAL_DIR)/$(DESIGN).def flow/extract_def.tcl $(STACK)
+	@mkdir -p $(STACK_RC) $(REPORTS)
+	sed -E '/^NONDEFAULTRULES/,/^END NONDEFAULTRULES/s/^( +)\+ LAYER M7 WIDTH ([0-9]+) SPACING ([0-9]+)$$/&\n\1+ LAYER M8 WIDTH \2 SPACING \3\n\1+ LAYER M9 WIDTH \2 SPACING \3/' \
+	    $< > $(STACK_RC)/kit_stack.def
+	@grep -q '+ LAYER M9 WIDTH' $(STACK_RC)/kit_stack.def || { echo "no clock rule entry added for the kit's stack"; exit 1; }
+	EXTRACT_TECH_LEF=$(STACK) EXTRACT_RULES=$(STACK_DIR)/rcx_patterns.rules EXTRACT_LAYER_RC=$(STACK_DIR)/setRC.tcl \
+	    EXTRACT_DEF=$< SPEF_OUTPUT=$(STACK_RC)/stack.spef $(EXTRACT) > $(STACK_RC)/stack.log 2>&1 & \
+	EXTRACT_TECH_LEF=$(KIT_TECH_LEF) EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_LAYER_RC=$(PLATFORM_DIR)/setRC.tcl \
+	    EXTRACT_DEF=$(STACK_RC)/kit_stack.def SPEF_OUTPUT=$(STACK_RC)/kit.spef $(EXTRACT) > $(STACK_RC)/kit.log 2>&1 & \
+	EXTRACT_TECH_LEF=$(STACK) EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_LAYER_RC=$(STACK_DIR)/setRC.tcl \
+	    EXTRACT_DEF=$< SPEF_OUTPUT=$(STACK_RC)/kit_rules_on_stack.spef $(EXTRACT) > $(STACK_RC)/kit_rules_on_stack.log 2>&1 & \
+	wait
+	python3 scripts/compare_spef.py --reference $(STACK_RC)/kit.spef --spef $(STACK_RC)/stack.spef --def $< \
+	    --label "stack's rules on the stack" | tee $(REPORTS)/stack_rc.txt
+	@if python3 scripts/compare_spef.py --reference $(STACK_RC)/kit.spef --spef $(STACK_RC)/kit_rules_on_stack.spef \
+	        --label "kit's rules on the stack" > $(STACK_RC)/kit_rules_on_stack.txt 2>&1; then \
+	    echo "the comparison passed the kit's rules on the stack, see $(STACK_RC)/kit_rules_on_stack.txt"; exit 1; fi
+	@grep -E "^FAIL" $(STACK_RC)/kit_rules_on_stack.txt
+	@echo "the comparison fails on the kit's rules read on the stack, as it must"
 
 $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS

@@ -96,10 +96,11 @@ def derive_rcx(source, target, removed):
 
     M7 becomes the top metal, so its UNDER and DIAGUNDER sections keep their
     headers with no widths, and its OVERUNDER section goes, as the kit writes
-    its own top metal.
+    its own top metal. The layer count follows, because the extractor indexes
+    the tables of a wire between two metals by it.
     """
     header = re.compile(r"^Metal\s+(\d+)\s+(RESOVER|OVER|UNDER|DIAGUNDER|OVERUNDER)\s*$")
-    table = re.compile(r"^Metal\s+(\d+)\s+(?:RESOVER|OVER|UNDER|DIAGUNDER)\s+(\d+)(?:\s+UNDER\s+(\d+))?\s*$")
+    table = re.compile(r"^Metal\s+(\d+)\s+(RESOVER|OVER|UNDER|DIAGUNDER)\s+(\d+)(?:\s+UNDER\s+(\d+))?\s*$")
 
     # Split into the preamble, one chunk per header or table, and the tail
     preamble, chunks, tail = [], [], []
@@ -120,31 +121,38 @@ def derive_rcx(source, target, removed):
             line = f"LayerCount {TOP_METAL}\n"
         kept.append(line)
 
-    dropped_metals, dropped_tables = set(), 0
+    # Tables left out, by the metal of the wire and the kind of its section
+    dropped = {}
     for chunk in chunks:
         section = header.match(chunk[0])
         if section:
             metal, kind = int(section.group(1)), section.group(2)
             if metal > TOP_METAL:
-                dropped_metals.add(metal)
-            elif metal == TOP_METAL and kind == "OVERUNDER":
-                removed.append(f"rcx rules  Metal {metal} OVERUNDER section")
+                continue
+            if metal == TOP_METAL and kind == "OVERUNDER":
+                removed.append(f"rcx rules  Metal {metal} OVERUNDER section header")
             elif metal == TOP_METAL and kind in ("UNDER", "DIAGUNDER"):
+                width = chunk[1].strip() if len(chunk) > 1 else ""
+                removed.append(f"rcx rules  Metal {metal} {kind} section: '{width}' now 'WIDTH Table 0 entries:'")
                 kept.extend([chunk[0], "WIDTH Table 0 entries: \n", "\n"])
             else:
                 kept.extend(chunk)
             continue
         entry = table.match(chunk[0])
-        layers = [int(value) for value in entry.groups() if value]
+        metal, kind = int(entry.group(1)), entry.group(2)
+        if entry.group(4):
+            kind = "OVERUNDER"
+        layers = [int(value) for value in (entry.group(1), entry.group(3), entry.group(4)) if value]
         if max(layers) > TOP_METAL:
-            dropped_tables += 1
+            dropped[(metal, kind)] = dropped.get((metal, kind), 0) + 1
             continue
         kept.extend(chunk)
     kept.extend(tail)
 
-    for metal in sorted(dropped_metals):
-        removed.append(f"rcx rules  Metal {metal}, every section")
-    removed.append(f"rcx rules  {dropped_tables} tables that name a metal above M{TOP_METAL}")
+    for (metal, kind), count in sorted(dropped.items()):
+        what = "section and every table" if metal > TOP_METAL else f"tables with a metal above M{TOP_METAL}"
+        removed.append(f"rcx rules  Metal {metal} {kind}: {what} ({count})")
+    removed.append(f"rcx rules  {sum(dropped.values())} tables in all; every other line unchanged")
     target.write_text("".join(kept))
 
 

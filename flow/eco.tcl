@@ -39,7 +39,7 @@ if {[file exists $reports/5_2_route_drc.rpt]} {
 # Repair on extracted parasitics
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $stack/rcx_patterns.rules
+extract_layout
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 2

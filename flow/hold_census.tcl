@@ -15,9 +15,17 @@ set out    $::env(CENSUS_OUT)
 # CENSUS_ALL_SCENES reads the design as the flow's steps do, with every mode
 # and corner in one session, and CENSUS_VIEW names the hook that sets the
 # timer's view (sign-off's own by default).
+
+# A SPEF is read ahead of the constraints, as sign-off reads it, because each
+# port budget takes its reference register while the SDC is read.
+set spef ""
+if {[info exists ::env(CENSUS_SPEF)] && $::env(CENSUS_SPEF) ne ""
+    && !([info exists ::env(CENSUS_REMOVE_HOLD)] && $::env(CENSUS_REMOVE_HOLD))} {
+    set spef $::env(CENSUS_SPEF)
+}
 if {[info exists ::env(CENSUS_ALL_SCENES)] && $::env(CENSUS_ALL_SCENES)} {
     set ::clock_tree_built 1
-    read_corners $::env(CENSUS_DB)
+    read_corners $::env(CENSUS_DB) {*}[expr {$spef ne "" ? [list -spef $spef] : {}}]
     set scene_args [list -scenes ${mode}_$corner]
 } else {
     read_lef $stack/tech_7layer.lef
@@ -29,6 +37,9 @@ if {[info exists ::env(CENSUS_ALL_SCENES)] && $::env(CENSUS_ALL_SCENES)} {
         read_liberty $lib
     }
     read_db $::env(CENSUS_DB)
+    if {$spef ne ""} {
+        read_spef $spef
+    }
     set ::clock_tree_built 1
     read_sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
     set scene_args {}
@@ -49,11 +60,8 @@ if {[info exists ::env(CENSUS_REMOVE_HOLD)] && $::env(CENSUS_REMOVE_HOLD)} {
         error "no hold cells to remove"
     }
     remove_buffers {*}$hold_cells
-    set ::env(CENSUS_SPEF) ""
 }
-if {[info exists ::env(CENSUS_SPEF)] && $::env(CENSUS_SPEF) ne ""} {
-    read_spef $::env(CENSUS_SPEF)
-} elseif {[info exists ::env(CENSUS_GLOBAL_ROUTE)] && $::env(CENSUS_GLOBAL_ROUTE)} {
+if {$spef eq "" && [info exists ::env(CENSUS_GLOBAL_ROUTE)] && $::env(CENSUS_GLOBAL_ROUTE)} {
     source $stack/setRC.tcl
     set_layers
     foreach layer {M2 M3 M4 M5 M6 M7} {
@@ -61,7 +69,7 @@ if {[info exists ::env(CENSUS_SPEF)] && $::env(CENSUS_SPEF) ne ""} {
     }
     global_route
     estimate_parasitics -global_routing
-} else {
+} elseif {$spef eq ""} {
     source $stack/setRC.tcl
     estimate_parasitics -placement
 }

@@ -66,6 +66,39 @@ proc read_constraints {} {
     run_hook after_constraints
 }
 
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# Neither the technology LEF nor the extraction rules give a cut resistance,
+# so every via would extract as a short. The stack's RC settings give them in
+# kilohms and the database takes ohms. V0 has no entry and stays at 0. The
+# layout is extracted with the stack's own rules, whose layer count matches
+# the seven-metal technology, as sign-off extracts it.
+proc set_cut_resistances {} {
+    set settings [open $::stack/setRC.tcl]
+    set cuts 0
+    foreach line [split [read $settings] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kilohms]} {
+            set layer [[ord::get_db_tech] findLayer $name]
+            if {$layer eq "NULL"} {
+                error "setRC.tcl names via layer $name, which the stack does not have"
+            }
+            $layer setResistance [expr {1000.0 * $kilohms}]
+            incr cuts
+        }
+    }
+    close $settings
+    if {$cuts == 0} {
+        error "no via resistance found in $::stack/setRC.tcl"
+    }
+}
+
+proc extract_layout {} {
+    set_cut_resistances
+    extract_parasitics -ext_model_file $::stack/rcx_patterns.rules
+}
+
 # Signals and clocks stay on M2 to M7 of the reduced stack
 proc set_layers {} {
     set_routing_layers -signal M2-M7 -clock M4-M7
@@ -116,34 +149,61 @@ proc find_macro {master pattern} {
 # Both modes at both corners
 # ------------------------------------------------------------------------------
 
-# From the clock tree on, every step times func and shift at SS and FF. The
-# macros have a typical view only, which serves both corners.
+# From the clock tree on, every step times func and shift at SS and FF, or
+# at FF alone for hold. The macros have a typical view only, which serves
+# both corners.
 proc read_modes {} {
     read_sdc -mode func  $::env(SDC_FUNC)
     read_sdc -mode shift $::env(SDC_SHIFT)
 }
 
-proc define_scenes {args} {
-    define_scene func_ss  -mode func  -liberty $::slow_libs {*}[lindex $args 0]
-    define_scene func_ff  -mode func  -liberty $::fast_libs {*}[lindex $args 1]
-    define_scene shift_ss -mode shift -liberty $::slow_libs {*}[lindex $args 0]
-    define_scene shift_ff -mode shift -liberty $::fast_libs {*}[lindex $args 1]
-}
+# A given SPEF, one for both corners since the kit has one set of rules, is
+# read ahead of the constraints, because each port budget takes the register
+# nearest the mean clock arrival as its reference while the SDC is read. In
+# a session with both corners that arrival is the SS one.
+proc read_corners {database args} {
+    set corners {ss ff}
+    set spef ""
+    foreach {option value} $args {
+        switch -- $option {
+            -corners { set corners $value }
+            -spef    { set spef $value }
+            default  { error "read_corners: unknown option $option" }
+        }
+    }
 
-proc read_corners {database} {
     read_lef $::stack/tech_7layer.lef
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
-    foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
-        read_liberty $lib
+    set ::corner_libs [dict create \
+        ss [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] \
+        ff [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]]
+    set libs {}
+    foreach corner $corners {
+        foreach lib [dict get $::corner_libs $corner] {
+            if {$lib ni $libs} {
+                read_liberty $lib
+                lappend libs $lib
+            }
+        }
     }
     read_db $database
 
-    set ::slow_libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
-    set ::fast_libs [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
+    set spef_args {}
+    if {$spef ne ""} {
+        read_spef -name extracted $spef
+        set spef_args {-spef extracted}
+    }
+    set ::scenes {}
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libs $corner] {*}$spef_args
+            lappend ::scenes ${mode}_$corner
+        }
+    }
     read_modes
-    define_scenes
 
     source $::stack/setRC.tcl
     set_extraction_rules_file $::stack/rcx_patterns.rules

@@ -24,6 +24,23 @@ lef = [
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
 ]
 
+# The derived extraction rules count seven metals, as the technology does.
+# The kit's own rules count ten, and read on the seven-metal technology the
+# extractor takes the tables of wires under M8 to M10 for wires between two
+# metals, which gave 4.1 % less capacitance on the final layout of run 7
+# (make check-stack-rc).
+[[corner]]
+name = "SS"
+rcx  = "build/fme/stack/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx  = "build/fme/stack/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx  = "build/fme/stack/rcx_patterns.rules"
+
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------

@@ -123,5 +123,24 @@ expect fail sdc_no_reference 'with a reference pin +1 +0 +FAIL' \
     python3 scripts/check_handoff_sdc.py constraints --mode func \
         --source "$work/sdc_plain.sdc" --handoff "$work/sdc_no_reference.sdc"
 
+# ------------------------------------------------------------------------------
+# Timing against sign-off
+# ------------------------------------------------------------------------------
+
+timing_compare() {
+    python3 scripts/timing_compare.py --flow "$work/$1/flow.tsv" --signoff "$work/$1/signoff" \
+        --summary "$work/$1/summary.txt"
+}
+
+python3 tests/cases/make_timing_tables.py --out "$work/timing_good"
+python3 tests/cases/make_timing_tables.py --out "$work/timing_unknown" --fault unknown-endpoint
+python3 tests/cases/make_timing_tables.py --out "$work/timing_bad_line" --fault bad-line
+python3 tests/cases/make_timing_tables.py --out "$work/timing_no_table" --fault missing-table
+
+expect pass timing_good     'timing compare: pass, 32 endpoints compared' timing_compare timing_good
+expect fail timing_unknown  'u_x9\[37\].* missing in the flow' timing_compare timing_unknown
+expect fail timing_bad_line 'func/FF/sta.tsv:3: .0\.01x2. is no number' timing_compare timing_bad_line
+expect fail timing_no_table 'missing sign-off table .*shift/FF/sta.tsv' timing_compare timing_no_table
+
 echo "faults: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
