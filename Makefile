@@ -181,8 +181,8 @@ include flow/backend.mk
 # ------------------------------------------------------------------------------
 
 # Placed design against the floorplan and scan targets
-# The same check then runs on a copy with two macro faults and must fail on
-# both of them
+# The same check then runs on a copy with two macro faults and two bus bits
+# swapped, and must fail on all three
 BAD_FLOORPLAN := $(BUILD)/checks/cases/bad_floorplan.odb
 check-floorplan: $(BUILD)/3_3_place.odb
 	$(LAYOUT_ENV) $(RUN_LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -192,6 +192,7 @@ check-floorplan: $(BUILD)/3_3_place.odb
 	    echo "floorplan check passed a bad floorplan, see $(LOGS)/check_bad_floorplan.log"; exit 1; fi
 	@grep -E "^FAIL  u_match_list.u_list1.u_macro flush" $(LOGS)/check_bad_floorplan.log
 	@grep -E "^FAIL  u_bank1.u_macro is R0" $(LOGS)/check_bad_floorplan.log
+	@grep -E "^FAIL  kp_tdata in index order .* out of order" $(LOGS)/check_bad_floorplan.log
 	@echo "floorplan check fails on the bad floorplan, as it must"
 
 # Constraints and taps of the placed layout, as sign-off reads them

@@ -287,6 +287,101 @@ result [expr {[llength $wrong_layer] == 0}] "long edges on M3 and M5, short edge
 result [expr {[llength $over_macro] == 0}] "no pin over a macro at its edge [lrange $over_macro 0 9]"
 
 # ------------------------------------------------------------------------------
+# Pin order
+# ------------------------------------------------------------------------------
+
+# The neighbours stand their pins opposite ours, so every bus runs in index
+# order along one edge, bit 0 at the west or south end, and no other pin
+# stands among its bits.
+set pin_edge  [dict create]
+set pin_place [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$shape yMax] == [$die yMax]} {
+        set edge top
+    } elseif {[$shape yMin] == [$die yMin]} {
+        set edge bottom
+    } elseif {[$shape xMax] == [$die xMax]} {
+        set edge right
+    } else {
+        set edge left
+    }
+    dict set pin_edge [$bterm getName] $edge
+    if {$edge in {top bottom}} {
+        dict set pin_place [$bterm getName] [microns [expr {([$shape xMin] + [$shape xMax]) / 2}]]
+    } else {
+        dict set pin_place [$bterm getName] [microns [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+    }
+}
+
+set buses [dict create]
+foreach name [dict keys $pin_edge] {
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus index]} {
+        dict lappend buses $bus [list $index $name]
+    }
+}
+
+foreach bus [lsort [dict keys $buses]] {
+    set bits [lsort -integer -index 0 [dict get $buses $bus]]
+    set edges {}
+    set places {}
+    foreach bit $bits {
+        lappend edges [dict get $pin_edge [lindex $bit 1]]
+        lappend places [dict get $pin_place [lindex $bit 1]]
+    }
+    set edges [lsort -unique $edges]
+
+    set faults {}
+    if {[llength $edges] != 1} {
+        lappend faults "on edges $edges"
+    }
+    set out_of_order {}
+    for {set i 1} {$i < [llength $places]} {incr i} {
+        if {[lindex $places $i] <= [lindex $places [expr {$i - 1}]]} {
+            lappend out_of_order [lindex $bits $i 1]
+        }
+    }
+    if {[llength $out_of_order]} {
+        lappend faults "[llength $out_of_order] bits out of order, first [lindex $out_of_order 0]"
+    }
+
+    set low  [tcl::mathfunc::min {*}$places]
+    set high [tcl::mathfunc::max {*}$places]
+    set among {}
+    dict for {name edge} $pin_edge {
+        set place [dict get $pin_place $name]
+        set own [expr {[regexp {^(\w+)\[\d+\]$} $name -> base] && $base eq $bus}]
+        if {!$own && $edge in $edges && $place > $low && $place < $high} {
+            lappend among $name
+        }
+    }
+    if {[llength $among]} {
+        lappend faults "[llength $among] other pins among its bits, such as [lrange $among 0 2]"
+    }
+
+    set start [expr {[lindex $edges 0] in {top bottom} ? "west" : "south"}]
+    result [expr {[llength $faults] == 0}] \
+        "$bus in index order along the [join $edges /] edge from its $start end, no other pin among its [llength $bits] bits [join $faults {, }]"
+}
+
+# The AHB-Lite port stands in one run, its bits that are never read included
+set ahb_places {}
+dict for {name place} $pin_place {
+    if {[regexp {^(ahb_|irq$)} $name]} {
+        lappend ahb_places $place
+    }
+}
+set ahb_places [lsort -real $ahb_places]
+set widest 0.0
+for {set i 1} {$i < [llength $ahb_places]} {incr i} {
+    set widest [expr {max($widest, [lindex $ahb_places $i] - [lindex $ahb_places [expr {$i - 1}]])}]
+}
+result [expr {$widest <= 1.0}] \
+    [format "AHB-Lite pins in one run, %d pins over %.2f um, widest gap %.3f um (at most 1 um)" \
+        [llength $ahb_places] [expr {[lindex $ahb_places end] - [lindex $ahb_places 0]}] $widest]
+
+# ------------------------------------------------------------------------------
 # Routing layers and supplies
 # ------------------------------------------------------------------------------
 

@@ -1,14 +1,59 @@
 # ==============================================================================
-# pins.tcl                 Pin sides and layers of the fme ports
+# pins.tcl                 Pin sides, layers and bus order of the fme ports
 # ==============================================================================
 
 # The long edges take vertical layers and the short edges horizontal ones, and
 # no pin stands over a macro, whose obstructions reach M4.
 set core_box [[ord::get_db_block] getCoreArea]
+set die_box  [[ord::get_db_block] getDieArea]
 
 set pos0_box [[find_macro fakeram_256x64 {u_pos0\.}] getBBox]
 set pos1_box [[find_macro fakeram_256x64 {u_pos1\.}] getBBox]
 set bank0_box [[find_macro fakeram7_256x256 {u_bank0\.}] getBBox]
+
+# ------------------------------------------------------------------------------
+# Bus order
+# ------------------------------------------------------------------------------
+
+# Every bus runs in index order, bit 0 at the west end of a long edge and at
+# the south end of a short one, so that an abutting neighbour can stand its
+# pins opposite in the same order.
+proc bus_bits {name} {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> base index] && $base eq $name} {
+            lappend bits [list $index [$bterm getName]]
+        }
+    }
+    if {[llength $bits] == 0} {
+        error "no bus named $name"
+    }
+    set names {}
+    foreach bit [lsort -integer -index 0 $bits] {
+        lappend names [lindex $bit 1]
+    }
+    return $names
+}
+
+# A long-edge bus alternates its bits between M3 and M5, even bits on M3, at
+# one M5 track per bit. Each layer then keeps two of its own tracks between
+# its pins once a pin is moved onto the nearest track. place_bus returns the
+# position after the last bit. The move onto the track is meant, so its note
+# is silenced.
+set bit_pitch [microns [[[ord::get_db_tech] findLayer M5] getPitchX]]
+suppress_message PPL 70
+
+proc place_bus {name edge from} {
+    set y [expr {$edge eq "top" ? [microns [$::die_box yMax]] : [microns [$::die_box yMin]]}]
+    set index 0
+    foreach bit [bus_bits $name] {
+        set x [expr {$from + $index * $::bit_pitch}]
+        set layer [expr {$index % 2 ? "M5" : "M3"}]
+        place_pin -pin_name $bit -layer $layer -location [list $x $y] -force_to_die_boundary
+        incr index
+    }
+    return [expr {$from + $index * $::bit_pitch}]
+}
 
 # ------------------------------------------------------------------------------
 # North: keypoint stream over the centre gap, clock and reset at its middle
@@ -28,21 +73,43 @@ proc centre_region {edge half_width} {
 
 set_io_pin_constraint -pin_names {core_rst_n kp_tready} -region [centre_region top 0.5]
 set_io_pin_constraint -pin_names {core_clk} -region [centre_region top 2.0]
-set_io_pin_constraint -pin_names {kp_tvalid kp_tlast kp_tdata[*]} \
-    -region [format "top:%.3f-%.3f" $gap_from $gap_to]
+
+# The beat fills the west half of the gap from its west end, and its two
+# control bits stand east of the column
+place_bus kp_tdata top $gap_from
+set_io_pin_constraint -pin_names {kp_tvalid kp_tlast} -region [format "top:%.3f-%.3f" [expr {$centre_x + 2.0}] $gap_to]
 
 # ------------------------------------------------------------------------------
-# South: homography below the reset pin, near the middle
+# South: homography east of the reset column, near the output registers
 # ------------------------------------------------------------------------------
 
 set_io_pin_constraint -pin_names {hom_valid hom_ready} -region [centre_region bottom 0.5]
-set_io_pin_constraint -pin_names {hom_coef[*] hom_inliers[*]} -region [centre_region bottom 40.0]
+
+# The result is centred in the 40 um east of the column, with 1 um between
+# its two buses. Set against the column, it drew the output registers onto
+# the reset path to hom_valid, whose slack then read 12 to 14 ps lower.
+set hom_bits [expr {[llength [bus_bits hom_coef]] + [llength [bus_bits hom_inliers]]}]
+set hom_from [expr {$centre_x + 20.5 - ($hom_bits * $bit_pitch + 1.0) / 2}]
+set coef_end [place_bus hom_coef bottom $hom_from]
+place_bus hom_inliers bottom [expr {$coef_end + 1.0}]
 
 # ------------------------------------------------------------------------------
 # East: configuration bus and interrupt
 # ------------------------------------------------------------------------------
 
+# One ordered group in the order of the port table, south to north, keeps
+# the bits that are never read with the rest of the bus
+set ahb_pins {}
+foreach port {ahb_hclk ahb_hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata
+              ahb_hready ahb_hreadyout ahb_hresp ahb_hrdata irq} {
+    if {[[ord::get_db_block] findBTerm $port] ne "NULL"} {
+        lappend ahb_pins $port
+    } else {
+        lappend ahb_pins {*}[bus_bits $port]
+    }
+}
 set_io_pin_constraint -pin_names {ahb_* irq} -region right:*
+set_io_pin_constraint -pin_names $ahb_pins -group -order
 
 # ------------------------------------------------------------------------------
 # West: test ports below bank0
@@ -51,5 +118,6 @@ set_io_pin_constraint -pin_names {ahb_* irq} -region right:*
 set west_to [expr {[microns [$bank0_box yMin]] - $macro_halo}]
 set_io_pin_constraint -pin_names {scan_en test_mode scan_in[*] scan_out[*]} \
     -region [format "left:%.3f-%.3f" [microns [$core_box yMin]] $west_to]
+set_io_pin_constraint -pin_names [concat scan_en test_mode [bus_bits scan_in] [bus_bits scan_out]] -group -order
 
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -corner_avoidance 2.0

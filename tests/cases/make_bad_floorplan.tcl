@@ -2,10 +2,11 @@
 # make_bad_floorplan.tcl   A placed database that breaks the floorplan rules
 # ==============================================================================
 
-# Reads the placed database and writes a copy with two macro faults that the
+# Reads the placed database and writes a copy with three faults that the
 # floorplan check must report: list1 abutting list0 (no halos between their
-# M4 pins) and bank1 mirrored, so that its pins face the wrong channel.
-# BAD_DB names the copy.
+# M4 pins), bank1 mirrored, so that its pins face the wrong channel, and the
+# pins of kp_tdata[10] and kp_tdata[12] in each other's places. BAD_DB names
+# the copy.
 
 source flow/setup.tcl
 
@@ -34,6 +35,23 @@ $list1 setLocation [[$list1 getBBox] xMin] [expr {[[$list0 getBBox] yMin] - $hei
 $bank1 setOrient MY
 foreach inst [list $list1 $bank1] {
     $inst setPlacementStatus FIRM
+}
+
+# Two bus bits swapped
+set first  [$block findBTerm {kp_tdata[10]}]
+set second [$block findBTerm {kp_tdata[12]}]
+set shapes {}
+foreach bterm [list $first $second] {
+    set pin [lindex [$bterm getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set status [$pin getPlacementStatus]
+    odb::dbBPin_destroy $pin
+}
+foreach bterm [list $first $second] shape [lreverse $shapes] {
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin {*}$shape
+    $pin setPlacementStatus $status
 }
 
 write_db $::env(BAD_DB)
