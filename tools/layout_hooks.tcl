@@ -29,15 +29,20 @@ proc hook_global_placement_options {} {
     return {-virtual_cts}
 }
 
-# Timing repair on extracted wires after the detailed route, which routes
-# and extracts again round by round
+# Setup and limits repair on extracted wires after the detailed route, which
+# routes and extracts again round by round. Hold is repaired in the next
+# stage on sign-off's extraction.
 proc hook_after_detailed_route {} {
-    repair_routed_timing -rounds 3 -hold_margin $::env(HOLD_MARGIN_PS) -hold_args {-hold_missed_only} \
+    repair_routed_timing -rounds 3 -skip_hold \
         -extract_args [list -ext_model_file $::stack/rcx_patterns.rules]
 }
 
-# Timing views carry the libraries' own delays, without the sign-off aim
-# that the database keeps from the repair steps
+# Timing views, reports and the hold repair on routed wires time as sign-off
+# does: the libraries' own delays without the sign-off aim that the database
+# keeps from the repair steps, and the inputs of a gate that carry one signal
+# one by one. Timed as switching together, such inputs read setup at SS up
+# to 27 ps later and hold at FF up to 33 ps earlier than sign-off.
 proc hook_before_timing_view {} {
     set_signoff_aim -off
+    set_joint_inputs 0
 }
