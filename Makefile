@@ -333,6 +333,51 @@ check-handoff-sdc: $(HANDOFF_SDC) $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_CHECK_SPE
 	@if [ "$$(cat $(HANDOFF_CHECK)/failed)" != 0 ]; then \
 	    echo "hand-off SDC check failed, see $(REPORTS)/handoff_sdc.txt"; exit 1; fi
 
+# Liberty views against the last whole sign-off: the slack of every port
+# group that a chip-level check reads from each view, with sign-off's
+# budgets, loads, drivers and reference registers, within 5 ps of sign-off's
+# own. A session times sign-off's constraints again on the hand-off netlist
+# and SPEF, for the reference registers' early and late clock and for the
+# paths that sign-off's table, one path an end, leaves out. The same check
+# then runs on a slow view with two faults and on one with a line that is no
+# Liberty, and must fail on each.
+VIEWS_CHECK := $(BUILD)/checks/views
+VIEWS_STA    = CHECK_SLOW_LIBS="$(call gate_libs,$(SLOW_LIBS))" CHECK_FAST_LIBS="$(call gate_libs,$(FAST_LIBS))" \
+               CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN).spef \
+               sta -no_init -no_splash -threads 1 -exit flow/check_views.tcl
+check_views  = python3 scripts/check_views.py --corner $(1) --liberty $(2) --signoff $(SIGNOFF_TIMING)/func/$(1)/sta.tsv \
+               --session $(VIEWS_CHECK)/$(1).tsv --driver-libs $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+
+check-views: $(filter %.lib,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef $(GATE_LIBS)
+	@mkdir -p $(VIEWS_CHECK) $(REPORTS)
+	for corner in SS FF; do \
+	    CHECK_CORNER=$$corner CHECK_SIGNOFF=$(SIGNOFF_TIMING)/func/$$corner/sta.tsv \
+	        CHECK_SDC=$(SIGNOFF_TIMING)/func/$$corner/effective.sdc CHECK_OUT=$(VIEWS_CHECK)/$$corner.tsv \
+	        $(VIEWS_STA) > $(VIEWS_CHECK)/$$corner.log 2>&1 & \
+	done; \
+	wait
+	@failed=0; \
+	{ $(call check_views,SS,$(HANDOFF_DIR)/$(DESIGN)_ss.lib) || failed=1; \
+	  echo; \
+	  $(call check_views,FF,$(HANDOFF_DIR)/$(DESIGN)_ff.lib) || failed=1; } > $(REPORTS)/views.txt 2>&1; \
+	cat $(REPORTS)/views.txt; \
+	echo $$failed > $(VIEWS_CHECK)/failed
+	python3 tests/cases/make_bad_views.py --liberty $(HANDOFF_DIR)/$(DESIGN)_ss.lib --out $(VIEWS_CHECK)/bad_ss.lib
+	python3 tests/cases/make_bad_views.py --liberty $(HANDOFF_DIR)/$(DESIGN)_ss.lib --unreadable \
+	    --out $(VIEWS_CHECK)/unreadable_ss.lib
+	@if $(call check_views,SS,$(VIEWS_CHECK)/bad_ss.lib) > $(VIEWS_CHECK)/bad_ss.txt 2>&1; then \
+	    echo "view check passed a bad view, see $(VIEWS_CHECK)/bad_ss.txt"; exit 1; fi
+	@grep -E "^SS +setup +port to port +core_rst_n to kp_tready .*FAIL" $(VIEWS_CHECK)/bad_ss.txt
+	@grep -E "^SS +hold +input to register +hom_ready .*FAIL" $(VIEWS_CHECK)/bad_ss.txt
+	@if $(call check_views,SS,$(VIEWS_CHECK)/unreadable_ss.lib) > $(VIEWS_CHECK)/unreadable_ss.txt 2>&1; then \
+	    echo "view check passed an unreadable view, see $(VIEWS_CHECK)/unreadable_ss.txt"; exit 1; fi
+	@grep -E "^FAIL +SS: .*unparsed line" $(VIEWS_CHECK)/unreadable_ss.txt
+	@echo "view check fails on the bad views, as it must"
+	@if [ "$$(cat $(VIEWS_CHECK)/failed)" != 0 ]; then \
+	    echo "view check failed, see $(REPORTS)/views.txt"; exit 1; fi
+
+.PHONY: check-views
+
 # What continuous integration runs: the flow through placement, its checks,
 # the equivalence of the placed netlist and the early sign-off run
 ci: place check-floorplan equivalence early

@@ -147,14 +147,17 @@ $(VIEW_SDC): $(SDC_FUNC)
 	@mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
+# Both corners are timed on the hand-off SPEF, the parasitics of sign-off
+VIEW_SPEF := $(BUILD)/handoff/$(DESIGN).spef
+
 $(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DIR)/$(DESIGN).def flow/views.tcl $(VIEW_SDC)
 	$(LAYOUT_ENV) VIEW_SDC=$(VIEW_SDC) VIEW_KIND=lef $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_view_lef.log
 
-$(VIEWS_DIR)/$(DESIGN)_ss.lib: $(FINAL_DIR)/$(DESIGN).def flow/views.tcl $(VIEW_SDC)
-	$(LAYOUT_ENV) VIEW_SDC=$(VIEW_SDC) VIEW_KIND=ss $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_view_ss.log
+$(VIEWS_DIR)/$(DESIGN)_ss.lib: $(FINAL_DIR)/$(DESIGN).def flow/views.tcl $(VIEW_SDC) $(VIEW_SPEF)
+	$(LAYOUT_ENV) VIEW_SDC=$(VIEW_SDC) VIEW_SPEF=$(VIEW_SPEF) VIEW_KIND=ss $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_view_ss.log
 
-$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(FINAL_DIR)/$(DESIGN).def flow/views.tcl $(VIEW_SDC)
-	$(LAYOUT_ENV) VIEW_SDC=$(VIEW_SDC) VIEW_KIND=ff $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_view_ff.log
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(FINAL_DIR)/$(DESIGN).def flow/views.tcl $(VIEW_SDC) $(VIEW_SPEF)
+	$(LAYOUT_ENV) VIEW_SDC=$(VIEW_SDC) VIEW_SPEF=$(VIEW_SPEF) VIEW_KIND=ff $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_view_ff.log
 
 # The integrator's SDC of each mode is written by the layout tool from the
 # mode's own SDC on the final layout, so that every port budget carries its

@@ -39,7 +39,10 @@ read_db $build_dir/6_final.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-read_spef $::env(FINAL_DIR)/${design}_$kind.spef
+
+# The hand-off SPEF, extracted as sign-off extracts, serves both corners
+read_spef $::env(VIEW_SPEF)
+report_parasitic_annotation
 run_hook before_timing_view
 
 write_timing_model -library_name ${design}_$kind $views_dir/${design}_$kind.lib
