@@ -47,6 +47,9 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN
 # whose hold budget is zero, and on short scan paths.
 HOLD_CELLS ?= HB*xp67_ASAP7_75t_R
 
+# The delay cell of the hold repair after routing, where needs are small
+LATE_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R
+
 # Hold slack kept in hand at every repair. The chip's flat timing can read
 # hold inside the block a few picoseconds worse than the block alone.
 HOLD_MARGIN_PS ?= 5
@@ -54,7 +57,8 @@ HOLD_MARGIN_PS ?= 5
 # Every tool run is held to this many threads
 THREADS ?= 4
 
-export DESIGN PLATFORM_DIR SLOW_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS DONT_USE_CELLS HOLD_CELLS HOLD_MARGIN_PS THREADS
+export DESIGN PLATFORM_DIR SLOW_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS DONT_USE_CELLS HOLD_CELLS LATE_HOLD_CELLS \
+       HOLD_MARGIN_PS THREADS
 
 # ------------------------------------------------------------------------------
 # Content stamps

@@ -45,6 +45,47 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.sha
 route: $(BUILD)/5_route.odb
 
 # ------------------------------------------------------------------------------
+# Hold repair on the routed layout
+# ------------------------------------------------------------------------------
+
+# Each round extracts the routed DEF as sign-off extracts it, repairs hold on
+# those parasitics and routes the new cells. The second round also makes the
+# delay cells of the keypoint inputs smaller where routed wires allow, and
+# the third takes what the new wires of the second left under the margin.
+HOLD_SCRIPTS := flow/setup.tcl flow/hold_eco.tcl
+
+%.spef: %.odb flow/extract_def.tcl
+	EXTRACT_TECH_LEF=$(STACK) EXTRACT_RULES=$(STACK_DIR)/rcx_patterns.rules EXTRACT_LAYER_RC=$(STACK_DIR)/setRC.tcl \
+	    EXTRACT_DEF=$*.def SPEF_OUTPUT=$@ $(EXTRACT) > $(LOGS)/$(notdir $*)_extract.log 2>&1
+
+$(STAMPS)/hold_%.sha: FORCE
+	$(call stamp,$(BUILD)/$(HOLD_SOURCE_$*).odb $(BUILD)/$(HOLD_SOURCE_$*).spef $(HOLD_SCRIPTS) $(LAYOUT_HOOKS) \
+	             $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS) $(HOLD_CELLS) $(LATE_HOLD_CELLS) $(HOLD_MARGIN_PS))
+
+HOLD_SOURCE_1 := 5_route
+HOLD_SOURCE_2 := 5_4_hold
+HOLD_SOURCE_3 := 5_5_hold
+
+$(STAMPS)/hold_1.sha: $(BUILD)/5_route.spef
+$(STAMPS)/hold_2.sha: $(BUILD)/5_4_hold.spef
+$(STAMPS)/hold_3.sha: $(BUILD)/5_5_hold.spef
+
+HOLD_ROUND = HOLD_ROUND=$(1) HOLD_SOURCE=$(HOLD_SOURCE_$(1)) HOLD_SPEF=$(BUILD)/$(HOLD_SOURCE_$(1)).spef \
+             HOLD_RESULT=$(basename $(notdir $@))
+
+$(BUILD)/5_4_hold.odb $(BUILD)/5_5_hold.odb $(BUILD)/5_6_hold.odb: THREADS = 8
+$(BUILD)/5_4_hold.odb: $(STAMPS)/hold_1.sha
+	$(LAYOUT_ENV) $(call HOLD_ROUND,1) $(RUN_LAYOUT) flow/hold_eco.tcl 2>&1 | tee $(LOGS)/5_4_hold.log
+
+$(BUILD)/5_5_hold.odb: $(STAMPS)/hold_2.sha
+	$(LAYOUT_ENV) $(call HOLD_ROUND,2) $(RUN_LAYOUT) flow/hold_eco.tcl 2>&1 | tee $(LOGS)/5_5_hold.log
+
+$(BUILD)/5_6_hold.odb: $(STAMPS)/hold_3.sha
+	$(LAYOUT_ENV) $(call HOLD_ROUND,3) $(RUN_LAYOUT) flow/hold_eco.tcl 2>&1 | tee $(LOGS)/5_6_hold.log
+
+hold: $(BUILD)/5_6_hold.odb
+
+# ------------------------------------------------------------------------------
 # Repair round on the routed database
 # ------------------------------------------------------------------------------
 
@@ -59,10 +100,10 @@ eco: $(BUILD)/5_3_eco.odb
 # Final layout: fill, checks, netlist and parasitics
 # ------------------------------------------------------------------------------
 
-ROUTED := $(if $(filter 1,$(ECO)),5_3_eco,5_route)
+ROUTED := $(if $(filter 1,$(ECO)),5_3_eco,5_6_hold)
 export ROUTED
 
-FINAL_SCRIPTS := flow/setup.tcl flow/final.tcl
+FINAL_SCRIPTS := flow/setup.tcl flow/final.tcl flow/final_report.tcl flow/extract_def.tcl
 
 $(STAMPS)/final.sha: FORCE $(BUILD)/$(ROUTED).odb
 	$(call stamp,$(BUILD)/$(ROUTED).odb $(FINAL_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS) $(HOLD_CELLS) $(HOLD_MARGIN_PS))
@@ -255,4 +296,5 @@ handoff: $(HANDOFF_DIR)/SHA256SUMS
 update-handoff: $(HANDOFF_VIEWS)
 	cp $(HANDOFF_VIEWS) handoff/
 
-.PHONY: cts route final eco gds route-picture views handoff update-handoff hold-census ir-drop timing-compare
+.PHONY: cts route hold final eco gds route-picture views handoff update-handoff hold-census ir-drop timing-compare \
+        check-stack-rc

@@ -316,7 +316,9 @@ foreach scene {func_ss func_ff shift_ss shift_ff} {
 # Hold is repaired at both corners and in both modes, only where an end
 # misses the margin
 free_hold_cells
+late_hold_ends exclude
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30 {*}[run_hook hold_repair_options]
+late_hold_ends include
 detailed_placement
 check_placement -verbose
 

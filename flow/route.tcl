@@ -112,7 +112,9 @@ repair_design -slew_margin 20
 read_modes
 repair_timing -setup -setup_margin 5
 free_hold_cells
+late_hold_ends exclude
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) {*}[run_hook hold_repair_options]
+late_hold_ends include
 buffer_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
@@ -126,6 +128,7 @@ save_step 5_1_grt
 # ------------------------------------------------------------------------------
 
 detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
+set_cut_resistances
 run_hook after_detailed_route
 
 check_antennas -report_file $reports/5_2_antennas.txt

@@ -56,6 +56,27 @@ proc free_hold_cells {} {
     }
 }
 
+# Hold ends with small needs: the keypoint beat register, whose inputs have
+# a minimum delay of 0 and a short wire from the pins, and the scan inputs
+# of chains stitched by location. Repaired before routing they took a delay
+# cell of 20 to 35 ps for a need of a few ps, so the repairs at the tree and
+# at global route leave them out in both modes, and the repair after routing
+# takes them on with the smallest delay cell.
+proc late_hold_ends {action} {
+    set inputs [get_ports {kp_tvalid kp_tlast kp_tdata[*]}]
+    set scan_inputs [get_pins -hierarchical */SI]
+    foreach mode {func shift} {
+        set_mode $mode
+        if {$action eq "exclude"} {
+            set_false_path -hold -from $inputs
+            set_false_path -hold -to $scan_inputs
+        } else {
+            unset_path_exceptions -hold -from $inputs
+            unset_path_exceptions -hold -to $scan_inputs
+        }
+    }
+}
+
 proc read_constraints {} {
     read_sdc $::env(SDC_FUNC)
     source $::stack/setRC.tcl
