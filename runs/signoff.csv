@@ -1,16 +1,16 @@
 name,figure,value
 fme,bench_keypoint_interval_cycles,4.998
 fme,bench_match_latency_cycles,17
-fme,cell_area_um2,8383.53
+fme,cell_area_um2,8350.05
 fme,core_area_um2,42726.1
 fme,die_area_um2,44286.8
 fme,excepted_endpoints,1264
 fme,exceptions,12
-fme,hold_slack_ns,0.003269
+fme,hold_slack_ns,0.005091
 fme,max_delays_ns,1.111
 fme,period_ns,1.111
-fme,power_mw,59.5385
-fme,setup_slack_ns,0.022665
+fme,power_mw,59.581
+fme,setup_slack_ns,0.021025
 fme,synth_cells,47930
 fme,timed_endpoints,43224
-fme,wire_length_um,459551
+fme,wire_length_um,457943
