@@ -14,8 +14,8 @@ feature detector (north) and the warp engine (south) of one camera pipeline.
 It is laid out flat on ASAP7 with the seven-layer stack (M1 to M7) and is
 supplied over its M7 straps. Its function, ports and registers are given in
 the Shyok-FME specification and the fme interface specification. The figures
-in these notes come from the final layout of run 7 of the run table, unless
-a row says otherwise.
+in these notes come from the final layout of run 11 of the run table
+(release 1.1), unless a row says otherwise.
 
 The main figures of the block are listed below.
 
@@ -28,7 +28,7 @@ Metal               M1 to M7, no shape above M7
 Timing corners      SS 0.63 V 100 C, FF 0.77 V 0 C
 Clocks              ``core_clk`` 900 MHz, ``ahb_hclk`` 400 MHz, asynchronous
 Signal pins         700
-Cells               52,902 placed standard cells and eight SRAM macros (run 7)
+Cells               52,861 placed standard cells and eight SRAM macros (run 11)
 =================== =================================================================
 
 2 Abstract
@@ -40,57 +40,68 @@ this section are generated from it by ``scripts/abstract_tables.py``.
 2.1 Signal pins
 ---------------
 
-Pins stand on M3 and M5 on the long edges and on M4 and M6 on the short
-edges, in the regions that ``flow/pins.tcl`` gives each port group. The bits
-of a bus alternate between the two layers of their edge and are not in index
-order. The LEF gives the place of each bit. A position is the centre of a
-pin along its edge, measured from the die origin (x on the north and south
-edges, y on the east and west edges). The pitch is the smallest distance
-between neighbouring pins of a row. The inputs that are never read
-(``ahb_haddr[1:0]``, ``ahb_hsize``, ``ahb_htrans[0]``) were placed where room
-was left, and some of their rows span most of the east edge.
+Pins stand on M3 and M5 on the long edges and on M4 on the short edges, in
+the regions that ``flow/pins.tcl`` gives each port group. Every bus is placed
+in index order along its edge, with bit 0 at the west end of the north and
+south edges and at the south end of the east and west edges, and no other
+pin stands between its first and last bit. The feature detector and the warp
+engine abut the long edges and must place their pins opposite ours in the
+same order. ``make check-floorplan`` holds every bus to this rule.
 
-The pins are listed below by edge.
+On the long edges the bits of a bus alternate between M3 (even bits) and M5
+(odd bits) at 0.048 um a bit, each on the track nearest its place. On M3
+alone, at two tracks a pin, the 288-bit beat would need 20.7 um, more than
+the 16.6 um between the west end of the centre gap and the column of
+``core_clk``, ``core_rst_n`` and ``kp_tready``. ``kp_tdata`` fills the west
+half of the gap between ``u_pos0`` and ``u_pos1`` from its west end, and
+``kp_tvalid`` and ``kp_tlast`` stand east of the column. ``hom_coef`` and
+then ``hom_inliers``, 1 um apart, are centred in the 40 um east of the
+``hom_valid`` and ``hom_ready`` column. Placed against the column, they drew
+the output registers onto the reset path to ``hom_valid``, whose slack then
+fell by 12 to 14 ps. On the east edge the AHB-Lite port and ``irq`` stand in
+one run from the south, in the order of the table below, with the inputs
+that are never read (``ahb_haddr[1:0]``, ``ahb_hsize``, ``ahb_htrans[0]``)
+in their buses. The test ports stand the same way on the
+west edge, ``scan_en`` and ``test_mode`` first.
+
+The LEF gives the place of each bit. A position is the centre of a pin along
+its edge, measured from the die origin (x on the north and south edges, y on
+the east and west edges). The pitch is the smallest distance between
+neighbouring pins of a row. The pins are listed below by edge.
 
 ==================== ===== ===== ========== ========== ========= ==========
 Pins                 Edge  Layer Bits       First (um) Last (um) Pitch (um)
 ==================== ===== ===== ========== ========== ========= ==========
-``kp_tdata[287:0]``  north M3    160 of 288 119.313    154.161   0.072
-``kp_tdata[287:0]``  north M5    128 of 288 119.340    154.188   0.096
-``core_rst_n``       north M3    1          138.321    138.321   --
-``kp_tready``        north M5    1          138.348    138.348   --
+``kp_tdata[287:0]``  north M3    144 of 288 119.313    133.029   0.072
+``kp_tdata[287:0]``  north M5    144 of 288 119.340    133.068   0.096
+``kp_tready``        north M3    1          138.321    138.321   --
+``core_rst_n``       north M5    1          138.348    138.348   --
 ``core_clk``         north M3    1          139.545    139.545   --
-``kp_tvalid``        north M3    1          148.113    148.113   --
-``kp_tlast``         north M5    1          149.388    149.388   --
-``hom_coef[287:0]``  south M3    177 of 288 110.097    177.417   0.072
-``hom_coef[287:0]``  south M5    111 of 288 110.508    177.420   0.096
+``kp_tlast``         north M5    1          139.884    139.884   --
+``kp_tvalid``        north M3    1          140.985    140.985   --
 ``hom_valid``        south M3    1          138.321    138.321   --
 ``hom_ready``        south M5    1          138.348    138.348   --
-``hom_inliers[9:0]`` south M3    6 of 10    177.489    177.849   0.072
-``hom_inliers[9:0]`` south M5    4 of 10    177.516    177.804   0.096
-``ahb_haddr[11:0]``  east  M4    6 of 12    2.028      25.644    0.096
-``ahb_haddr[11:0]``  east  M6    6 of 12    2.064      25.744    0.128
-``ahb_hsize[2:0]``   east  M4    2 of 3     2.124      119.340   117.216
-``ahb_hresp``        east  M4    1          4.620      4.620     --
-``ahb_hrdata[31:0]`` east  M4    18 of 32   19.404     25.068    0.096
-``ahb_hrdata[31:0]`` east  M6    14 of 32   19.472     24.592    0.128
-``ahb_hwdata[31:0]`` east  M6    13 of 32   20.496     25.360    0.128
-``ahb_hwdata[31:0]`` east  M4    19 of 32   20.652     25.836    0.096
-``ahb_hclk``         east  M6    1          20.752     20.752    --
-``ahb_hwrite``       east  M4    1          25.740     25.740    --
-``ahb_hready``       east  M4    1          25.932     25.932    --
-``ahb_hsel``         east  M6    1          26.000     26.000    --
-``ahb_htrans[1:0]``  east  M4    2 of 2     26.028     119.436   93.408
-``irq``              east  M4    1          26.796     26.796    --
-``ahb_hresetn``      east  M4    1          30.444     30.444    --
-``ahb_hreadyout``    east  M4    1          43.596     43.596    --
-``ahb_hsize[2:0]``   east  M6    1 of 3     118.928    118.928   --
-``scan_in[7:0]``     west  M4    5 of 8     2.028      33.900    0.096
-``scan_out[7:0]``    west  M6    3 of 8     9.232      9.616     0.128
-``scan_out[7:0]``    west  M4    5 of 8     9.324      10.188    0.096
-``scan_in[7:0]``     west  M6    3 of 8     33.680     33.936    0.128
-``scan_en``          west  M4    1          33.996     33.996    --
-``test_mode``        west  M4    1          34.380     34.380    --
+``hom_coef[287:0]``  south M3    144 of 288 150.741    164.457   0.072
+``hom_coef[287:0]``  south M5    144 of 288 150.780    164.508   0.096
+``hom_inliers[9:0]`` south M3    5 of 10    165.537    165.933   0.072
+``hom_inliers[9:0]`` south M5    5 of 10    165.612    165.996   0.096
+``ahb_hclk``         east  M4    1          15.948     15.948    --
+``ahb_hresetn``      east  M4    1          16.044     16.044    --
+``ahb_hsel``         east  M4    1          16.140     16.140    --
+``ahb_haddr[11:0]``  east  M4    12 of 12   16.236     17.292    0.096
+``ahb_htrans[1:0]``  east  M4    2 of 2     17.388     17.484    0.096
+``ahb_hwrite``       east  M4    1          17.580     17.580    --
+``ahb_hsize[2:0]``   east  M4    3 of 3     17.676     17.868    0.096
+``ahb_hwdata[31:0]`` east  M4    32 of 32   17.964     20.940    0.096
+``ahb_hready``       east  M4    1          21.036     21.036    --
+``ahb_hreadyout``    east  M4    1          21.132     21.132    --
+``ahb_hresp``        east  M4    1          21.228     21.228    --
+``ahb_hrdata[31:0]`` east  M4    32 of 32   21.324     24.300    0.096
+``irq``              east  M4    1          24.396     24.396    --
+``scan_en``          west  M4    1          8.652      8.652     --
+``test_mode``        west  M4    1          8.748      8.748     --
+``scan_in[7:0]``     west  M4    8 of 8     8.844      9.516     0.096
+``scan_out[7:0]``    west  M4    8 of 8     9.612      10.284    0.096
 ==================== ===== ===== ========== ========== ========= ==========
 
 2.2 Supply pins
@@ -145,22 +156,63 @@ technology LEF      ``tech_7layer.lef``    layers V7, M8, V8, M9, V9 and Pad, vi
                                            and VIA9Pad, via rules M8_M7, M9_M8 and Pad_M9
 track definitions   ``make_tracks.tcl``    tracks of M8, M9 and Pad
 layer RC settings   ``setRC.tcl``          via resistance of V7 and V8
-extraction rules    ``rcx_patterns.rules`` metals 8 to 10, the OVERUNDER section of M7 and 187
-                                           tables that couple to a metal above M7, layer count
-                                           10 to 7
+extraction rules    ``rcx_patterns.rules`` every section of metals 8 to 10, the 105 tables of
+                                           M1 to M7 for a wire under or diagonally under a
+                                           metal above M7, the header of the OVERUNDER section of
+                                           M7, and the width of the UNDER and DIAGUNDER
+                                           sections of M7, which keep no table; layer count 10
+                                           to 7
 =================== ====================== ====================================================
 
-M7 becomes the top metal of the extraction rules. Its UNDER and DIAGUNDER
-sections are kept without entries, as the kit writes its own top metal.
-The script lists what it removed in ``removed.txt`` next to the derived
-files.
+Every other line is copied unchanged, and every table of M1 to M7 whose
+metals all lie in the stack is kept as the kit gives it. The script lists
+each edit in ``removed.txt`` next to the derived files.
+
+3.1 Extraction rules
+--------------------
+
+The layer count of the rules must match the metals of the technology. The
+extractor finds the table of a wire that has a metal below and a metal
+above it by an index whose stride is the layer count. The kit's rules (ten
+metals) read on the seven-metal technology therefore take, for such a wire,
+the table of a wire with M8 or a higher metal above it. With those tables
+emptied, that reading falls by another 5.1% of the net capacitance, while
+the kit's rules on the kit's own technology do not move, because nothing in
+the layout lies above M7. The derived rules (seven metals) on the
+seven-metal technology read what the kit's rules read on the kit's own
+technology. ``make check-stack-rc`` extracts the final DEF in the three ways
+listed below, with the same via resistances, and fails unless the derived
+rules agree with the kit's on its own technology within 0.5% of the total
+capacitance and resistance and the kit's rules on the seven-metal
+technology do not.
+
+================================= ====================== ================ ===============
+Rules                             Technology             Net capacitance  Nets equal
+================================= ====================== ================ ===============
+kit's (reference)                 kit's, M1 to M9        74.151 pF        --
+derived                           seven-metal            74.121 pF        57,042 of
+                                                         (-0.04%)         59,015
+kit's                             seven-metal            71.14 pF         --
+                                                         (-4.06%)
+================================= ====================== ================ ===============
+
+The resistance of every net is equal in the first two rows. The
+capacitance of 1,973 nets differs, by at most 3.8% (``_005568_``, 4.39 fF
+against 4.22 fF), and 1,972 of them have wires on M7: the extractor reads
+an M7 wire as the top metal of the seven-metal technology and as a metal
+under an empty M8 on the kit's. No rules file that the seven-metal
+technology can read removes that difference. Sign-off extracts with the
+derived rules (the ``[[corner]]`` entries of ``signoff/fme.toml``), as do
+the flow and the hand-off SPEF. Release 1.0 was signed off on the kit's
+rules read on the seven-metal technology, 4.1% under the capacitance of the
+layout.
 
 Nothing is drawn above M7. Signals are routed on M2 to M7 and clocks on M4
 to M7, and the grid ends on the M7 straps. ``make gds-layers`` counts the
 shapes of the final GDS by layer and fails on any layer above M7 or on any
-layer that it cannot name. On run 7 it found none above M7 (17,103 M7
-shapes and 198 M7 pin shapes on the 66 straps of section 2.2), and sign-off found
-no net routed above M7.
+layer that it cannot name. On run 11 it found none above M7 (15,185 M7
+shapes and 198 M7 pin shapes on the 66 straps of section 2.2), and sign-off
+found no net routed above M7.
 
 4 Timing
 ========
@@ -172,7 +224,7 @@ Each clock enters on one pin and drives one tree over the whole block. The
 core clock's tree also clocks the eight macros, one level above the flops,
 so the macros are clocked about 50 ps ahead of the flops that drive their
 inputs (Shyok-FME specification, section 8.6). The clocks are listed below
-with sign-off's insertion delays on the final layout of run 7, taken with
+with sign-off's insertion delays on the final layout of run 11, taken with
 extracted parasitics and 5% OCV. Each delay is the mean over the clock's
 flops, followed by the earliest and the latest flop. Macros and clock gates
 are not counted.
@@ -180,8 +232,8 @@ are not counted.
 ============ ============================ ======== ===== ======================== ========================
 Clock        Pin                          Period   Flops Insertion delay, SS (ps) Insertion delay, FF (ps)
 ============ ============================ ======== ===== ======================== ========================
-``core_clk`` north edge, M3, x 139.545 um 1.111 ns 9,342 286.1 (275.2 to 294.3)   181.3 (173.8 to 188.7)
-``ahb_hclk`` east edge, M6, y 20.752 um   2.5 ns   609   169.8 (166.6 to 172.8)   105.0 (102.0 to 107.2)
+``core_clk`` north edge, M3, x 139.545 um 1.111 ns 9,342 296.7 (285.9 to 310.1)   185.6 (178.0 to 196.7)
+``ahb_hclk`` east edge, M4, y 15.948 um   2.5 ns   609   173.1 (171.0 to 175.7)   107.5 (105.5 to 109.1)
 ============ ============================ ======== ===== ======================== ========================
 
 The registers that face the ports are held close to that mean, as listed
@@ -190,8 +242,8 @@ below for SS. Sign-off's limit is 5% of the period.
 ============ ============== ====================== =======
 Clock        Port registers Farthest from the mean Limit
 ============ ============== ====================== =======
-``core_clk`` 1,975          7.0 ps                 55.6 ps
-``ahb_hclk`` 373            3.0 ps                 125 ps
+``core_clk`` 1,975          6.9 ps                 55.6 ps
+``ahb_hclk`` 373            2.6 ps                 125 ps
 ============ ============== ====================== =======
 
 Both clocks run at 100 MHz in scan shift. Setup uncertainty is 35 ps and
@@ -205,8 +257,8 @@ tree to balance against.
 
 Every port budget counts from the mean arrival of its clock at the block's
 registers, because both neighbours abut. Each budget is referenced to the
-register whose clock arrival is nearest that mean (at SS in run 7, for
-``core_clk`` ``u_scorer.cur_coef[108]`` at 286.1 ps), and the hand-off
+register whose clock arrival is nearest that mean (at SS in run 11, for
+``core_clk`` ``u_ingest.entry_q[160]`` at 296.7 ps), and the hand-off
 SDCs name such a register as a fixed reference pin. A budget holds
 at the chip level when the neighbour's register is clocked at that same
 mean arrival. The chip's tree must therefore balance the neighbours' port
@@ -240,12 +292,53 @@ mean arrival of its own domain's clock, with a load of 5 fF.
 ``core_rst_n`` gates ``kp_tready`` and ``hom_valid`` in one gate each, so
 the reset pin has a path to both outputs within one cycle. That path has
 1111 - 450 - 450 - 35 = 176 ps to ``kp_tready`` and 126 ps to
-``hom_valid`` inside the block, and sign-off gives it +40.1 ps at SS in
-run 7. The layout tool's timer reads it 48.8 ps more pessimistic (-8.7 ps),
-because it charges the spread between early and late clock arrival at the
-reference register, which sign-off's timer does not. The Liberty views are
-written by that timer, and a chip check with them can show these two paths
-tighter than sign-off found them.
+``hom_valid`` inside the block. Both budgets count from the same reference
+register, so its clock cancels, and sign-off gives the two paths +64.7 ps
+and +34.1 ps of setup at SS in run 11 (+117.1 ps and +68.1 ps at FF).
+
+Sign-off times every budget from its reference register's clock at the late
+arrival for setup and at the early arrival for hold, at both ends of a
+path. The reference registers and their arrivals in run 11 are listed
+below, from the clock's source through the driving cell of the clock pin.
+
+============ ====== ========================================== ========== ========= ===========
+Clock        Corner Reference register                         Early (ps) Late (ps) Spread (ps)
+============ ====== ========================================== ========== ========= ===========
+``core_clk`` SS     ``u_ingest.entry_q[160]``                  273.8      319.6     45.7
+``ahb_hclk`` SS     ``u_regs.stat[68]``                        159.3      186.9     27.7
+``core_clk`` FF     ``u_ingest.occupancy_q[743]``              172.1      199.1     27.0
+``ahb_hclk`` FF     ``u_regs.den_min[30]``                     99.0       115.9     16.9
+============ ====== ========================================== ========== ========= ===========
+
+A chip check that clocks the neighbour's register at the mean arrival reads
+every input's setup and hold slack half the spread better than sign-off
+(22.9 ps for ``core_clk`` at SS), and every output's half the spread worse.
+Port-to-port paths do not move. The Liberty views count every arc from the
+block's clock pin. Their setup and hold checks carry the block's 5%
+derates, but their clock-to-output and port-to-port delays carry none, so
+the chip's check must derate them as it derates its cells. An output's
+tables count the load from the pin's own capacitance, the net inside the
+block (8.6 fF at ``irq``). ``make check-views`` reads the views in this way
+and compares every port group with sign-off's slack. On run 11 every group
+agreed within 2.5 ps at SS and FF, the ``core_rst_n`` arcs within 0.2 ps,
+as listed below for the reset paths.
+
+===== ====== ================================== ========= ========= ======
+Check Corner Path                               View (ps) Sign-off  Delta
+===== ====== ================================== ========= ========= ======
+setup SS     ``core_rst_n`` to ``hom_valid``    34.0      34.1      -0.1
+setup SS     ``core_rst_n`` to ``kp_tready``    64.6      64.7      -0.1
+hold  SS     ``core_rst_n`` to ``hom_valid``    64.3      64.3      0.0
+hold  SS     ``core_rst_n`` to ``kp_tready``    80.0      79.9      0.1
+setup FF     ``core_rst_n`` to ``hom_valid``    68.0      68.1      -0.1
+setup FF     ``core_rst_n`` to ``kp_tready``    116.9     117.1     -0.2
+hold  FF     ``core_rst_n`` to ``hom_valid``    36.1      36.1      0.0
+hold  FF     ``core_rst_n`` to ``kp_tready``    37.8      37.7      0.1
+===== ====== ================================== ========= ========= ======
+
+The layout tool's own timer charges the spread at the reference register on
+port paths, which sign-off's timer does not, so the flow's reports read
+``hom_valid`` at -11.6 ps where sign-off reads +34.1 ps.
 
 4.3 Clock-domain crossings
 --------------------------
@@ -272,7 +365,7 @@ status holding copy ``status_copy``               core to fabric  STAT registers
                                                                   the synchronized request
 ================================================= =============== ===========================================
 
-Sign-off found 316 crossings in run 7, all of them in these groups. Paths
+Sign-off found 316 crossings in run 11, all of them in these groups. Paths
 between the clocks are bounded to 1.111 ns without clock latency, for the
 data to settle before the synchronized level arrives, and hold is not
 checked between them. No scan chain crosses between the domains.
@@ -353,14 +446,14 @@ and is an estimate.
 ========================================= ==================================================
 Figure                                    Value
 ========================================= ==================================================
-Power at TT, workload (sign-off, run 7)   59.5 mW, of which 46.5 mW in the macros
-Standard cells alone                      13.0 mW, of which 0.04 mW leakage
+Power at TT, workload (sign-off, run 11)  59.6 mW, of which 46.5 mW in the macros
+Standard cells alone                      13.1 mW, of which 0.05 mW leakage
 Macros by their Liberty alone             20.5 mW, of which 1.03 mW leakage
-Static drop at TT 0.70 V, at the power    0.22 % on VDD and on VSS (1.51 mV and 1.52 mV)
-above (sign-off, run 7)
-Static drop at SS 0.63 V, 109 mW, cells   1.44 % on VDD (9.06 mV), 1.45 % on VSS (9.11 mV)
+Static drop at TT 0.70 V, at the power    0.22 % on VDD (1.51 mV), 0.28 % on VSS (1.99 mV)
+above (sign-off, run 11)
+Static drop at SS 0.63 V, 109 mW, cells   1.29 % on VDD (8.14 mV), 1.26 % on VSS (7.96 mV)
 at a toggle rate of 0.1, macros by their
-Liberty (``make ir-drop``, run 7)
+Liberty (``make ir-drop``, run 11)
 ========================================= ==================================================
 
 Both drop analyses hold every M7 strap at the supply and measure the drop
@@ -380,7 +473,7 @@ one the ``ahb_hclk`` flops. No chain crosses a domain or ends on the first
 stage of a synchronizer. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, and the scan ports stand on the west edge.
 
-The chains of the final netlist of run 7 are listed below. The kit's scan
+The chains of the final netlist of run 11 are listed below. The kit's scan
 flops have an inverted output only. Data therefore invert at each stage,
 and repair has added inverter pairs on some chains. The last column gives the
 parity of all inversions from ``scan_in`` to ``scan_out``. A chain with odd
@@ -390,23 +483,23 @@ flops.
 ===== ================ ================= ============ ===== ========== ======
 Chain Input            Output            Clock        Flops Inversions Parity
 ===== ================ ================= ============ ===== ========== ======
-0     ``scan_in[0]``   ``scan_out[0]``   ``core_clk`` 1,334 1,334      even
-1     ``scan_in[1]``   ``scan_out[1]``   ``core_clk`` 1,335 1,353      odd
-2     ``scan_in[2]``   ``scan_out[2]``   ``core_clk`` 1,334 1,350      even
-3     ``scan_in[3]``   ``scan_out[3]``   ``core_clk`` 1,335 1,341      odd
-4     ``scan_in[4]``   ``scan_out[4]``   ``core_clk`` 1,334 1,338      even
-5     ``scan_in[5]``   ``scan_out[5]``   ``core_clk`` 1,335 1,335      odd
-6     ``scan_in[6]``   ``scan_out[6]``   ``core_clk`` 1,335 1,337      odd
-7     ``scan_in[7]``   ``scan_out[7]``   ``ahb_hclk`` 609   609        odd
+0     ``scan_in[0]``   ``scan_out[0]``   ``core_clk`` 1,334 1,344      even
+1     ``scan_in[1]``   ``scan_out[1]``   ``core_clk`` 1,335 1,369      odd
+2     ``scan_in[2]``   ``scan_out[2]``   ``core_clk`` 1,334 1,450      even
+3     ``scan_in[3]``   ``scan_out[3]``   ``core_clk`` 1,335 1,371      odd
+4     ``scan_in[4]``   ``scan_out[4]``   ``core_clk`` 1,334 1,392      even
+5     ``scan_in[5]``   ``scan_out[5]``   ``core_clk`` 1,335 1,409      odd
+6     ``scan_in[6]``   ``scan_out[6]``   ``core_clk`` 1,335 1,341      odd
+7     ``scan_in[7]``   ``scan_out[7]``   ``ahb_hclk`` 609   611        odd
 ===== ================ ================= ============ ===== ========== ======
 
 ``scan_en`` high selects the scan input of every flop. ``test_mode`` high
 enables all clock gates and holds the macros' chip enables low. The macros
 are then idle, and the chains do not test them. Both are held at 1 in
 shift, at 100 MHz on both clocks, and at 0 in the functional mode. Only
-scan shift is a timed test mode, with a setup slack of +810 ps at SS in
-run 7. ``make scan-shift`` simulates a 96-bit pattern through each chain
-of the final netlist, and all eight passed on run 7. The order of the flops
+scan shift is a timed test mode, with a setup slack of +800 ps at SS in
+run 11. ``make scan-shift`` simulates a 96-bit pattern through each chain
+of the final netlist, and all eight passed on run 11. The order of the flops
 in each chain is written by the flow to
 ``build/fme/reports/scan_chains.tsv``.
 
@@ -428,13 +521,14 @@ View                    Built from                                       Checked
                                                                          gds-layers`` (nothing above M7)
 ``fme.lef``             the final database, by the layout tool's         sign-off, equal to the committed copy, not compared
                         abstract writer, all layers blocked up to M7     with the GDS
-``fme_ss.lib``,         the final database and parasitics and the        sign-off, equal to the committed copies, not compared
-``fme_ff.lib``          functional SDC without its driving cells, one    with the block's flat timing
-                        corner in each session
+``fme_ss.lib``,         the final database, the hand-off SPEF and the    sign-off, equal to the committed copies;
+``fme_ff.lib``          functional SDC without its driving cells, one    ``make check-views``, every port group within 5 ps
+                        corner in each session                           of sign-off at SS and FF
 ``fme.v``               the final database, without fill and tap cells   sign-off equivalence and gate-level testbench,
                                                                          ``make scan-shift``
-``fme.spef``            extraction of the final DEF with the kit's rules equal to sign-off's own extraction apart from its
-                        and via resistances (``flow/handoff_spef.tcl``)  date
+``fme.spef``            extraction of the final DEF with the stack's     equal to sign-off's own extraction apart from its
+                        rules and via resistances                        date; ``make check-stack-rc``, the stack's rules
+                        (``flow/extract_def.tcl``)                       against the kit's on its own technology
 ``fme_func.sdc``,       the timed final layout, with the port budgets    ``make check-handoff-sdc``: plain SDC, same commands
 ``fme_shift.sdc``       resolved to fixed references, so that they need  as the mode's own, port timing within 5 ps of
                         no other file (``flow/handoff_sdc.tcl``)         sign-off with only Liberty, netlist and SPEF
@@ -449,6 +543,8 @@ The views carry the following caveats:
   both modes.
 - The kit has one set of extraction rules. The SS and FF views read the
   same wire parasitics and differ only by their cells.
+- The Liberty views cover the functional mode. Scan shift has no view, and
+  its port budgets stand in the hand-off SDC of that mode.
 - The SDCs hold times in ps and loads in fF. Their port delays count from
   the named reference register's clock pin, which stands for the mean clock
   arrival. Read in plain OpenSTA with the kit's Liberty, the registers
@@ -465,8 +561,8 @@ The views carry the following caveats:
 - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the pins of the cells and extracted no devices.
 - Sign-off's DRC ran the kit's deck on 97 of the 481 windows of the die in
-  run 7, and did not judge 77,032 markers in the 13 rules that stock blocks
+  run 11, and did not judge 77,577 markers in the 12 rules that stock blocks
   also break.
 - The netlist was proved equal to the synthesized netlist. Against the RTL,
-  8,923 of 9,951 next states were proved and the rest were compared in 64
+  8,925 of 9,951 next states were proved and the rest were compared in 64
   random runs of 20,000 cycles, with ``scan_en`` at 0.

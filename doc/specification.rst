@@ -696,26 +696,27 @@ Placed, no tree 60,284            about 52,500
 
 One lane comes nearest the estimate of about 50,000 placed cells once the
 clock tree and hold repair are added, so the block is built with one lane.
-The planned size is the placed count of the final layout (run 7 of the run
-table), 52,902 cells, broken down below. The synthesized netlist holds
+The planned size is the placed count of the final layout (run 11 of the
+run table, release 1.1), 52,861 cells, broken down below. The synthesized netlist holds
 47,930 cells, of which repair rebuilds or removes a few hundred. Taps and
 row-end cells are placed as well but are not counted as placed cells.
 
 =================== ========
 Origin              Cells
 =================== ========
-Synthesis           47,223
-Scan                173
-Clock tree          413
-Repair              4,576
-Hold cells          517
-Placed cells        52,902
+Synthesis           47,004
+Scan                94
+Clock tree          408
+Repair              4,858
+Hold cells          497
+Placed cells        52,861
 Taps and row ends   4,330
 =================== ========
 
 Repair holds the port buffers, the buffers and resized copies of timing and
-slew repair, and rebuilt logic. Most hold cells sit on the keypoint beat
-register, whose inputs have a minimum delay of zero (section 8.2). The
+slew repair, and rebuilt logic. About half of the hold cells sit on the
+keypoint inputs, one delay cell behind each pin that needs one, because
+those inputs have a minimum delay of zero (section 8.2). The
 sign-off limits hold the placed count under a ceiling of 100,000 cells,
 twice the estimate, because synthesis settings alone move the count by half.
 ``scripts/cell_breakdown.py`` gives the breakdown from the final layout.
@@ -747,9 +748,18 @@ Position, west to east           Orientation Channel after it
 ``u_list0`` above ``u_list1``    MY          68.02 um, estimator and registers
 ================================ =========== ====================================
 
-Each bank's M4 pins face the slice that reads it. Signal pins use M5 and M3
-on the long edges and M4 and M6 on the short ones, by the port groups of
-section 3.
+Each bank's M4 pins face the slice that reads it. Signal pins use M3 and M5
+on the long edges and M4 on the short ones, by the port groups of section
+3. Every bus runs in index order from the west end of a long edge or the
+south end of a short one, so that the detector and the warp engine, which
+abut the long edges, can place their pins opposite in the same order. The
+keypoint beat must fit between the west end of the centre gap and the
+column of ``core_clk``, ``core_rst_n`` and ``kp_tready``, which leaves
+(41.13 - 2 x 2.0) / 2 - 2.0 = 16.6 um. On M3 alone, at two tracks a pin,
+its 288 bits would take 20.7 um, so they alternate between M3 and M5 at one
+M5 track a bit and take 13.8 um. The result is centred in the 40 um east
+of the ``hom_valid`` column, which keeps the output registers off the
+reset path to ``hom_valid``.
 
 8.5 Power grid
 --------------
@@ -776,13 +786,13 @@ M4 pins under the M5 straps and move the worst drop little. The sizing rule
 draws about six times the cell power of the workload, so it bounds the drop
 and does not estimate it. The figure that holds for the chip's grid landing
 on the M7 straps is the drop at the workload's power, fed over all M7
-straps, which the whole sign-off reports: about 0.22% of 0.70 V on each
-rail (0.27% if the same current is drawn at 0.63 V). This is the block's own
+straps, which the whole sign-off reports: 0.22% of 0.70 V on VDD and
+0.28% on VSS in run 11. This is the block's own
 share of the chip's budget of 3%. The workload's power is about 60 mW at TT,
 three quarters of it in the macros with the fixed macro power of the
 sign-off limits. Analysed by the flow with the same power map, the layout of
-run 5 reads 1.39 mV at 0.70 V against sign-off's 1.52 mV, and 1.7% under the
-sizing rule (``make ir-drop``). Because the macros' power rests on their
+run 11 reads 1.31 mV on VDD and 2.32 mV on VSS at 0.70 V against sign-off's
+1.51 mV and 1.99 mV, and 1.3% under the sizing rule (``make ir-drop``). Because the macros' power rests on their
 typical-only Liberty, these figures are estimates.
 
 The M7 straps run to the north and south die edges, where the chip's M7
@@ -801,7 +811,7 @@ drive their inputs. The macros' inputs need 50 ps of hold at every corner
 with their typical-only Liberty, and the early clock pays for it from the
 setup slack of those paths instead of some 1,360 hold buffers. Timed as
 sign-off times it, every macro input then meets hold without a hold cell,
-with at least 17.7 ps to spare (run 7).
+with at least 5.2 ps to spare at FF (run 11, ``u_pos0`` ``wd_in[7]``).
 
 Clock gates stand on the query registers and candidate registers of the
 slices, the scorer's lanes and coefficient registers, the solver's register
