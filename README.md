@@ -33,9 +33,14 @@ The layout was built from commit `48c430b`, and its whole sign-off with
     SIGNOFF PASS fme: 29 passed; not applicable: frozen, antenna, levels,
     faults, record
 
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build
-folder rebuilds every stage and runs the whole sign-off with the release
-bars and the own checks (`runs/10_release.rst`).
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of `8b310cf` with an
+empty build folder rebuilt every stage, wrote the same final DEF byte for
+byte as the recorded run (SHA-256 `1b28bb229573...`), and gave
+
+    SIGNOFF PASS fme: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with every own check passing. The flow took about 16 minutes and the
+whole run 40 minutes (`runs/10_release.rst`).
 
 Only SIGNOFF PASS from the installed `signoff` command counts as signed
 off. The hand-off views are built by `make handoff` into
@@ -50,7 +55,7 @@ The releases are listed below.
 | Release | Layout | Commit | Setup, SS | Hold, FF | Placed cells | Record |
 |---|---|---|---|---|---|---|
 | 1.0 | run 7 | `5c71e78` | +22.7 ps | +3.3 ps | 52,902 | `runs/08_release.rst` |
-| 1.1 | run 11 | `bdc49ab` | +21.0 ps | +5.1 ps | 52,861 | `runs/10_release.rst` |
+| 1.1 | run 11 | `8b310cf` | +21.0 ps | +5.1 ps | 52,861 | `runs/10_release.rst` |
 
 Release 1.0 was signed off with the kit's extraction rules read on the
 seven-metal technology, which read 4.1% less capacitance than the layout
