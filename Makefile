@@ -398,3 +398,9 @@ include tools/tools.mk
 
 .PHONY: all stack synth floorplan place picture cts route gds views check-floorplan early ci clean \
         xcheck scan-shift vt-share check-faults gds-layers clock-tree signoff layout-picture unit check-handoff-sdc
+
+# ------------------------------------------------------------------------------
+# Release 1.2
+# ------------------------------------------------------------------------------
+
+include eco/eco.mk
