@@ -51,7 +51,8 @@ in which ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high. It has
 no wait states and always answers OKAY. Every access is a word access, and
 ``ahb_hsize`` is ignored. The registers are listed in section 7.2 of the
 Shyok-FME specification. ``irq`` is high while FRAME_DONE and IRQ_EN are both
-set.
+set, or while LIST_DROP and DROP_IRQ_EN are both set. It changes on the same
+``ahb_hclk`` edge as these bits.
 
 4 Requests that meet
 ====================
@@ -85,20 +86,41 @@ APPLY while a transfer is pending              Remembered. APPLY_PENDING stays 1
 register write while a transfer is pending     The live register takes the value at once and reads it back. The core
                                                receives it only with a later APPLY.
 read in the cycle after a write                Returns the value after the write, including APPLY_PENDING set by
-                                               that write.
+                                               that write. CTRL returns IRQ_EN and DROP_IRQ_EN as written. STATUS
+                                               is read as it will be after that edge, with FRAME_DONE and LIST_DROP
+                                               as set by a snapshot or cleared by a write on that edge.
 write of 1 to FRAME_DONE as a snapshot arrives The snapshot wins, and FRAME_DONE stays set.
+write of 1 to LIST_DROP as a snapshot arrives  A snapshot with dropped records wins, and LIST_DROP stays set. With
+                                               a dropped count of 0 the write wins, and LIST_DROP is 0 after the
+                                               edge. FRAME_DONE is set in both cases.
+snapshot without drops while LIST_DROP is set  LIST_DROP stays set, and STAT_LIST then reads a dropped count of 0.
+CTRL write on the edge that sets LIST_DROP     Both bits take their new values on that edge, and ``irq`` with them.
+                                               With DROP_IRQ_EN written to 1, ``irq`` rises on that edge and is
+                                               still high after the next one, unless a write on it clears either
+                                               bit. With DROP_IRQ_EN written to 0, LIST_DROP raises ``irq`` on
+                                               neither edge, and ``irq`` is high only while FRAME_DONE and the
+                                               IRQ_EN just written are both set.
+two frames end during one status transfer      Only the later frame's snapshot is sent when the transfer completes. A
+                                               frame whose snapshot was replaced sets no LIST_DROP, whatever its
+                                               dropped count. The frame count shows the gap.
 remembered APPLY served on a write edge        The holding copy takes the registers as they were before that write.
                                                The write is sent with the next APPLY.
-read of STAT registers as a snapshot arrives   The read returns the previous snapshot. FRAME_DONE is already set
-                                               on that edge, so a read after it returns the new snapshot.
+read of STAT registers as a snapshot arrives   The read returns the previous snapshot. FRAME_DONE, and LIST_DROP
+                                               for a snapshot with dropped records, are already set on that edge,
+                                               so a STAT read after a STATUS read that shows them returns the new
+                                               snapshot.
 core reset during a configuration transfer     The transfer completes after the reset, or is repeated by the core's
                                                own request. The core loads one whole copy.
 fabric reset during a configuration transfer   The transfer is abandoned. The core keeps its configuration. A copy
                                                the core had loaded before the reset stays in use.
 core reset during a status transfer            The holding copy is not cleared. The fabric either receives the whole
-                                               snapshot or none, never a cleared one.
-fabric reset during a status transfer          STAT registers return to 0 and FRAME_DONE is cleared. The next
-                                               snapshot arrives normally.
+                                               snapshot or none, never a cleared one. A snapshot that arrives sets
+                                               FRAME_DONE and LIST_DROP as any other. The reset leaves LIST_DROP,
+                                               DROP_IRQ_EN and ``irq`` unchanged.
+fabric reset during a status transfer          STAT registers return to 0, and FRAME_DONE and LIST_DROP are cleared.
+                                               A snapshot the fabric had loaded is not sent again. One whose request
+                                               is still raised when the reset ends is loaded after it (section 5)
+                                               and sets FRAME_DONE, and LIST_DROP if it has dropped records.
 core reset with a result waiting               The result is dropped and ``hom_valid`` falls with the pin.
 core reset in mid-frame                        The frame is abandoned and gives no result. The next frame is the
                                                first after reset and gives the identity.
@@ -113,3 +135,24 @@ least three ``core_clk`` cycles. The first AHB transfer whose address phase
 is in the first cycle after ``ahb_hresetn`` rises is accepted and answered
 normally. A keypoint beat offered in the first cycle after ``core_rst_n``
 rises waits until the core has loaded its configuration.
+
+What each reset alone does to the interrupt bits and to a status snapshot
+in flight is listed below. Edges after a release are counted from the first
+``ahb_hclk`` edge at which ``ahb_hresetn`` is sampled high.
+
+=============== ================================ ==================================================================
+Reset           LIST_DROP, DROP_IRQ_EN, ``irq``  Status snapshot in flight
+=============== ================================ ==================================================================
+``ahb_hresetn`` cleared on the first reset edge  A snapshot loaded before the reset is lost with the STAT registers
+                                                 and not sent again. A request still raised at the release is
+                                                 synchronized afresh, and its snapshot is loaded on exactly the third
+                                                 edge after the release.
+``core_rst_n``  unchanged                        The snapshot arrives whole or not at all. It does not arrive when
+                                                 the core reset drops the request before the fabric has synchronized
+                                                 it.
+=============== ================================ ==================================================================
+
+After a fabric reset, FRAME_DONE and LIST_DROP can be set on the third edge
+after the release at the earliest, even by a frame that ended before the
+reset. A STATUS read whose address phase is on that edge already returns
+them set. ``irq`` is low until that edge and can rise on it at the earliest.

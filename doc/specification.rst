@@ -89,14 +89,30 @@ configuration as not loaded. Frame parity starts at 0. After the reset the
 core requests the fabric side's holding copy (section 7.3), loads it, and
 only then raises ``kp_tready``. The first frame after a core reset has no
 previous frame, so it gives the identity and zero inliers. The fabric domain
-keeps running, and its registers are unchanged.
+keeps running, and its registers, LIST_DROP, DROP_IRQ_EN and ``irq``
+included, are unchanged. The core's status holding copy is not cleared by the
+reset, so a snapshot whose request the core raised before the reset
+reaches the fabric whole, with its effect on FRAME_DONE and LIST_DROP, or
+not at all.
 
 A reset of the fabric domain alone returns the live registers to their
-defaults, clears ``FRAME_DONE``, drops ``irq`` and abandons any transfer in
-progress. The core keeps running on the configuration it last loaded. After a
-fabric reset the holding copy is marked as default, so that a later request
-by the core delivers the default configuration and never the contents of an
-unloaded copy.
+defaults (IRQ_EN and DROP_IRQ_EN to 0), clears FRAME_DONE and LIST_DROP,
+drops ``irq`` and abandons any configuration transfer in progress. The core
+keeps running on the configuration it last loaded. After a fabric reset the
+holding copy is marked as default, so that a later request by the core
+delivers the default configuration and never the contents of an unloaded
+copy.
+
+A status snapshot that the fabric loaded before its reset is not sent
+again, because with the reset length of section 2.2 the core has seen the
+acknowledge and dropped its request before the reset ends. A status request
+that is still raised when the reset ends is synchronized afresh, because
+the request synchronizer and ``stat_ack`` are reset with ``ahb_hresetn``.
+Its snapshot is loaded on the third ``ahb_hclk`` edge at which
+``ahb_hresetn`` is sampled high at the earliest, and exactly on that edge
+when the request is already raised at the release. It sets FRAME_DONE, and
+LIST_DROP when its dropped-record count is not zero, although the frame it
+reports ended before the reset.
 
 2.4 Modes
 ---------
@@ -560,12 +576,12 @@ value after the write, including its effect on APPLY_PENDING.
 
 The registers are listed below. Reset values apply after ``ahb_hresetn``.
 
-====== ============== ====== ============== ===================================================
+====== ============== ====== ============== ==================================================================================
 Offset Name           Access Reset          Fields
-====== ============== ====== ============== ===================================================
-0x000  ID             RO     0x464D4501
-0x004  CTRL           RW     0x00000000     [0] APPLY (write 1, reads 0), [1] IRQ_EN
-0x008  STATUS         mixed  0x00000000     [0] APPLY_PENDING (RO), [1] FRAME_DONE (write 1 to clear)
+====== ============== ====== ============== ==================================================================================
+0x000  ID             RO     0x464D4502
+0x004  CTRL           RW     0x00000000     [0] APPLY (write 1, reads 0), [1] IRQ_EN, [2] DROP_IRQ_EN
+0x008  STATUS         mixed  0x00000000     [0] APPLY_PENDING (RO), [1] FRAME_DONE (write 1 to clear), [2] LIST_DROP (write 1 to clear)
 0x010  CELL_RECIP     RW     0x01E50222     [15:0] RECIP_X (546), [31:16] RECIP_Y (485)
 0x014  MATCH          RW     0x000050CD     [7:0] RATIO (205), [16:8] MAX_DIST (80)
 0x018  IMAGE_SIZE     RW     0x04380780     [12:0] width (1920), [28:16] height (1080)
@@ -579,9 +595,16 @@ Offset Name           Access Reset          Fields
 0x040  STAT_FRAME     RO     0x00000000     [15:0] frame count, [31:16] TAG in use
 0x044  STAT_LIST      RO     0x00000000     [9:0] records N, [25:16] dropped records
 0x048  STAT_EST       RO     0x00000000     [9:0] inliers, [25:16] iterations
-====== ============== ====== ============== ===================================================
+====== ============== ====== ============== ==================================================================================
 
-Bits not listed read 0. ``irq`` is ``FRAME_DONE and IRQ_EN`` from a register.
+Bits not listed read 0. FRAME_DONE is set on the ``ahb_hclk`` edge at which
+a status snapshot is loaded (section 7.4). LIST_DROP is set on the same
+edge when the snapshot's dropped-record count (STAT_LIST[25:16]) is not
+zero. Both stay set until they are written with 1, and a set on the edge of
+the write wins over the clear. ``irq`` is ``(FRAME_DONE and IRQ_EN) or
+(LIST_DROP and DROP_IRQ_EN)`` from a register. The register takes the next
+state of these four bits, so ``irq`` changes on the same edge as they do
+and never lags them by a cycle.
 
 7.3 Configuration transfer
 --------------------------
@@ -629,6 +652,14 @@ newer snapshot is sent once the transfer completes. The frame count then
 shows how many frames ended. A reset of either side drops that side's
 levels, and the four-phase handshake recovers without a mixed or cleared
 snapshot.
+
+LIST_DROP (section 7.2) is set only by a snapshot that reaches the fabric.
+When two or more frames end while one status transfer is open, only the
+last of them is sent, and the dropped records of a frame whose snapshot was
+replaced set no LIST_DROP. A later snapshot without dropped records does
+not clear LIST_DROP, so STAT_LIST can read a dropped count of 0 while
+LIST_DROP is set. What a reset of one domain does to LIST_DROP and to a
+snapshot in flight is given in section 2.3.
 
 8 Implementation
 ================
@@ -826,3 +857,28 @@ location after a first global placement into eight chains: seven of
 ``core_clk`` flops (1,334 or 1,335 each) and one of ``ahb_hclk`` flops (609).
 No chain crosses a domain or ends on a synchronizer's first stage. ASAP7's
 scan flops have an inverted output only, so data inverts at every stage.
+
+9 Revision history
+==================
+
+The releases of the block are listed below with the layout that each one
+hands off.
+
+======= ============================ ========== ==================================================================
+Release Layout                       ID         Change
+======= ============================ ========== ==================================================================
+1.0     run 7                        0x464D4501 first release
+1.1     run 11                       0x464D4501 same RTL and netlist as 1.0, the stack's own extraction rules in the
+                                                flow, sign-off and hand-off views, every bus in index order along its
+                                                edge, hold cells of the keypoint inputs chosen on routed wires
+1.2     ECO on the layout of run 11  0x464D4502 LIST_DROP, DROP_IRQ_EN and their term in ``irq``, new ID
+======= ============================ ========== ==================================================================
+
+Release 1.2 adds STATUS[2] LIST_DROP and CTRL[2] DROP_IRQ_EN, adds
+``LIST_DROP and DROP_IRQ_EN`` to ``irq`` and changes the ID from 0x464D4501
+to 0x464D4502 (sections 7.2 and 7.4). While DROP_IRQ_EN is 0, ``irq``
+behaves as in release 1.1, and only the ID and STATUS[2] read differently.
+No port, no logic of the core domain, no crossing and no configuration
+register changed. The change was made as an ECO on the routed layout of
+release 1.1. The RTL of release 1.1 is kept as it is, and the change is a
+patch (``eco/rtl.patch``) that the build applies to a copy.
