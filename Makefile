@@ -342,15 +342,21 @@ check-handoff-sdc: $(HANDOFF_SDC) $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_CHECK_SPE
 # budgets, loads, drivers and reference registers, within 5 ps of sign-off's
 # own. A session times sign-off's constraints again on the hand-off netlist
 # and SPEF, for the reference registers' early and late clock and for the
-# paths that sign-off's table, one path an end, leaves out. The same check
-# then runs on a slow view with two faults and on one with a line that is no
-# Liberty, and must fail on each.
+# paths that sign-off's table, one path an end, leaves out. The scan shift
+# views are held to sign-off's shift mode in the same way, each scan port
+# alone as well, and must carry their own library names. The same check then
+# runs on a slow view with two faults, on one with a line that is no
+# Liberty and on a slow shift view with three faults, and must fail on each.
 VIEWS_CHECK := $(BUILD)/checks/views
 VIEWS_STA    = CHECK_SLOW_LIBS="$(call gate_libs,$(SLOW_LIBS))" CHECK_FAST_LIBS="$(call gate_libs,$(FAST_LIBS))" \
                CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN).spef \
                sta -no_init -no_splash -threads 1 -exit flow/check_views.tcl
 check_views  = python3 scripts/check_views.py --corner $(1) --liberty $(2) --signoff $(SIGNOFF_TIMING)/func/$(1)/sta.tsv \
                --session $(VIEWS_CHECK)/$(1).tsv --driver-libs $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+check_shift_views = python3 scripts/check_views.py --corner $(1) --liberty $(2) \
+               --signoff $(SIGNOFF_TIMING)/shift/$(1)/sta.tsv --session $(VIEWS_CHECK)/shift_$(1).tsv \
+               --driver-libs $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) \
+               --library $(DESIGN)_shift_$(if $(filter SS,$(1)),ss,ff) --each-port scan_in scan_out scan_en test_mode
 
 check-views: $(filter %.lib,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef $(GATE_LIBS)
 	@mkdir -p $(VIEWS_CHECK) $(REPORTS)
@@ -358,17 +364,25 @@ check-views: $(filter %.lib,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(DESIGN).v $(HANDO
 	    CHECK_CORNER=$$corner CHECK_SIGNOFF=$(SIGNOFF_TIMING)/func/$$corner/sta.tsv \
 	        CHECK_SDC=$(SIGNOFF_TIMING)/func/$$corner/effective.sdc CHECK_OUT=$(VIEWS_CHECK)/$$corner.tsv \
 	        $(VIEWS_STA) > $(VIEWS_CHECK)/$$corner.log 2>&1 & \
+	    CHECK_CORNER=$$corner CHECK_SIGNOFF=$(SIGNOFF_TIMING)/shift/$$corner/sta.tsv \
+	        CHECK_SDC=$(SIGNOFF_TIMING)/shift/$$corner/effective.sdc CHECK_OUT=$(VIEWS_CHECK)/shift_$$corner.tsv \
+	        $(VIEWS_STA) > $(VIEWS_CHECK)/shift_$$corner.log 2>&1 & \
 	done; \
 	wait
 	@failed=0; \
 	{ $(call check_views,SS,$(HANDOFF_DIR)/$(DESIGN)_ss.lib) || failed=1; \
 	  echo; \
 	  $(call check_views,FF,$(HANDOFF_DIR)/$(DESIGN)_ff.lib) || failed=1; } > $(REPORTS)/views.txt 2>&1; \
-	cat $(REPORTS)/views.txt; \
+	{ $(call check_shift_views,SS,$(HANDOFF_DIR)/$(DESIGN)_shift_ss.lib) || failed=1; \
+	  echo; \
+	  $(call check_shift_views,FF,$(HANDOFF_DIR)/$(DESIGN)_shift_ff.lib) || failed=1; } > $(REPORTS)/views_shift.txt 2>&1; \
+	cat $(REPORTS)/views.txt $(REPORTS)/views_shift.txt; \
 	echo $$failed > $(VIEWS_CHECK)/failed
 	python3 tests/cases/make_bad_views.py --liberty $(HANDOFF_DIR)/$(DESIGN)_ss.lib --out $(VIEWS_CHECK)/bad_ss.lib
 	python3 tests/cases/make_bad_views.py --liberty $(HANDOFF_DIR)/$(DESIGN)_ss.lib --unreadable \
 	    --out $(VIEWS_CHECK)/unreadable_ss.lib
+	python3 tests/cases/make_bad_views.py --liberty $(HANDOFF_DIR)/$(DESIGN)_shift_ss.lib --shift \
+	    --out $(VIEWS_CHECK)/bad_shift_ss.lib
 	@if $(call check_views,SS,$(VIEWS_CHECK)/bad_ss.lib) > $(VIEWS_CHECK)/bad_ss.txt 2>&1; then \
 	    echo "view check passed a bad view, see $(VIEWS_CHECK)/bad_ss.txt"; exit 1; fi
 	@grep -E "^SS +setup +port to port +core_rst_n to kp_tready .*FAIL" $(VIEWS_CHECK)/bad_ss.txt
@@ -376,9 +390,14 @@ check-views: $(filter %.lib,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(DESIGN).v $(HANDO
 	@if $(call check_views,SS,$(VIEWS_CHECK)/unreadable_ss.lib) > $(VIEWS_CHECK)/unreadable_ss.txt 2>&1; then \
 	    echo "view check passed an unreadable view, see $(VIEWS_CHECK)/unreadable_ss.txt"; exit 1; fi
 	@grep -E "^FAIL +SS: .*unparsed line" $(VIEWS_CHECK)/unreadable_ss.txt
+	@if $(call check_shift_views,SS,$(VIEWS_CHECK)/bad_shift_ss.lib) > $(VIEWS_CHECK)/bad_shift_ss.txt 2>&1; then \
+	    echo "view check passed a bad shift view, see $(VIEWS_CHECK)/bad_shift_ss.txt"; exit 1; fi
+	@grep -E "^FAIL +SS: library $(DESIGN)_ss in the view, $(DESIGN)_shift_ss expected" $(VIEWS_CHECK)/bad_shift_ss.txt
+	@grep -E "^FAIL +SS setup scan_out\[3\]: view" $(VIEWS_CHECK)/bad_shift_ss.txt
+	@grep -E "^FAIL +SS setup scan_in\[7\]: view" $(VIEWS_CHECK)/bad_shift_ss.txt
 	@echo "view check fails on the bad views, as it must"
 	@if [ "$$(cat $(VIEWS_CHECK)/failed)" != 0 ]; then \
-	    echo "view check failed, see $(REPORTS)/views.txt"; exit 1; fi
+	    echo "view check failed, see $(REPORTS)/views.txt and $(REPORTS)/views_shift.txt"; exit 1; fi
 
 .PHONY: check-views
 

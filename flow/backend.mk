@@ -200,6 +200,23 @@ $(VIEWS_DIR)/$(DESIGN)_ss.lib: $(FINAL_DIR)/$(DESIGN).def flow/views.tcl $(VIEW_
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(FINAL_DIR)/$(DESIGN).def flow/views.tcl $(VIEW_SDC) $(VIEW_SPEF)
 	$(LAYOUT_ENV) VIEW_SDC=$(VIEW_SDC) VIEW_SPEF=$(VIEW_SPEF) VIEW_KIND=ff $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_view_ff.log
 
+# The scan shift views are written in the same way from the shift SDC
+# without its driving cells, for the chip's timing of its test mode. Their
+# libraries are named fme_shift_ss and fme_shift_ff, and the cell is fme.
+VIEW_SHIFT_SDC := $(VIEWS_DIR)/$(DESIGN)_shift_views.sdc
+
+$(VIEW_SHIFT_SDC): $(SDC_SHIFT)
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN)_shift_ss.lib: $(FINAL_DIR)/$(DESIGN).def flow/views.tcl $(VIEW_SHIFT_SDC) $(VIEW_SPEF)
+	$(LAYOUT_ENV) VIEW_SDC=$(VIEW_SHIFT_SDC) VIEW_SPEF=$(VIEW_SPEF) VIEW_KIND=shift_ss $(RUN_LAYOUT) flow/views.tcl \
+	    2>&1 | tee $(LOGS)/7_view_shift_ss.log
+
+$(VIEWS_DIR)/$(DESIGN)_shift_ff.lib: $(FINAL_DIR)/$(DESIGN).def flow/views.tcl $(VIEW_SHIFT_SDC) $(VIEW_SPEF)
+	$(LAYOUT_ENV) VIEW_SDC=$(VIEW_SHIFT_SDC) VIEW_SPEF=$(VIEW_SPEF) VIEW_KIND=shift_ff $(RUN_LAYOUT) flow/views.tcl \
+	    2>&1 | tee $(LOGS)/7_view_shift_ff.log
+
 # The integrator's SDC of each mode is written by the layout tool from the
 # mode's own SDC on the final layout, so that every port budget carries its
 # resolved value and reference pin and needs no file of this machine.
@@ -208,9 +225,11 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: flow/constraints/$(DESIGN)_%.sdc $(FINAL_DIR)/$(DE
 	    2>&1 | tee $(LOGS)/7_view_sdc_$*.log
 
 $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib: THREADS = 4
+$(VIEWS_DIR)/$(DESIGN)_shift_ss.lib $(VIEWS_DIR)/$(DESIGN)_shift_ff.lib: THREADS = 4
 $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc: THREADS = 4
 
 VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib \
+         $(VIEWS_DIR)/$(DESIGN)_shift_ss.lib $(VIEWS_DIR)/$(DESIGN)_shift_ff.lib \
          $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
 
 views: $(VIEWS) $(GDS)
@@ -221,7 +240,8 @@ views: $(VIEWS) $(GDS)
 # the committed copies equal to these. The GDS, netlist and SPEF are too
 # large to commit. Both corners read the same parasitics, so one SPEF serves.
 HANDOFF_DIR   := $(BUILD)/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib \
+                                             $(DESIGN)_shift_ss.lib $(DESIGN)_shift_ff.lib)
 HANDOFF_SDC   := $(addprefix $(HANDOFF_DIR)/,$(DESIGN)_func.sdc $(DESIGN)_shift.sdc)
 HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_SDC) \
                  $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).spef \

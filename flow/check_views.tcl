@@ -19,8 +19,8 @@ read_verilog $::env(CHECK_NETLIST)
 link_design fme
 read_spef $::env(CHECK_SPEF)
 
-# Sign-off's own constraints of this corner, written by its timer in ns,
-# with the reference register that it chose at this corner
+# Sign-off's own constraints of this mode and corner, written by its timer
+# in ns, with the reference register that it chose at this corner
 set_cmd_units -time ns
 read_sdc $::env(CHECK_SDC)
 set_cmd_units -time ps

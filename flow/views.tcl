@@ -30,8 +30,13 @@ if {$kind eq "lef"} {
 # ------------------------------------------------------------------------------
 
 # One corner a session, because a view written with both corners loaded
-# takes the slow clock-to-output at the fast corner too
-set libs [dict get [dict create ss $::env(SLOW_LIBS) ff $::env(FAST_LIBS)] $kind]
+# takes the slow clock-to-output at the fast corner too. A kind of ss or ff
+# is the functional view of that corner, and shift_ss or shift_ff the scan
+# shift view, each timed by the SDC that VIEW_SDC names.
+if {![regexp {^(?:shift_)?(ss|ff)$} $kind -> corner]} {
+    error "unknown view kind $kind"
+}
+set libs [dict get [dict create ss $::env(SLOW_LIBS) ff $::env(FAST_LIBS)] $corner]
 foreach lib [concat $libs $::env(MACRO_LIBS)] {
     read_liberty $lib
 }

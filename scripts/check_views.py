@@ -581,6 +581,69 @@ def compare_session(signoff, session, inputs, outputs, corner, tolerance):
     return failed
 
 
+def register_slacks(ends, session, side, inputs, outputs):
+    """{port: slack} of each port's paths to or from registers at sign-off.
+    An output whose worst path starts at a register takes it from the table,
+    and every other port from the session."""
+    found = {}
+    for port in outputs:
+        if port in ends and not (is_port(ends[port][1]) and ends[port][1] in inputs):
+            found[port] = ends[port][0]
+        elif port in session["register"][side]:
+            found[port] = session["register"][side][port]
+    for port in inputs:
+        if port in session["register"][side]:
+            found[port] = session["register"][side][port]
+    return found
+
+
+def compare_ports(view, signoff, session, inputs, outputs, groups, corner, tolerance):
+    """Each port of the named groups against sign-off, where the group
+    table compares only the worst port of a group. A port that sign-off
+    holds at a constant must have no arc in the view."""
+    failed = 0
+    print(f"{'Corner':6} {'Check':6} {'Ports':12} {'Count':>5}  {'Worst port':16} {'View':>9} {'Sign-off':>9} {'Delta':>7}")
+    for side, check in (("max", "setup"), ("min", "hold")):
+        ours = dict(view.inputs(side))
+        ours.update({port: registered for port, (registered, _) in view.outputs(side).items()
+                     if registered is not None})
+        theirs = register_slacks(signoff.ends[side], session, side, inputs, outputs)
+        for group in groups:
+            members = sorted(port for port in view.pins if group_of(port) == group)
+            if not members:
+                print(f"FAIL  {corner} {check} {group}: no such port in the view")
+                failed += 1
+                continue
+            held = [port for port in members if port in signoff.constants]
+            for port in held:
+                if view.pins[port].arcs:
+                    print(f"FAIL  {corner} {check} {port}: held at a constant by sign-off, but has arcs in the view")
+                    failed += 1
+            if len(held) == len(members):
+                print(f"{corner:6} {check:6} {group:12} {len(members):5d}  held at a constant, no arc in the view")
+                continue
+            worst = None
+            for port in members:
+                if port in held:
+                    continue
+                if port not in ours or port not in theirs:
+                    print(f"FAIL  {corner} {check} {port}: timed {'at sign-off' if port in theirs else 'in the view'} only")
+                    failed += 1
+                    continue
+                delta = ours[port] - theirs[port]
+                bad = abs(delta) > tolerance
+                failed += bad
+                if bad:
+                    print(f"FAIL  {corner} {check} {port}: view {ours[port]:.1f} ps, sign-off {theirs[port]:.1f} ps")
+                if worst is None or abs(delta) > abs(worst[1]):
+                    worst = (port, delta)
+            if worst is not None:
+                port, delta = worst
+                print(f"{corner:6} {check:6} {group:12} {len(members) - len(held):5d}  {port:16} {ours[port]:9.1f} "
+                      f"{theirs[port]:9.1f} {delta:7.1f}{'  FAIL' if abs(delta) > tolerance else ''}")
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--corner", required=True)
@@ -590,16 +653,24 @@ def main():
     parser.add_argument("--session", required=True, help="table of the timing session of this corner")
     parser.add_argument("--driver-libs", nargs="+", required=True, help="the kit's Liberty of the corner")
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
+    parser.add_argument("--library", help="library name that the view must carry")
+    parser.add_argument("--each-port", nargs="+", default=[], metavar="GROUP",
+                        help="port groups compared port by port")
     args = parser.parse_args()
     corner = args.corner
 
     try:
-        pins = cell_pins(only_library(read_liberty(args.liberty), args.liberty), args.cell)
+        library = only_library(read_liberty(args.liberty), args.liberty)
+        pins = cell_pins(library, args.cell)
         signoff = Signoff(args.signoff)
         session = read_session(args.session)
         inputs = {port for port, pin in pins.items() if pin.direction == "input" and not pin.clock}
         outputs = {port for port, pin in pins.items() if pin.direction == "output"}
         failed = 0
+
+        if args.library and library.name() != args.library:
+            print(f"FAIL  {corner}: library {library.name()} in the view, {args.library} expected")
+            failed += 1
 
         # Reference registers
         clocks = {}
@@ -647,6 +718,12 @@ def main():
                 print(f"{corner:6} {check:6} {kind:19} {group:28} {min(ours[key]):9.1f} "
                       f"{min(theirs[key]):9.1f} {delta:7.1f}  {again[key]:4d} of {len(theirs[key]):<4d}"
                       f"{'  FAIL' if bad else ''}")
+
+        # Ports one by one
+        if args.each_port:
+            print()
+            failed += compare_ports(view, signoff, session, inputs, outputs, args.each_port, corner, args.tolerance)
+
         for fault in sorted(set(view.faults)):
             print(f"FAIL  {corner} {fault}")
             failed += 1
@@ -657,7 +734,8 @@ def main():
     if failed:
         print(f"views {corner}: FAIL, {failed} misses")
     else:
-        print(f"views {corner}: pass, every port group within {args.tolerance:g} ps of sign-off")
+        each = f", and each port of {', '.join(args.each_port)}" if args.each_port else ""
+        print(f"views {corner}: pass, every port group within {args.tolerance:g} ps of sign-off{each}")
     sys.exit(1 if failed else 0)
 
 

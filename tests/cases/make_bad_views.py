@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# make_bad_views.py        Liberty view with a slow arc and a loose check
+# make_bad_views.py        Liberty views with faults for the view check
 # ==============================================================================
 """Copy of a Liberty view with faults that the view check must report."""
 
@@ -60,10 +60,25 @@ def main():
     parser.add_argument("--liberty", required=True, help="the slow Liberty view")
     parser.add_argument("--out", required=True)
     parser.add_argument("--unreadable", action="store_true", help="add one line that is no Liberty")
+    parser.add_argument("--shift", action="store_true", help="faults of a scan shift view")
     args = parser.parse_args()
 
     lines = open(args.liberty).readlines()
-    if args.unreadable:
+    if args.shift:
+        # The late clock-to-output of scan_out[3] 30 ps faster
+        for first, last in timing_groups(lines, "scan_out[3]", "core_clk", "rising_edge", False):
+            add_to_tables(lines, first, last, {"cell_rise", "cell_fall"}, -30.0)
+
+        # The setup check of scan_in[7] 30 ps shorter
+        for first, last in timing_groups(lines, "scan_in[7]", "ahb_hclk", "setup_rising", False):
+            add_to_tables(lines, first, last, {"rise_constraint", "fall_constraint"}, -30.0)
+
+        # The library named as the functional view of the corner
+        named = [index for index, line in enumerate(lines) if re.match(r"library \(\w+_shift_\w+\) \{$", line.strip())]
+        if len(named) != 1:
+            raise SystemExit(f"expected one shift library in {args.liberty}, found {len(named)}")
+        lines[named[0]] = lines[named[0]].replace("_shift_", "_")
+    elif args.unreadable:
         cell = next(index for index, line in enumerate(lines) if line.strip().startswith("cell ("))
         lines.insert(cell + 1, "    area 22142.945\n")
     else:
