@@ -217,13 +217,22 @@ unit:
 	$(RUN_UNIT) $(UNIT_DIR) fme_fp32_tb $(UNIT_MODEL) rtl/fme_solver_lzc.sv rtl/fme_fp32_fma.sv rtl/fme_fp32_recip.sv tb/unit/fme_fp32_tb.sv
 	$(RUN_UNIT) $(UNIT_DIR) fme_model_check $(UNIT_MODEL) tb/unit/fme_model_check.sv
 
-# Scan shift through every chain of the scan netlist
+# Scan shift through every chain of the scan netlist, whose chains must have
+# the lengths that the chip's test patterns are built for. The trace alone
+# then runs with one length wrong and must fail.
 SCAN_NETLIST ?= $(BUILD)/3_3_place.v
+SCAN_LENGTHS ?= 1334 1335 1334 1335 1334 1335 1335 609
+SCAN_SHIFT    = python3 scripts/scan_shift/scan_shift.py --netlist $(SCAN_NETLIST) \
+                --cell-models $(PLATFORM_DIR)/verilog/stdcell \
+                --macro-models tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv \
+                --simulator tools/scan_shift_sim.sh --work $(BUILD)/checks/scan_shift
 scan-shift: $(SCAN_NETLIST)
 	@mkdir -p $(BUILD)/checks $(REPORTS)
-	python3 scripts/scan_shift/scan_shift.py --netlist $< --cell-models $(PLATFORM_DIR)/verilog/stdcell \
-	    --macro-models tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv \
-	    --simulator tools/scan_shift_sim.sh --work $(BUILD)/checks/scan_shift | tee $(REPORTS)/scan_shift.txt
+	$(SCAN_SHIFT) --lengths $(SCAN_LENGTHS) | tee $(REPORTS)/scan_shift.txt
+	@if $(SCAN_SHIFT) --lengths $(wordlist 2,99,$(SCAN_LENGTHS)) 1 > $(BUILD)/checks/scan_shift_bad_lengths.txt 2>&1; then \
+	    echo "scan shift passed wrong chain lengths"; exit 1; fi
+	@grep -E "^FAIL  chain lengths" $(BUILD)/checks/scan_shift_bad_lengths.txt
+	@echo "scan shift fails on wrong chain lengths, as it must"
 
 # SLVT share of the placed cells
 VT_DEF ?= $(PLACED_DEF)

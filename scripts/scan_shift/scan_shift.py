@@ -254,6 +254,8 @@ def main():
     parser.add_argument("--macro-models", nargs="*", default=[], help="simulation models of the macros")
     parser.add_argument("--simulator", required=True, help="command that runs an argument file")
     parser.add_argument("--work", required=True, help="folder for generated files and the log")
+    parser.add_argument("--lengths", type=int, nargs="*", default=[],
+                        help="flops expected on each chain, in chain order")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -281,6 +283,16 @@ def main():
         if chain.problem is None:
             shift_latency(graph, chain)
         chains.append(chain)
+
+    # A chain of another length than the layout's own record is a fault
+    # before any shift, because the chip's test patterns are built for it
+    if args.lengths:
+        traced = [len(chain.flops) for chain in chains]
+        if traced != args.lengths:
+            print(f"FAIL  chain lengths {' '.join(map(str, traced))}, "
+                  f"expected {' '.join(map(str, args.lengths))}")
+            return 1
+        print(f"chain lengths as expected: {' '.join(map(str, traced))}")
 
     on_chains = {id(flop) for chain in chains for flop in chain.flops}
     outside = [flop.name for flop in graph.scan_flops if id(flop) not in on_chains]
