@@ -7,6 +7,12 @@ ECO_STAMPS  := $(ECO_BUILD)/stamps
 ECO_LOGS    := $(ECO_BUILD)/logs
 ECO_REPORTS := $(ECO_BUILD)/reports
 
+# Release 1.1's rules serve the ECO layout's views and checks in a make of
+# its own, with the build folder set to the ECO's (ECO_MAKE below). The
+# ECO's rules stay out of that make, whose targets would name the same
+# files.
+ifneq ($(BUILD),$(ECO_BUILD))
+
 # ------------------------------------------------------------------------------
 # Patched copy of the RTL, model and testbench
 # ------------------------------------------------------------------------------
@@ -135,3 +141,74 @@ $(ECO_GDS): $(ECO_FINAL)/$(DESIGN).def flow/gds.py
 eco-layout: $(ECO_GDS)
 
 .PHONY: eco-repair eco-layout
+
+# ------------------------------------------------------------------------------
+# Hand-off views and the project's own checks on the ECO layout
+# ------------------------------------------------------------------------------
+
+# The rules of release 1.1 serve the ECO layout with the build folder set to
+# the ECO's. Its final layout is the ECO stage's result, so that make never
+# builds it from the floorplan there.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_FINAL)/$(DESIGN).def
+ECO_SCAN_LENGTHS := 1334 1335 1334 1335 1334 1335 1335 611
+ECO_SIGNOFF_OUT  := $(ECO_BUILD)/signoff/whole
+
+eco-handoff: $(ECO_FINAL)/$(DESIGN).def $(ECO_GDS)
+	$(ECO_MAKE) stack handoff
+
+# Renews the committed copies of the ECO's abstract and timing views
+eco-update-handoff: eco-handoff
+	@mkdir -p handoff/eco
+	cp $(addprefix $(ECO_BUILD)/handoff/,$(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib \
+	       $(DESIGN)_shift_ss.lib $(DESIGN)_shift_ff.lib) handoff/eco/
+
+# The LEF of the ECO layout must give every pin exactly as release 1.1's
+# does. The same comparison then runs on a copy with one pin moved and must
+# fail.
+eco-check-pins: eco-handoff $(BUILD)/handoff/$(DESIGN).lef
+	python3 scripts/compare_lef_pins.py $(BUILD)/handoff/$(DESIGN).lef $(ECO_BUILD)/handoff/$(DESIGN).lef \
+	    | tee $(ECO_REPORTS)/lef_pins.txt
+	@mkdir -p $(ECO_BUILD)/checks
+	python3 scripts/compare_lef_pins.py --move-first-pin $(ECO_BUILD)/checks/moved_pin.lef \
+	    $(BUILD)/handoff/$(DESIGN).lef $(ECO_BUILD)/handoff/$(DESIGN).lef > /dev/null
+	@if python3 scripts/compare_lef_pins.py $(BUILD)/handoff/$(DESIGN).lef $(ECO_BUILD)/checks/moved_pin.lef \
+	        > $(ECO_BUILD)/checks/moved_pin.txt 2>&1; then \
+	    echo "pin comparison passed a moved pin, see $(ECO_BUILD)/checks/moved_pin.txt"; exit 1; fi
+	@grep -E "^FAIL" $(ECO_BUILD)/checks/moved_pin.txt
+	@echo "pin comparison fails on a moved pin, as it must"
+
+# Four-state reset check of the patched RTL
+eco-xcheck: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_BUILD)/checks
+	$(RUN_XCHECK) $(ECO_BUILD)/checks/xcheck $(ECO_RTL_FILES)
+
+# Floorplan, pins, layers, supplies and chains of the ECO layout, against
+# release 1.1's synthesized area, which sized the outline
+eco-check-floorplan: $(ECO_FINAL)/$(DESIGN).def
+	$(ECO_ENV) CHECK_DB=$(ECO_BUILD)/6_final.odb $(RUN_LAYOUT) flow/check_floorplan.tcl \
+	    2>&1 | tee $(ECO_LOGS)/check_floorplan.log
+
+# The sign-off of the ECO layout and the project's own checks on it. Every
+# step runs, and the target fails at the end if any of them failed.
+eco-signoff: eco-handoff
+	@failed=""; \
+	for step in "signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)" \
+	            "$(MAKE) -s eco-xcheck" \
+	            "$(ECO_MAKE) -s scan-shift SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v SCAN_LENGTHS='$(ECO_SCAN_LENGTHS)'" \
+	            "$(ECO_MAKE) -s vt-share VT_DEF=$(ECO_FINAL)/$(DESIGN).def" \
+	            "$(ECO_MAKE) -s gds-layers" \
+	            "$(ECO_MAKE) -s clock-tree" \
+	            "$(MAKE) -s eco-check-floorplan" \
+	            "$(MAKE) -s eco-check-pins" \
+	            "$(ECO_MAKE) -s timing-compare" \
+	            "$(ECO_MAKE) -s check-views" \
+	            "$(ECO_MAKE) -s check-handoff-sdc"; do \
+	    echo "=== $$step"; \
+	    eval "$$step" || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo -e "ECO sign-off: failed steps:$$failed"; exit 1; fi; \
+	echo "ECO sign-off: every step passed"
+
+.PHONY: eco-handoff eco-update-handoff eco-check-pins eco-xcheck eco-check-floorplan eco-signoff
+
+endif

@@ -45,55 +45,58 @@ proc register_n {name} {
     return [pin_net $name QN]
 }
 
-# A net that carries an input port's value behind its port buffer, taken
-# from the buffers of that port nearest the new logic. The port's own net
-# keeps its buffer as its only load.
-set buffer_masters {BUF* HB*}
-proc port_value {port} {
+# A net that carries an input port's value behind its port buffer, or its
+# complement behind an inverter, taken from the buffers of that port nearest
+# the new logic. The port's own net keeps its buffer as its only load.
+proc port_value {port {inverted 0}} {
     set bterm [$::block findBTerm $port]
     if {$bterm eq "NULL"} {
         error "no port $port"
     }
-    set nets {}
-    set front [list [$bterm getNet]]
+    set found {}
+    set front [list [list [$bterm getNet] 0]]
     while {[llength $front]} {
         set next {}
-        foreach net $front {
+        foreach item $front {
+            lassign $item net polarity
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} {
                     continue
                 }
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
-                if {![string match BUF* $master] && ![string match HB* $master]} {
+                if {[string match BUF* $master] || [string match HB* $master]} {
+                    set output_polarity $polarity
+                } elseif {[string match INV* $master]} {
+                    set output_polarity [expr {1 - $polarity}]
+                } else {
                     continue
                 }
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                        lappend next [$output getNet]
+                        lappend found [list [$output getNet] $output_polarity [$inst getLocation]]
+                        lappend next [list [$output getNet] $output_polarity]
                     }
                 }
             }
         }
         set front $next
     }
-    if {![llength $nets]} {
-        error "port $port has no buffer"
-    }
     set best ""
     set best_distance 1e30
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set location [[$iterm getInst] getLocation]
-                set distance [expr {abs([lindex $location 0] - $::anchor_x) + abs([lindex $location 1] - $::anchor_y)}]
-                if {$distance < $best_distance} {
-                    set best $net
-                    set best_distance $distance
-                }
-            }
+    foreach item $found {
+        lassign $item net polarity location
+        if {$polarity != $inverted} {
+            continue
         }
+        set distance [expr {abs([lindex $location 0] - $::anchor_x) + abs([lindex $location 1] - $::anchor_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "port $port has no buffer or inverter of that polarity"
     }
     return $best
 }
@@ -148,7 +151,10 @@ foreach cell {OR5x1 OR4x1 OR3x1 OR2x2 AND4x1 AND5x1 AND3x1 AND2x2 INVx1 NOR2x1 N
 set irq_en_flop {u_regs.irq_en$_SDFF_PP0_}
 lassign [[find_inst $irq_en_flop] getLocation] anchor_x anchor_y
 
-set reset_n    [port_value ahb_hresetn]
+# The reset port's own cell is an inverter, so the new logic takes the
+# reset's complement from that tree and inverts it once more
+set reset      [port_value ahb_hresetn 1]
+set reset_n    [gate u_regs.eco_reset_n INVx1_ASAP7_75t_R reset_n [list A $reset]]
 set hsel       [port_value ahb_hsel]
 set htrans1    [port_value {ahb_htrans[1]}]
 set hready     [port_value ahb_hready]
@@ -406,3 +412,10 @@ close $routed
 global_route -end_incremental
 detailed_route -output_drc $eco_reports/eco_2_route_drc.rpt -verbose 1
 save_step eco_2_route
+
+# The ECO's own cells, which later repairs may size
+set listing [open $build_dir/eco_2_route.cells w]
+foreach inst $new_cells {
+    puts $listing [$inst getName]
+}
+close $listing

@@ -75,8 +75,6 @@ proc restore_fill {cells} {
     set ::cleared_fill {}
     return $lost
 }
-    return [llength $fill_cells]
-}
 
 # Every other placed cell is locked while the new ones are legalized, and
 # placed again after. Returns the number of fill cells that gave way.

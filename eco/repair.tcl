@@ -32,9 +32,21 @@ proc report_slack {file} {
 report_slack $eco_reports/eco_${kind}_before.txt
 
 # The cells of release 1.1 keep their masters and places. Repairs may add
-# cells on any net, and size only the cells they add.
+# cells on any net, and size only the ECO's own cells.
 set old_insts [$block getInsts]
-set_dont_touch [get_cells *]
+set eco_cells [dict create]
+set listing [open $build_dir/$::env(ECO_SOURCE).cells]
+foreach name [split [string trim [read $listing]] \n] {
+    dict set eco_cells $name 1
+}
+close $listing
+set frozen_cells {}
+foreach inst $old_insts {
+    if {![dict exists $eco_cells [$inst getName]]} {
+        lappend frozen_cells [$inst getName]
+    }
+}
+set_dont_touch [get_cells $frozen_cells]
 
 global_route -start_incremental
 
@@ -52,24 +64,35 @@ if {$kind eq "setup"} {
 }
 
 set new_cells [cells_since $old_insts]
-unset_dont_touch [get_cells *]
+unset_dont_touch [get_cells $frozen_cells]
 puts "ECO $kind repair added [llength $new_cells] cells"
 
 # ------------------------------------------------------------------------------
 # Placement and routing of the new cells
 # ------------------------------------------------------------------------------
 
-# The fill around each new cell gives way, and only the new cells move
-set removed_fill 0
-if {[llength $new_cells]} {
-    clear_fill_around $new_cells
-    set removed_fill [place_new_cells $new_cells]
+# The fill around the ECO's cells gives way, and only they move: new cells
+# to free sites, and cells that a repair made larger where they overlap
+set moving $new_cells
+foreach name [dict keys $eco_cells] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        lappend moving $inst
+    }
 }
+clear_fill_around $moving
+set removed_fill [place_new_cells $moving]
 report_slack $eco_reports/eco_${kind}_after.txt
 
 global_route -end_incremental
 detailed_route -output_drc $eco_reports/eco_${kind}_drc.rpt -verbose 1
 save_step $::env(ECO_RESULT)
+
+set listing [open $build_dir/$::env(ECO_RESULT).cells w]
+foreach name [concat [dict keys $eco_cells] [lmap inst $new_cells { $inst getName }]] {
+    puts $listing $name
+}
+close $listing
 
 set summary [open $eco_reports/eco_$kind.txt w]
 puts $summary [format "Cells added        %6d" [llength $new_cells]]

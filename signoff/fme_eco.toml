@@ -119,8 +119,8 @@ reason = "configuration holding copy, loaded one fabric cycle before the request
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.status_copy*"]
-to     = ["u_regs.stat[*", "u_regs.list_drop*"]
-reason = "status holding copy, loaded one core cycle before the request rises and held until the acknowledge; the fabric loads it with an enable from the synchronized request"
+to     = ["u_regs.stat[*", "u_regs.list_drop*", "u_regs.hrdata[2]*", "u_regs.irq$*"]
+reason = "status holding copy, loaded one core cycle before the request rises and held until the acknowledge; the fabric loads it with an enable from the synchronized request, and the same enable qualifies the dropped count where it sets LIST_DROP, which STATUS[2] and irq read as its next state"
 
 # -----------------------------------------------------------------------------
 # Structure
@@ -153,13 +153,13 @@ reason = "every access is a word access and HSIZE is not decoded; a transfer sta
 # -----------------------------------------------------------------------------
 
 # The ECO starts from release 1.1's final layout. The two new registers join
-# a leaf of the fabric clock tree as sinks, and the fill under the new cells
-# gives way; both are listed, and nothing else may change.
+# a leaf of the fabric clock tree as sinks, and nothing else may change. The
+# check counts no fill cell, so the fill under the new cells needs no entry.
 [frozen]
 start  = "build/fme/final/fme.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.drop_irq_en$_SDFF_PP0_", "u_regs.list_drop$_SDFF_PP0_", "FILLER_*"]
-reason = "the ECO adds the registers of LIST_DROP and DROP_IRQ_EN on the leaf clknet_leaf_16_ahb_hclk, and removes only the fill cells that new cells cover"
+except = ["u_regs.drop_irq_en$_SDFF_PP0_", "u_regs.list_drop$_SDFF_PP0_"]
+reason = "the ECO adds the registers of LIST_DROP and DROP_IRQ_EN as sinks of the leaf clknet_leaf_16_ahb_hclk"
 
 # Targets of the ECO, set from the estimate of the patch before its first
 # run: 33 cells of logic and registers, up to 15 repair cells, and up to two
@@ -177,6 +177,36 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# No cell of release 1.1 is removed. Set after the first run of the frozen
+# check, which showed that fill does not count.
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
 [[goal]]
 figure = "nets_rerouted"
 max    = 400
+
+# -----------------------------------------------------------------------------
+# Hand-off views of release 1.2
+# -----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/eco/fme.lef"
+built     = "build/fme_eco/handoff/fme.lef"
+
+[[rebuilt]]
+committed = "handoff/eco/fme_ss.lib"
+built     = "build/fme_eco/handoff/fme_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/eco/fme_ff.lib"
+built     = "build/fme_eco/handoff/fme_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/eco/fme_shift_ss.lib"
+built     = "build/fme_eco/handoff/fme_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/eco/fme_shift_ff.lib"
+built     = "build/fme_eco/handoff/fme_shift_ff.lib"
