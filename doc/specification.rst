@@ -857,6 +857,10 @@ location after a first global placement into eight chains: seven of
 ``core_clk`` flops (1,334 or 1,335 each) and one of ``ahb_hclk`` flops (609).
 No chain crosses a domain or ends on a synchronizer's first stage. ASAP7's
 scan flops have an inverted output only, so data inverts at every stage.
+Release 1.2 inserts its two registers into the ``ahb_hclk`` chain behind
+``u_regs.irq_en``, which then holds 611 flops. The number of inversions
+grows by two, so the chain's parity is kept, and ``make scan-shift`` holds
+every chain to its length.
 
 9 Revision history
 ==================
@@ -878,7 +882,16 @@ Release 1.2 adds STATUS[2] LIST_DROP and CTRL[2] DROP_IRQ_EN, adds
 ``LIST_DROP and DROP_IRQ_EN`` to ``irq`` and changes the ID from 0x464D4501
 to 0x464D4502 (sections 7.2 and 7.4). While DROP_IRQ_EN is 0, ``irq``
 behaves as in release 1.1, and only the ID and STATUS[2] read differently.
-No port, no logic of the core domain, no crossing and no configuration
-register changed. The change was made as an ECO on the routed layout of
-release 1.1. The RTL of release 1.1 is kept as it is, and the change is a
-patch (``eco/rtl.patch``) that the build applies to a copy.
+No port, no logic of the core domain and no configuration register
+changed, and no crossing was added. The status holding copy gains three
+receiving registers in the fabric domain (LIST_DROP, and bit 2 of the read
+data and ``irq``, which read its next state), all qualified by the same
+load enable as the STAT registers. The ``ahb_hclk`` scan chain grows from
+609 to 611 flops (section 8.7), so the chip's test patterns of that chain
+must be generated again. Software written for release 1.1 that writes 1 to
+bits of CTRL that it does not know would now enable the interrupt of
+LIST_DROP, which it never clears, so such software must write 0 to CTRL[2].
+
+The change was made as an ECO on the routed layout of release 1.1. The RTL
+of release 1.1 is kept as it is, and the change is a patch
+(``eco/rtl.patch``) that the build applies to a copy.
