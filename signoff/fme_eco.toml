@@ -188,6 +188,48 @@ figure = "nets_rerouted"
 max    = 400
 
 # -----------------------------------------------------------------------------
+# Faults planted in the new lines
+# -----------------------------------------------------------------------------
+
+# Mutants drawn at random seldom land on the few lines of the change, so
+# each new bit, the outcome of a clear meeting a set, the new resets and the
+# ID are also broken by hand, and the patched bench must fail on each.
+[[fault]]
+name  = "list_drop_stuck"
+build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/eco_faults/list_drop_stuck.patch"
+fails = "bench"
+
+[[fault]]
+name  = "drop_irq_en_stuck"
+build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/eco_faults/drop_irq_en_stuck.patch"
+fails = "bench"
+
+[[fault]]
+name  = "clear_wins"
+build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/eco_faults/clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+name  = "list_drop_no_reset"
+build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/eco_faults/list_drop_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "drop_irq_en_no_reset"
+build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/eco_faults/drop_irq_en_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "irq_no_list_drop"
+build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/eco_faults/irq_no_list_drop.patch"
+fails = "bench"
+
+[[fault]]
+name  = "id_unchanged"
+build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/eco_faults/id_unchanged.patch"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
 # Hand-off views of release 1.2
 # -----------------------------------------------------------------------------
 
