@@ -75,3 +75,52 @@ S4   medium   A read right after a write returns the old value,       Read data 
 S5   medium   The outcome of a second APPLY during a pending          The second APPLY is remembered and sent after the first    ``registers``,
               transfer was open.                                      transfer completes (specification 7.3).                    ``cdc_sweep``
 ==== ======== ======================================================= ========================================================== ==================
+
+4 Release 1.2 review
+====================
+
+The change of release 1.2 (LIST_DROP, DROP_IRQ_EN, their term in ``irq`` and
+the ID) and the plan of its ECO (netlist edits, placement, scan, clock,
+timing, routing, frozen items and targets) were reviewed against the
+requirements by a reviewer who had no part in either, with the RTL patch at
+hand. The review worked the collisions, each reset alone, the netlist
+correction terms (400,000 random cycles against the patched RTL), the
+crossing, the scan insertion, the clock leaf and the free sites. The cases
+below are its findings and those met while the specification was written.
+Severities are rated as in section 3. The run ``list_drop`` follows
+``registers`` in one testbench run.
+
+==== ======== ======================================================= ========================================================== ==========================
+Item Severity Failing case                                            Fix                                                        Covered by
+==== ======== ======================================================= ========================================================== ==========================
+E1   medium   The dropped count of the status holding copy reaches    The status crossing of ``signoff/fme_eco.toml`` names      sign-off ``crossings`` of
+              ``u_regs.hrdata[2]`` and ``u_regs.irq`` through the     LIST_DROP, bit 2 of the read data and ``irq`` as its       the ECO configuration
+              next state of LIST_DROP, so the crossing check would    receivers, all under the same load enable, and the
+              fail on two endpoints that the configuration did not    specification's revision section says so (section 9).
+              list.
+E2   medium   The first ECO configuration had no ``[frozen]`` table,  ``[frozen]`` keeps ports, pins, pin order, outline,        sign-off ``frozen``,
+              no targets of its own and no committed views, so it     placement and clock tree (the two new sinks excepted),     ``goals``, ``rebuilt``
+              would pass a layout that moved cells or the tree.       goals bound ``cells_added``, ``nets_rerouted``,
+                                                                      ``cells_moved``, ``cells_resized`` and
+                                                                      ``cells_removed``, and ``[[rebuilt]]`` holds
+                                                                      ``handoff/eco/``.
+E3   medium   LIST_DROP misses an overflowed frame whose snapshot is  None in the RTL, because the ECO changes no core logic.     none (stated limit)
+              replaced before it is sent: frames B (with drops) and   The specification states it (section 7.4). A frame count
+              C (without) end during the transfer of A, and only C    in STAT_FRAME that steps by more than one shows that
+              reaches the fabric.                                     snapshots were replaced.
+E4   low      The ``ahb_hclk`` chain grows from 609 to 611 flops,     Specification 8.7 and section 9 give the new length, and   ``make scan-shift`` with
+              while the documents and the chip's test patterns kept   ``make scan-shift`` holds every chain to its length.       the ECO's lengths
+              609.
+E5   low      Software of release 1.1 that writes 1 to unknown CTRL   The revision section asks such software to write 0 to      ``list_drop`` (every
+              bits enables the LIST_DROP interrupt and, clearing      CTRL[2] (specification section 9).                         combination of the four
+              only FRAME_DONE, sees ``irq`` stay high.                                                                           bits behind ``irq``)
+E6   low      A snapshot of a frame that ended before a fabric reset  Specified: a request still raised when the reset ends is   ``list_drop`` (fabric
+              sets FRAME_DONE and LIST_DROP on the third edge after   loaded on the third edge, and a snapshot loaded before     reset with a snapshot in
+              the reset, and one loaded just before the reset is not  the reset is not sent again (specification 2.3).           flight, swept over seven
+              sent again.                                                                                                        delays)
+E7   low      A core reset just after a frame ends can drop that      Specified: the snapshot arrives whole or not at all, and   ``list_drop`` (core reset
+              frame's snapshot, and with it the frame's LIST_DROP.    LIST_DROP and DROP_IRQ_EN keep their values (section       with a snapshot in
+                                                                      2.3).                                                      flight)
+E8   low      The plan gave the clock leaf 17 pins, where it has 15   The leaf carries 17 sinks after the ECO, under the 21 of   sign-off ``clocks``,
+              sinks and its driver.                                   the largest ``ahb_hclk`` leaf.                             ``make clock-tree``
+==== ======== ======================================================= ========================================================== ==========================
