@@ -209,6 +209,11 @@ eco-signoff: eco-handoff
 	if [ -n "$$failed" ]; then echo -e "ECO sign-off: failed steps:$$failed"; exit 1; fi; \
 	echo "ECO sign-off: every step passed"
 
-.PHONY: eco-handoff eco-update-handoff eco-check-pins eco-xcheck eco-check-floorplan eco-signoff
+# Unit map of the ECO layout for the README, its new cells in white
+eco-layout-picture: $(ECO_FINAL)/$(DESIGN).def
+	python3 scripts/draw_layout.py $< doc/fme_layout.png --lef $(STACK) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --mark $(ECO_BUILD)/eco_4_hold.cells
+
+.PHONY: eco-handoff eco-update-handoff eco-check-pins eco-xcheck eco-check-floorplan eco-signoff eco-layout-picture
 
 endif

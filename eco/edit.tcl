@@ -344,7 +344,7 @@ puts "ECO cells added: [llength $new_cells], nets touched: [llength $touched_net
 
 # Each new cell starts at the mean of the existing cells it connects to by
 # nets of a few pins, or beside the interrupt enable, and then takes the
-# nearest free sites
+# nearest free sites.
 
 proc pin_centre {inst} {
     set sum_x 0.0
@@ -372,8 +372,26 @@ proc pin_centre {inst} {
     return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
 }
 
+# The start is held within the box of the configuration registers, so that
+# a gate fed from the port buffers at the die's edge still stands beside
+# u_regs
+set region_x {}
+set region_y {}
+foreach inst $old_insts {
+    if {[string match {u_regs.*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lassign [$inst getLocation] x y
+        lappend region_x $x
+        lappend region_y $y
+    }
+}
+set region [list [tcl::mathfunc::min {*}$region_x] [tcl::mathfunc::min {*}$region_y] \
+                 [tcl::mathfunc::max {*}$region_x] [tcl::mathfunc::max {*}$region_y]]
+lassign $region low_x low_y high_x high_y
+
 foreach inst $new_cells {
     lassign [pin_centre $inst] x y
+    set x [expr {min(max($x, $low_x), $high_x)}]
+    set y [expr {min(max($y, $low_y), $high_y)}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }

@@ -26,6 +26,7 @@ UNITS = [
 OTHER = (110, 110, 110)
 MACRO = (60, 60, 60)
 OUTLINE = (200, 200, 200)
+MARK = (255, 255, 255)
 
 
 def read_sizes(lef_files):
@@ -73,7 +74,11 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--mark", help="file of instance names to draw in white, framed together")
     args = parser.parse_args()
+    marked = set()
+    if args.mark:
+        marked = {line.strip() for line in open(args.mark) if line.strip()}
 
     sizes = read_sizes(args.lef)
     text = open(args.def_file).read()
@@ -87,6 +92,7 @@ def main():
     section = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
     pattern = re.compile(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
     drawn = 0
+    boxes = []
     for match in pattern.finditer(section):
         instance, master, x, y, orient = match.groups()
         if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
@@ -100,15 +106,32 @@ def main():
         y1 = y0 + max(tall * scale, 1.0)
         rows = slice(max(height - int(np.ceil(y1)), 0), height - int(y0))
         cols = slice(int(x0), int(np.ceil(x1)))
-        image[rows, cols] = colour_of(instance.replace("\\", ""), master)
+        name = instance.replace("\\", "")
+        image[rows, cols] = colour_of(name, master)
+        if name in marked:
+            boxes.append((x0, y0, x1, y1))
         drawn += 1
+
+    # Marked cells, three pixels at least, and a frame around them all
+    for x0, y0, x1, y1 in boxes:
+        image[max(height - int(np.ceil(y1)) - 1, 0):height - int(y0) + 1, max(int(x0) - 1, 0):int(np.ceil(x1)) + 1] = MARK
+    if boxes:
+        pad = 6
+        left = max(int(min(box[0] for box in boxes)) - pad, 0)
+        right = min(int(np.ceil(max(box[2] for box in boxes))) + pad, args.width - 1)
+        bottom = max(int(min(box[1] for box in boxes)) - pad, 0)
+        top = min(int(np.ceil(max(box[3] for box in boxes))) + pad, height - 1)
+        image[height - 1 - top, left:right + 1] = MARK
+        image[height - 1 - bottom, left:right + 1] = MARK
+        image[height - 1 - top:height - bottom, left] = MARK
+        image[height - 1 - top:height - bottom, right] = MARK
 
     image[0, :] = OUTLINE
     image[-1, :] = OUTLINE
     image[:, 0] = OUTLINE
     image[:, -1] = OUTLINE
     write_png(args.png, image)
-    print(f"{drawn} instances drawn, {args.width} x {height} pixels")
+    print(f"{drawn} instances drawn, {len(boxes)} of them marked, {args.width} x {height} pixels")
 
 
 if __name__ == "__main__":
