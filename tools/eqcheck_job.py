@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--remove-ports", nargs="*", default=[])
     parser.add_argument("--constants", nargs="*", default=[], help="NAME=VALUE")
+    parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE held for --reset-cycles ticks first")
+    parser.add_argument("--reset-cycles", type=int, default=4)
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1200)
@@ -88,6 +90,13 @@ def main():
     ]
     if constants:
         lines.append(f"constants: {{{constants}}}")
+    # A routed netlist whose repairs restructured the logic around the
+    # registers is proved from a common reset state, held as the
+    # specification asks (section 2.2)
+    if args.reset:
+        resets = ", ".join(item.replace("=", ": ") for item in args.reset)
+        lines.append(f"reset: {{{resets}}}")
+        lines.append(f"reset_cycles: {args.reset_cycles}")
     if hints:
         lines.append(f"hints: [{', '.join(hints)}]")
     lines += [

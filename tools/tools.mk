@@ -92,13 +92,14 @@ check-tools:
 # Equivalence of the ECO layout (eqcheck)
 # ------------------------------------------------------------------------------
 
-# The ECO netlist, scan chains included, against the reference of the
-# patched RTL, and against the reference written from the resynthesized
-# patched RTL's netlist. Release 1.1's synthesis stages serve as hints,
+# The ECO netlist, scan chains included, against the reference written from
+# the resynthesized patched RTL's netlist, and against the reference of the
+# patched RTL, each from both resets held for four cycles. Release 1.1's synthesis stages serve as hints,
 # because all but the new cells of the ECO netlist come from that run.
 ifneq ($(BUILD),$(ECO_BUILD))
 
-ECO_EQUIV_DIR := $(ECO_BUILD)/equiv
+ECO_EQUIV_DIR     := $(ECO_BUILD)/equiv
+ECO_EQUIV_AGAINST ?= synthesis rtl
 ECO_REFERENCE := $(ECO_SYNTH_DIR)/ref.v
 ECO_SYNTH_REF := $(ECO_SYNTH_DIR)/synth_ref.v
 
@@ -115,11 +116,12 @@ $(ECO_SYNTH_REF): $(ECO_NETLIST)
 	    -o $@ $(ECO_NETLIST) 2>&1 | tee $(ECO_LOGS)/1_synth_reference.log
 
 eco-equivalence: $(ECO_FINAL)/$(DESIGN).def $(ECO_REFERENCE) $(ECO_SYNTH_REF)
-	for against in rtl synthesis; do \
+	for against in $(ECO_EQUIV_AGAINST); do \
 	    reference=$(ECO_REFERENCE); [ $$against = synthesis ] && reference=$(ECO_SYNTH_REF); \
 	    python3 tools/eqcheck_job.py --job $(ECO_EQUIV_DIR)/$$against --reference $$reference \
 	        --netlist $(ECO_FINAL)/$(DESIGN).v --stages $(SYNTH_DIR)/stages \
 	        --clocks core_clk ahb_hclk --remove-ports scan_out --constants scan_en=0 \
+	        --reset ahb_hresetn=0 core_rst_n=0 --reset-cycles 4 \
 	        --libs $(SLOW_LIBS) $(MACRO_LIBS) --threads $(THREADS) --wall $(EQUIV_WALL_S) || exit 1; \
 	    ( cd $$(realpath $(ECO_EQUIV_DIR)/$$against) && eqcheck --config job.yaml 2>&1 | tee eqcheck.out ) || exit 1; \
 	done
