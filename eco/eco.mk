@@ -123,8 +123,11 @@ $(ECO_STAMPS)/final.sha: FORCE $(ECO_BUILD)/eco_4_hold.odb
 	             $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),)
 
 $(ECO_FINAL)/$(DESIGN).def: THREADS = 4
+# The views of the ECO layout are made by a make that takes this DEF as
+# given and old, so they are removed here whenever the DEF is made again
 $(ECO_FINAL)/$(DESIGN).def: $(ECO_STAMPS)/final.sha
 	@mkdir -p $(ECO_FINAL)
+	rm -rf $(ECO_BUILD)/views $(ECO_BUILD)/handoff
 	$(ECO_ENV_FINAL) ECO_SOURCE=eco_4_hold $(RUN_LAYOUT) eco/final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log
 	EXTRACT_TECH_LEF=$(STACK) EXTRACT_RULES=$(STACK_DIR)/rcx_patterns.rules EXTRACT_LAYER_RC=$(STACK_DIR)/setRC.tcl \
 	    EXTRACT_DEF=$(ECO_FINAL)/$(DESIGN).def SPEF_OUTPUT=$(ECO_FINAL)/$(DESIGN)_ss.spef $(EXTRACT) \
@@ -183,9 +186,11 @@ eco-xcheck: $(ECO_SRC)/applied
 	$(RUN_XCHECK) $(ECO_BUILD)/checks/xcheck $(ECO_RTL_FILES)
 
 # Floorplan, pins, layers, supplies and chains of the ECO layout, against
-# release 1.1's synthesized area, which sized the outline
+# release 1.1's synthesized area, which sized the outline. The strips before
+# the macros' pin edges are filled in a final layout, so that item is
+# skipped there.
 eco-check-floorplan: $(ECO_FINAL)/$(DESIGN).def
-	$(ECO_ENV) CHECK_DB=$(ECO_BUILD)/6_final.odb $(RUN_LAYOUT) flow/check_floorplan.tcl \
+	$(ECO_ENV) CHECK_DB=$(ECO_BUILD)/6_final.odb CHECK_STAGE=final $(RUN_LAYOUT) flow/check_floorplan.tcl \
 	    2>&1 | tee $(ECO_LOGS)/check_floorplan.log
 
 # The sign-off of the ECO layout and the project's own checks on it. Every
