@@ -195,9 +195,10 @@ eco-check-floorplan: $(ECO_FINAL)/$(DESIGN).def
 
 # The sign-off of the ECO layout and the project's own checks on it. Every
 # step runs, and the target fails at the end if any of them failed.
-eco-signoff: eco-handoff
+eco-signoff: eco-handoff $(ECO_SRC)/applied $(ECO_NETLIST)
 	@failed=""; \
 	for step in "signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)" \
+	            "$(MAKE) -s eco-equivalence" \
 	            "$(MAKE) -s eco-xcheck" \
 	            "$(ECO_MAKE) -s scan-shift SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v SCAN_LENGTHS='$(ECO_SCAN_LENGTHS)'" \
 	            "$(ECO_MAKE) -s vt-share VT_DEF=$(ECO_FINAL)/$(DESIGN).def" \
