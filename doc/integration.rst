@@ -15,7 +15,8 @@ It is laid out flat on ASAP7 with the seven-layer stack (M1 to M7) and is
 supplied over its M7 straps. Its function, ports and registers are given in
 the Shyok-FME specification and the fme interface specification. The figures
 in these notes come from the final layout of run 11 of the run table
-(release 1.1), unless a row says otherwise.
+(release 1.1), unless a row says otherwise. Release 1.2 is an ECO on that
+layout, and section 9 gives what it changed for the chip.
 
 The main figures of the block are listed below.
 
@@ -503,13 +504,37 @@ of the final netlist, and all eight passed on run 11. The order of the flops
 in each chain is written by the flow to
 ``build/fme/reports/scan_chains.tsv``.
 
+The chip times scan shift with the shift views ``fme_shift_ss.lib`` and
+``fme_shift_ff.lib`` (section 8) in place of the functional views, and with
+the hand-off SDC of that mode. ``scan_en`` and ``test_mode`` are held by case
+analysis in both modes, as at sign-off, so neither pin has an arc in any
+view, and the chip must hold both steady while it shifts. ``make
+check-views`` reads each shift view as a chip-level check does, with the
+budgets, loads and reference registers of sign-off's shift mode, and
+compares every scan input and output alone with sign-off's slack. The worst
+difference of each scan port group on the final layout of run 11 is listed
+below. Every other port group of the shift views agreed within 2.5 ps.
+
+===== ====== ============ =============== ========= ============== ==========
+Check Corner Ports        Worst port      View (ps) Sign-off (ps)  Delta (ps)
+===== ====== ============ =============== ========= ============== ==========
+setup SS     ``scan_in``  ``scan_in[0]``  6741.7    6743.3         -1.6
+setup SS     ``scan_out`` ``scan_out[7]`` 6575.5    6575.7         -0.3
+hold  SS     ``scan_in``  ``scan_in[0]``  50.5      48.9           1.5
+hold  SS     ``scan_out`` ``scan_out[6]`` 167.1     167.6          -0.5
+setup FF     ``scan_in``  ``scan_in[0]``  6858.9    6860.4         -1.5
+setup FF     ``scan_out`` ``scan_out[1]`` 6857.2    6857.4         -0.3
+hold  FF     ``scan_in``  ``scan_in[0]``  12.2      10.5           1.7
+hold  FF     ``scan_out`` ``scan_out[6]`` 86.2      86.4           -0.2
+===== ====== ============ =============== ========= ============== ==========
+
 8 Hand-off views
 ================
 
 ``make handoff`` builds the hand-off views from the final layout into
 ``build/fme/handoff/``, with a list of their SHA-256 sums in
 ``SHA256SUMS``. The LEF views and the SPEF are on the seven-layer stack,
-and one SPEF serves both corners. The LEF abstract and the two Liberty
+and one SPEF serves both corners. The LEF abstract and the four Liberty
 views are also committed in ``handoff/``. The views, what each is built
 from and what checked it are listed below.
 
@@ -524,6 +549,10 @@ View                    Built from                                       Checked
 ``fme_ss.lib``,         the final database, the hand-off SPEF and the    sign-off, equal to the committed copies;
 ``fme_ff.lib``          functional SDC without its driving cells, one    ``make check-views``, every port group within 5 ps
                         corner in each session                           of sign-off at SS and FF
+``fme_shift_ss.lib``,   the final database, the hand-off SPEF and the    ``make check-views``, every port group within 5 ps
+``fme_shift_ff.lib``    shift SDC without its driving cells, one corner  of sign-off's shift mode at SS and FF, each scan
+                        in each session                                  port alone, library names ``fme_shift_ss`` and
+                                                                         ``fme_shift_ff``
 ``fme.v``               the final database, without fill and tap cells   sign-off equivalence and gate-level testbench,
                                                                          ``make scan-shift``
 ``fme.spef``            extraction of the final DEF with the stack's     equal to sign-off's own extraction apart from its
@@ -543,8 +572,14 @@ The views carry the following caveats:
   both modes.
 - The kit has one set of extraction rules. The SS and FF views read the
   same wire parasitics and differ only by their cells.
-- The Liberty views cover the functional mode. Scan shift has no view, and
-  its port budgets stand in the hand-off SDC of that mode.
+- The shift views have the libraries ``fme_shift_ss`` and ``fme_shift_ff``
+  and the cell ``fme``, like the functional views, so a chip timing session
+  loads the views of one mode only. On run 11 they differ from the
+  functional views of the same corner only in six (SS) or seven (FF) table
+  rows of the clock pins (minimum period, minimum pulse width and clock tree
+  path), by at most 0.21 ps. The port arcs are the same, and the slack of
+  the two modes differs through the period, budgets and loads of each
+  mode's SDC.
 - The SDCs hold times in ps and loads in fF. Their port delays count from
   the named reference register's clock pin, which stands for the mean clock
   arrival. Read in plain OpenSTA with the kit's Liberty, the registers
@@ -566,3 +601,39 @@ The views carry the following caveats:
 - The netlist was proved equal to the synthesized netlist. Against the RTL,
   8,925 of 9,951 next states were proved and the rest were compared in 64
   random runs of 20,000 cycles, with ``scan_en`` at 0.
+
+9 Release 1.2
+=============
+
+Release 1.2 adds STATUS[2] LIST_DROP, CTRL[2] DROP_IRQ_EN and their term in
+``irq``, and changes the ID to 0x464D4502 (Shyok-FME specification, sections
+7.2 and 9). It was made as an ECO on the routed layout of release 1.1, which
+added 34 cells beside the configuration registers and moved none. Its views
+are built by ``make eco-handoff`` into ``build/fme_eco/handoff/``, and the
+LEF and Liberty views are committed in ``handoff/eco/``. The items that
+changed for the chip, and those that did not, are listed below.
+
+================================ ================================================ ================================================
+Item                             Release 1.1                                      Release 1.2
+================================ ================================================ ================================================
+ID                               0x464D4501                                       0x464D4502
+``irq``                          FRAME_DONE and IRQ_EN                            also LIST_DROP and DROP_IRQ_EN, from the same
+                                                                                  register
+Pins, outline, supply pins       as section 2                                     unchanged: 702 pins and 898 shapes equal in the
+                                                                                  LEF (``make eco-check-pins``)
+Scan chain 7 (``ahb_hclk``)      609 flops, 611 inversions, odd                   611 flops, 613 inversions, odd
+Other scan chains                as section 7                                     unchanged
+Placed cells                     52,861                                           52,895
+Clock tree                       as section 4.1                                   unchanged; leaf ``clknet_leaf_16_ahb_hclk`` has
+                                                                                  17 sinks in place of 15
+Port budgets and hand-off SDC    as section 4.2                                   unchanged constraints, written again on the
+                                                                                  ECO layout
+Liberty views                    functional mode at SS and FF                     functional mode and scan shift at SS and FF
+================================ ================================================ ================================================
+
+The chip's test patterns of chain 7 must be generated again for its new
+length. Software written for release 1.1 must write 0 to CTRL[2], or clear
+LIST_DROP as well as FRAME_DONE. Sign-off of the ECO layout gave the same
+worst setup (+21.0 ps at SS) and hold (+5.1 ps at FF) as release 1.1, the
+same power (59.6 mW) and drop, and its worst slack on the new logic is 0.61
+ns, in scan shift, from ``u_cdc.status_copy[29]`` to ``u_regs.hrdata[2]``.
