@@ -159,6 +159,10 @@ ECO_SIGNOFF_OUT  := $(ECO_BUILD)/signoff/whole
 eco-handoff: $(ECO_FINAL)/$(DESIGN).def $(ECO_GDS)
 	$(ECO_MAKE) stack handoff
 
+# Release 1.2 is the release that is handed off, so make handoff builds its
+# views too
+handoff: eco-handoff
+
 # Renews the committed copies of the ECO's abstract and timing views
 eco-update-handoff: eco-handoff
 	@mkdir -p handoff/eco

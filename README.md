@@ -50,7 +50,8 @@ judges release 1.1's layout, and `make signoff` runs both. The release
 run of release 1.2 is recorded in `runs/11_release_1_2.rst`.
 
 Only SIGNOFF PASS from the installed `signoff` command counts as signed
-off. The hand-off views of release 1.2 are built by `make eco-handoff` into
+off. The hand-off views of release 1.2 are built by `make handoff` (or
+`make eco-handoff`) into
 `build/fme_eco/handoff/` with their SHA-256 sums: GDS, LEF abstract (its
 pins equal to release 1.1's), Liberty at SS and FF for the functional mode
 and for scan shift, the scan-inserted netlist, SPEF, the SDC of each mode
@@ -200,7 +201,7 @@ sign-off command `signoff`, and the tools listed in `tools/README.rst`.
 | `make check-floorplan scan-shift vt-share xcheck unit` | the project's own checks and the unit testbenches |
 | `make check-faults` | each own check on its bad input, which it must fail |
 | `make cts route hold final gds views` | clock tree, routing, hold repair on the routed layout, final layout, GDS and hand-off views |
-| `make handoff` | every hand-off view in `build/fme/handoff/` with SHA256SUMS; `make update-handoff` renews the committed LEF and Liberty |
+| `make handoff` | every hand-off view of release 1.1 in `build/fme/handoff/` and of release 1.2 in `build/fme_eco/handoff/`, each with SHA256SUMS; `make update-handoff` renews release 1.1's committed LEF and Liberty |
 | `make check-handoff-sdc` | hand-off SDC read with only Liberty, netlist and SPEF, against the mode's SDC and sign-off's port timing |
 | `make check-views` | Liberty views read as a chip-level check reads them, every port group against sign-off's port timing |
 | `make check-stack-rc` | the final DEF extracted with the stack's rules against the kit's rules on the kit's technology |
