@@ -894,4 +894,6 @@ LIST_DROP, which it never clears, so such software must write 0 to CTRL[2].
 
 The change was made as an ECO on the routed layout of release 1.1. The RTL
 of release 1.1 is kept as it is, and the change is a patch
-(``eco/rtl.patch``) that the build applies to a copy.
+(``eco/rtl.patch``) that the build applies to a copy. The ECO added 34
+cells (two scan flops and 32 gates) beside the configuration registers and
+moved none, so release 1.2 has 52,895 placed cells (run 12).
