@@ -198,6 +198,38 @@ out after 1,077 s. That proof is left open, and sign-off's ``rtl`` check
 covers the RTL (8,926 of 9,953 next states proved, the rest in random
 runs, as for release 1.1).
 
+Release run
+-----------
+
+A fresh clone of commit ``822994f``, with an empty build folder, an empty
+home folder and only the tool paths in its environment, ran::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It rebuilt every stage of release 1.1 from synthesis to the GDS and the
+hand-off views (21 minutes), then the patched copy, its synthesis and the
+ECO stage to the ECO's GDS and views (10 minutes), ran both whole
+sign-offs with the release bars and both sets of own checks, and took
+6,720 s in all. Release 1.1's final DEF (SHA-256 ``1b28bb229573abd7...``)
+and the ECO's final DEF (``704b6852c66d9cfd...``) are the same byte for
+byte as those of the recorded runs. It gave::
+
+    SIGNOFF PASS fme: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS fme_eco: 31 passed; not applicable: lock, antenna, levels
+    Verdict: EQUIVALENT (exit 0)          (ECO netlist against the resynthesized netlist)
+    scan shift: 8 passed, 0 failed        (chain 7 of 611 flops on the ECO netlist)
+    pins: all 702 pins and 898 shapes equal those of build/fme/handoff/fme.lef
+    ECO sign-off: every step passed
+    whole sign-off: every step passed
+
+``record`` held every figure of both releases to ``runs/signoff.csv``, and
+``rebuilt`` held the committed views of both (3 of 3, 5 of 5). The clone lay
+outside the workspace, where no locked copy exists, so ``lock`` was not
+applicable there; in the working checkout it passed (3 of 3). A
+continuous integration run of the same commit in another clean clone with
+an empty home folder passed (14 steps, 13 minutes), before the release
+run started.
+
 What was not run
 ----------------
 

@@ -46,8 +46,23 @@ The ECO layout was built from commit `28d16f5` (final DEF SHA-256
 with its frozen items unchanged and its own targets met (`cells_added` 34
 of at most 150, `nets_rerouted` 91 of at most 400, no cell moved, resized
 or removed). Release 1.1's own configuration, `signoff/fme.toml`, still
-judges release 1.1's layout, and `make signoff` runs both. The release
-run of release 1.2 is recorded in `runs/11_release_1_2.rst`.
+judges release 1.1's layout, and `make signoff` runs both.
+
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of `822994f` with an
+empty build folder and an empty home folder rebuilt every stage of release
+1.1 and the ECO, wrote release 1.1's final DEF byte for byte (SHA-256
+`1b28bb229573...`) and the ECO's final DEF of the recorded run byte for
+byte (`704b6852c66d...`), and gave
+
+    SIGNOFF PASS fme: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS fme_eco: 31 passed; not applicable: lock, antenna, levels
+
+with every own check of both releases passing, in 6,720 s (release 1.1's
+flow and views 21 minutes, the ECO 10 minutes, each sign-off about 30
+minutes, and the own checks the rest). The clone lay outside the
+workspace, where the lock check has no locked copy to compare and is not
+applicable; in the working checkout it passed. Release 1.2 is tagged
+`v1.2` at `822994f` (`runs/11_release_1_2.rst`).
 
 Only SIGNOFF PASS from the installed `signoff` command counts as signed
 off. The hand-off views of release 1.2 are built by `make handoff` (or
@@ -66,7 +81,7 @@ The releases are listed below.
 |---|---|---|---|---|---|---|
 | 1.0 | run 7 | `5c71e78` | +22.7 ps | +3.3 ps | 52,902 | `runs/08_release.rst` |
 | 1.1 | run 11 | `8b310cf` | +21.0 ps | +5.1 ps | 52,861 | `runs/10_release.rst` |
-| 1.2 | run 12, ECO on run 11 | see below | +21.0 ps | +5.1 ps | 52,895 | `runs/11_release_1_2.rst` |
+| 1.2 | run 12, ECO on run 11 | `822994f` | +21.0 ps | +5.1 ps | 52,895 | `runs/11_release_1_2.rst` |
 
 Release 1.0 was signed off with the kit's extraction rules read on the
 seven-metal technology, which read 4.1% less capacitance than the layout
