@@ -223,9 +223,9 @@ byte as those of the recorded runs. It gave::
     whole sign-off: every step passed
 
 ``record`` held every figure of both releases to ``runs/signoff.csv``, and
-``rebuilt`` held the committed views of both (3 of 3, 5 of 5). The clone lay
-outside the workspace, where no locked copy exists, so ``lock`` was not
-applicable there; in the working checkout it passed (3 of 3). A
+``rebuilt`` held the committed views of both (3 of 3, 5 of 5). In that clone
+sign-off found no locked files to compare, so ``lock`` was not applicable
+there; in the working checkout it passed (3 of 3). A
 continuous integration run of the same commit in another clean clone with
 an empty home folder passed (14 steps, 13 minutes), before the release
 run started.

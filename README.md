@@ -39,7 +39,8 @@ pins, pin order, outline, placement and clock tree frozen, and sets the
 ECO's targets.
 
 The ECO layout was built from commit `28d16f5` (final DEF SHA-256
-`704b6852c66d...`), and its whole sign-off with `--record` gave
+`704b6852c66d...`), and its whole sign-off with `--record` (recorded in
+`df21357`) gave
 
     SIGNOFF PASS fme_eco: 31 passed; not applicable: antenna, levels, record
 
@@ -59,15 +60,14 @@ byte (`704b6852c66d...`), and gave
 
 with every own check of both releases passing, in 6,720 s (release 1.1's
 flow and views 21 minutes, the ECO 10 minutes, each sign-off about 30
-minutes, and the own checks the rest). The clone lay outside the
-workspace, where the lock check has no locked copy to compare and is not
-applicable; in the working checkout it passed. Release 1.2 is tagged
+minutes, and the own checks the rest). In that clone sign-off found no
+locked files to compare, so `lock` was not applicable; in the working
+checkout it passed. Release 1.2 is tagged
 `v1.2` at `822994f` (`runs/11_release_1_2.rst`).
 
 Only SIGNOFF PASS from the installed `signoff` command counts as signed
 off. The hand-off views of release 1.2 are built by `make handoff` (or
-`make eco-handoff`) into
-`build/fme_eco/handoff/` with their SHA-256 sums: GDS, LEF abstract (its
+`make eco-handoff`) into `build/fme_eco/handoff/` with their SHA-256 sums: GDS, LEF abstract (its
 pins equal to release 1.1's), Liberty at SS and FF for the functional mode
 and for scan shift, the scan-inserted netlist, SPEF, the SDC of each mode
 with every port budget resolved, the stack derivation script and the
