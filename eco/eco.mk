@@ -1,229 +1,0 @@
-# ==============================================================================
-# eco.mk                   Release 1.2 as an ECO on release 1.1
-# ==============================================================================
-
-ECO_BUILD   := build/$(DESIGN)_eco
-ECO_STAMPS  := $(ECO_BUILD)/stamps
-ECO_LOGS    := $(ECO_BUILD)/logs
-ECO_REPORTS := $(ECO_BUILD)/reports
-
-# Release 1.1's rules serve the ECO layout's views and checks in a make of
-# its own, with the build folder set to the ECO's (ECO_MAKE below). The
-# ECO's rules stay out of that make, whose targets would name the same
-# files.
-ifneq ($(BUILD),$(ECO_BUILD))
-
-# ------------------------------------------------------------------------------
-# Patched copy of the RTL, model and testbench
-# ------------------------------------------------------------------------------
-
-# The frozen sources stay as they are. The patches are applied in this order
-# to a copy, and a patch that does not apply exactly stops the build.
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
-ECO_SRC     := $(ECO_BUILD)/src
-ECO_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.sv tb/unit/*.sv))
-
-$(ECO_STAMPS)/src.sha: FORCE
-	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES),)
-
-$(ECO_SRC)/applied: $(ECO_STAMPS)/src.sha
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	    echo "applying $$patch"; \
-	    patch -p1 -F0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-	@if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "patch left rejects"; exit 1; fi
-	sha256sum $(ECO_PATCHES) > $@
-
-eco-src: $(ECO_SRC)/applied
-
-.PHONY: eco-src
-
-# ------------------------------------------------------------------------------
-# Synthesis of the patched RTL
-# ------------------------------------------------------------------------------
-
-# The same script and settings as release 1.1's synthesis. Its netlist is
-# what the ECO netlist must equal, and it shows which registers the change
-# adds.
-ECO_SYNTH_DIR := $(ECO_BUILD)/synth
-ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(DESIGN).v
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_SYNTH_RTL := $(addprefix $(ECO_SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
-
-$(ECO_STAMPS)/synth.sha: FORCE $(ECO_SRC)/applied $(STACK)
-	$(call stamp,$(ECO_RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(STACK),\
-	             $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(SYNTH_DERATE))
-
-$(ECO_NETLIST): SYNTH_DIR = $(ECO_SYNTH_DIR)
-$(ECO_NETLIST): $(ECO_STAMPS)/synth.sha
-	@mkdir -p $(ECO_LOGS)
-	rm -rf $(ECO_SYNTH_DIR)/rtl && mkdir -p $(ECO_SYNTH_DIR)/rtl && cp $(ECO_RTL_FILES) $(ECO_SYNTH_DIR)/rtl/
-	RTL_FILES="$(ECO_SYNTH_RTL)" SDC_FUNC=$(SDC_FUNC) $(RUN_SYNTH) 2>&1 | tee $(ECO_LOGS)/1_synth.log
-
-eco-synth: $(ECO_NETLIST)
-
-.PHONY: eco-synth
-
-# ------------------------------------------------------------------------------
-# ECO stage on release 1.1's final layout
-# ------------------------------------------------------------------------------
-
-ECO_START_DB := $(BUILD)/6_final.odb
-ECO_ENV       = $(LAYOUT_ENV) BUILD_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_REPORTS) ECO_REPORTS=$(ECO_REPORTS) \
-                ECO_START_DB=$(ECO_START_DB)
-
-# Netlist edit, placement of the new cells and routing of the touched nets
-$(ECO_STAMPS)/edit.sha: FORCE $(FINAL_DIR)/$(DESIGN).def
-	$(call stamp,$(ECO_START_DB) eco/edit.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),)
-
-$(ECO_BUILD)/eco_2_route.odb: THREADS = 8
-$(ECO_BUILD)/eco_2_route.odb: $(ECO_STAMPS)/edit.sha
-	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	$(ECO_ENV) $(RUN_LAYOUT) eco/edit.tcl 2>&1 | tee $(ECO_LOGS)/eco_1_edit.log
-
-eco-edit: $(ECO_BUILD)/eco_2_route.odb
-
-.PHONY: eco-edit
-
-# Setup, then hold, repaired at the flow's own margins on the extracted
-# parasitics of the step before
-ECO_REPAIR_SCRIPTS := eco/repair.tcl eco/place_new.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT)
-
-$(ECO_BUILD)/%.spef: $(ECO_BUILD)/%.odb flow/extract_def.tcl
-	EXTRACT_TECH_LEF=$(STACK) EXTRACT_RULES=$(STACK_DIR)/rcx_patterns.rules EXTRACT_LAYER_RC=$(STACK_DIR)/setRC.tcl \
-	    EXTRACT_DEF=$(ECO_BUILD)/$*.def SPEF_OUTPUT=$@ $(EXTRACT) > $(ECO_LOGS)/$*_extract.log 2>&1
-
-$(ECO_STAMPS)/setup.sha: FORCE $(ECO_BUILD)/eco_2_route.spef
-	$(call stamp,$(ECO_BUILD)/eco_2_route.odb $(ECO_REPAIR_SCRIPTS),$(LATE_HOLD_CELLS) $(HOLD_MARGIN_PS))
-
-$(ECO_STAMPS)/hold.sha: FORCE $(ECO_BUILD)/eco_3_setup.spef
-	$(call stamp,$(ECO_BUILD)/eco_3_setup.odb $(ECO_REPAIR_SCRIPTS),$(LATE_HOLD_CELLS) $(HOLD_MARGIN_PS))
-
-$(ECO_BUILD)/eco_3_setup.odb $(ECO_BUILD)/eco_4_hold.odb: THREADS = 8
-$(ECO_BUILD)/eco_3_setup.odb: $(ECO_STAMPS)/setup.sha
-	$(ECO_ENV) ECO_REPAIR=setup ECO_SOURCE=eco_2_route ECO_SPEF=$(ECO_BUILD)/eco_2_route.spef ECO_RESULT=eco_3_setup \
-	    $(RUN_LAYOUT) eco/repair.tcl 2>&1 | tee $(ECO_LOGS)/eco_3_setup.log
-$(ECO_BUILD)/eco_4_hold.odb: $(ECO_STAMPS)/hold.sha
-	$(ECO_ENV) ECO_REPAIR=hold ECO_SOURCE=eco_3_setup ECO_SPEF=$(ECO_BUILD)/eco_3_setup.spef ECO_RESULT=eco_4_hold \
-	    $(RUN_LAYOUT) eco/repair.tcl 2>&1 | tee $(ECO_LOGS)/eco_4_hold.log
-
-eco-repair: $(ECO_BUILD)/eco_4_hold.odb
-
-# ------------------------------------------------------------------------------
-# Final ECO layout
-# ------------------------------------------------------------------------------
-
-ECO_FINAL := $(ECO_BUILD)/final
-ECO_ENV_FINAL = $(ECO_ENV) FINAL_DIR=$(ECO_FINAL)
-
-$(ECO_STAMPS)/final.sha: FORCE $(ECO_BUILD)/eco_4_hold.odb
-	$(call stamp,$(ECO_BUILD)/eco_4_hold.odb eco/final.tcl flow/final_report.tcl flow/extract_def.tcl flow/setup.tcl \
-	             $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),)
-
-$(ECO_FINAL)/$(DESIGN).def: THREADS = 4
-# The views of the ECO layout are made by a make that takes this DEF as
-# given and old, so they are removed here whenever the DEF is made again
-$(ECO_FINAL)/$(DESIGN).def: $(ECO_STAMPS)/final.sha
-	@mkdir -p $(ECO_FINAL)
-	rm -rf $(ECO_BUILD)/views $(ECO_BUILD)/handoff
-	$(ECO_ENV_FINAL) ECO_SOURCE=eco_4_hold $(RUN_LAYOUT) eco/final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log
-	EXTRACT_TECH_LEF=$(STACK) EXTRACT_RULES=$(STACK_DIR)/rcx_patterns.rules EXTRACT_LAYER_RC=$(STACK_DIR)/setRC.tcl \
-	    EXTRACT_DEF=$(ECO_FINAL)/$(DESIGN).def SPEF_OUTPUT=$(ECO_FINAL)/$(DESIGN)_ss.spef $(EXTRACT) \
-	    2>&1 | tee $(ECO_LOGS)/6_extract.log
-	cp $(ECO_FINAL)/$(DESIGN)_ss.spef $(ECO_FINAL)/$(DESIGN)_ff.spef
-	$(ECO_ENV_FINAL) $(RUN_LAYOUT) flow/final_report.tcl 2>&1 | tee $(ECO_LOGS)/6_final_report.log
-
-ECO_GDS := $(ECO_FINAL)/$(DESIGN).gds
-$(ECO_GDS): $(ECO_FINAL)/$(DESIGN).def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $< --tech-lef $(STACK) --lefs $(CELL_LEFS) $(MACRO_LEFS) \
-	    --gds $(CELL_GDS) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN) \
-	    --out $@ 2>&1 | tee $(ECO_LOGS)/6_gds.log
-
-eco-layout: $(ECO_GDS)
-
-.PHONY: eco-repair eco-layout
-
-# ------------------------------------------------------------------------------
-# Hand-off views and the project's own checks on the ECO layout
-# ------------------------------------------------------------------------------
-
-# The rules of release 1.1 serve the ECO layout with the build folder set to
-# the ECO's. Its final layout is the ECO stage's result, so that make never
-# builds it from the floorplan there.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_FINAL)/$(DESIGN).def
-ECO_SCAN_LENGTHS := 1334 1335 1334 1335 1334 1335 1335 611
-ECO_SIGNOFF_OUT  := $(ECO_BUILD)/signoff/whole
-
-eco-handoff: $(ECO_FINAL)/$(DESIGN).def $(ECO_GDS)
-	$(ECO_MAKE) stack handoff
-
-# Release 1.2 is the release that is handed off, so make handoff builds its
-# views too
-handoff: eco-handoff
-
-# Renews the committed copies of the ECO's abstract and timing views
-eco-update-handoff: eco-handoff
-	@mkdir -p handoff/eco
-	cp $(addprefix $(ECO_BUILD)/handoff/,$(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib \
-	       $(DESIGN)_shift_ss.lib $(DESIGN)_shift_ff.lib) handoff/eco/
-
-# The LEF of the ECO layout must give every pin exactly as release 1.1's
-# does. The same comparison then runs on a copy with one pin moved and must
-# fail.
-eco-check-pins: eco-handoff $(BUILD)/handoff/$(DESIGN).lef
-	python3 scripts/compare_lef_pins.py $(BUILD)/handoff/$(DESIGN).lef $(ECO_BUILD)/handoff/$(DESIGN).lef \
-	    | tee $(ECO_REPORTS)/lef_pins.txt
-	@mkdir -p $(ECO_BUILD)/checks
-	python3 scripts/compare_lef_pins.py --move-first-pin $(ECO_BUILD)/checks/moved_pin.lef \
-	    $(BUILD)/handoff/$(DESIGN).lef $(ECO_BUILD)/handoff/$(DESIGN).lef > /dev/null
-	@if python3 scripts/compare_lef_pins.py $(BUILD)/handoff/$(DESIGN).lef $(ECO_BUILD)/checks/moved_pin.lef \
-	        > $(ECO_BUILD)/checks/moved_pin.txt 2>&1; then \
-	    echo "pin comparison passed a moved pin, see $(ECO_BUILD)/checks/moved_pin.txt"; exit 1; fi
-	@grep -E "^FAIL" $(ECO_BUILD)/checks/moved_pin.txt
-	@echo "pin comparison fails on a moved pin, as it must"
-
-# Four-state reset check of the patched RTL
-eco-xcheck: $(ECO_SRC)/applied
-	@mkdir -p $(ECO_BUILD)/checks
-	$(RUN_XCHECK) $(ECO_BUILD)/checks/xcheck $(ECO_RTL_FILES)
-
-# Floorplan, pins, layers, supplies and chains of the ECO layout, against
-# release 1.1's synthesized area, which sized the outline. The strips before
-# the macros' pin edges are filled in a final layout, so that item is
-# skipped there.
-eco-check-floorplan: $(ECO_FINAL)/$(DESIGN).def
-	$(ECO_ENV) CHECK_DB=$(ECO_BUILD)/6_final.odb CHECK_STAGE=final $(RUN_LAYOUT) flow/check_floorplan.tcl \
-	    2>&1 | tee $(ECO_LOGS)/check_floorplan.log
-
-# The sign-off of the ECO layout and the project's own checks on it. Every
-# step runs, and the target fails at the end if any of them failed.
-eco-signoff: eco-handoff $(ECO_SRC)/applied $(ECO_NETLIST)
-	@failed=""; \
-	for step in "signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)" \
-	            "$(MAKE) -s eco-equivalence" \
-	            "$(MAKE) -s eco-xcheck" \
-	            "$(ECO_MAKE) -s scan-shift SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v SCAN_LENGTHS='$(ECO_SCAN_LENGTHS)'" \
-	            "$(ECO_MAKE) -s vt-share VT_DEF=$(ECO_FINAL)/$(DESIGN).def" \
-	            "$(ECO_MAKE) -s gds-layers" \
-	            "$(ECO_MAKE) -s clock-tree" \
-	            "$(MAKE) -s eco-check-floorplan" \
-	            "$(MAKE) -s eco-check-pins" \
-	            "$(ECO_MAKE) -s timing-compare" \
-	            "$(ECO_MAKE) -s check-views" \
-	            "$(ECO_MAKE) -s check-handoff-sdc"; do \
-	    echo "=== $$step"; \
-	    eval "$$step" || failed="$$failed\n  $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo -e "ECO sign-off: failed steps:$$failed"; exit 1; fi; \
-	echo "ECO sign-off: every step passed"
-
-# Unit map of the ECO layout for the README, its new cells in white
-eco-layout-picture: $(ECO_FINAL)/$(DESIGN).def
-	python3 scripts/draw_layout.py $< doc/fme_layout.png --lef $(STACK) $(CELL_LEFS) $(MACRO_LEFS) \
-	    --mark $(ECO_BUILD)/eco_4_hold.cells
-
-.PHONY: eco-handoff eco-update-handoff eco-check-pins eco-xcheck eco-check-floorplan eco-signoff eco-layout-picture
-
-endif
