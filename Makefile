@@ -258,22 +258,21 @@ clock-tree: $(FINAL_DIR)/$(DESIGN).def
 
 # The whole sign-off: every stage to the GDS and the hand-off views, the
 # sign-off command, and the project's own checks on the final layout, for
-# release 1.1 and then for the ECO layout of release 1.2. Every
+# the block. Every
 # step runs; the target fails at the end if any of them failed. The sign-off
 # compares its main figures with runs/signoff.csv; after a change that moves
 # them, SIGNOFF_FLAGS=--record writes them anew, to be committed.
 SIGNOFF_JOBS  ?= 12
 SIGNOFF_OUT   ?= $(BUILD)/signoff/whole
 SIGNOFF_FLAGS ?=
-signoff: views handoff route-picture eco-handoff
+signoff: views handoff route-picture
 	@failed=""; \
 	for step in "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" \
 	            "$(MAKE) -s xcheck" \
 	            "$(MAKE) -s scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v" \
 	            "$(MAKE) -s vt-share VT_DEF=$(FINAL_DIR)/$(DESIGN).def" \
 	            "$(MAKE) -s gds-layers" \
-	            "$(MAKE) -s clock-tree" \
-	            "$(MAKE) -s eco-signoff"; do \
+	            "$(MAKE) -s clock-tree"; do \
 	    echo "=== $$step"; \
 	    $$step || failed="$$failed\n  $$step"; \
 	done; \
@@ -418,13 +417,6 @@ ci: place check-floorplan equivalence early
 
 clean:
 	rm -rf $(BUILD)
-
-# ------------------------------------------------------------------------------
-# Release 1.2
-# ------------------------------------------------------------------------------
-
-# The ECO on release 1.1's final layout
-include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Tools

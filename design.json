@@ -73,7 +73,7 @@
       "+test=overflow +seed=5",
       "+test=short_frames +seed=6",
       "+test=degenerate +seed=7",
-      "+test=registers +seed=8",
+      "+test=registers +seed=8 +then=list_drop",
       "+test=stop_rule +seed=9",
       "+test=recovery +seed=10",
       "+test=cdc_sweep +seed=11",
