@@ -53,6 +53,12 @@ if {$units_run} {
 # Instantiated clock gates stay, also one that a constant keeps open
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# The sixteen revision cells and the eight nets of the ID's low byte stay as
+# written, so that the constant is not folded into the read logic and a
+# metal change can move each bit to its other cell
+set_dont_touch [get_cells -hierarchical *u_revision.u_rev_*]
+set_dont_touch [get_nets -hierarchical *u_revision.rev*]
+
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 # Layout reads data paths slower than the estimate (the sign-off aim and

@@ -63,7 +63,8 @@ TOOL_VERSIONS += eqcheck
 # ------------------------------------------------------------------------------
 
 # Four-state reset check of the RTL
-RUN_XCHECK = tools/xcheck_sim.sh
+RUN_XCHECK   = tools/xcheck_sim.sh
+RUN_REVISION = tools/revision_sim.sh
 
 # Unit testbenches
 RUN_UNIT = tools/unit_sim.sh
