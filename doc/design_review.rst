@@ -124,3 +124,60 @@ E7   low      A core reset just after a frame ends can drop that      Specified:
 E8   low      The plan gave the clock leaf 17 pins, where it has 15   The leaf carries 17 sinks after the ECO, under the 21 of   sign-off ``clocks``,
               sinks and its driver.                                   the largest ``ahb_hclk`` leaf.                             ``make clock-tree``
 ==== ======== ======================================================= ========================================================== ==========================
+
+5 Release 1.3 review
+====================
+
+The plan of release 1.3 (release 1.2's change folded into the RTL, ECO
+islands of spare cells, revision cells in the ID) and specification section
+8.8 were reviewed against the requirements by a reviewer who had no part in
+either, with the first synthesis and global placement of the new base and
+release 1.2's layout and sign-off at hand. The review worked release 1.2's
+change rebuilt from spares, a status fix in the core domain, the islands'
+effect on density, the tree and hold, the revision cells through synthesis
+and equivalence, and a revision bit moved in metal. Severities are rated as
+in section 3.
+
+==== ======== ======================================================= ========================================================== ==========================
+Item Severity Failing case                                            Fix                                                        Covered by
+==== ======== ======================================================= ========================================================== ==========================
+R1   high     The plan expected a metal-only change on M1 to M4.      Section 8.8 states the routing layers (M1 to M7, V1 to     ``check-spares`` (tie net
+              Release 1.2's patch of 34 nets under 23 um went up to   V6) as what an ECO touches, with the base's device and     layers on the final
+              M7, and 11 untouched nets were rerouted, so the claim   local layers unchanged, and names the fixed-wiring route   layout)
+              did not hold for the flow's ECO method.                 for an ECO that must keep masks. The spare check fails
+                                                                      on a tie net above M4.
+R2   high     The floorplan check failed on the tied clock pin of     Only clock pins of ``SPARE_`` cells are exempt from the    ``check-floorplan`` and
+              every spare flop (84 unclocked pins) and counted them   unclocked check, counted apart, and spare flops are left   its bad copy (a functional
+              as scan flops outside every chain.                      out of the scan counts, with the reason in the script.     flop with a tied clock)
+R3   high     The four-state reset check could not compile the RTL,   The check loads the kit's SIMPLE RVT models.               ``make xcheck``
+              because the tie cells of ``fme_revision`` have no
+              model among those it loaded.
+R4   medium   The reach was measured in a straight line to the        Reach is measured along the axes from the centre of the    ``check-spares`` (reach
+              island's target, while a patch's wires run along the    placed island, 30 um, and islands are planned at 27 um on  on the placed and final
+              axes: 34.7 um was the worst cell along them, about      the lattice of diamonds of that radius.                    layout)
+              145 ps by the cost table.
+R5   medium   Repairs after the islands put buffers where no logic    A second pass after the placement repairs adds islands     ``check-spares`` on the
+              stood at global placement, 38.8 um from any island.     for every logic cell beyond reach.                         placed layout
+R6   medium   The plan's 43 spares an island over 35 islands gave     The mix is 36 cells, and a lattice point needs 50 logic    ``check-spares`` (share
+              2.8% and islands for rectangles of 1 to 11 cells.       cells for an island of its own.                            and mix)
+R7   medium   "Within reach of u_regs and u_cdc" took 17 islands,     The islands counted are those within reach of the          ``check-spares``
+              because ``u_cdc`` spreads over 190 um, so the rebuild   centroid of ``u_regs`` or of ``u_cdc.status_copy``, the    (rebuild of release 1.2)
+              criterion said little.                                  cells release 1.2's patch joins.
+R8   medium   ``id_unchanged`` of release 1.2 would no longer fail:   The fault also rewires the revision cells to 0x01, and a   sign-off ``faults``
+              the ID's low byte comes from the revision cells, so a   new fault moves bit 0 to its tie-high cell.
+              changed constant alone is not read.
+R9   low      A used spare flop joins a leaf net that the tree never  Section 8.7 keeps spares off chains and tree until used;    open: no ECO drill run
+              balanced for it, and whether it joins a chain is left   the ECO that uses one judges the leaf's skew and FF hold
+              to that ECO.                                            and decides on the chain.
+R10  low      A fix of the replaced-snapshot limit (section 7.4)      The core-side islands near ``u_output`` and ``u_cdc`` hold open: no ECO drill run
+              needs three flops and a new crossing receiver on a      six flops; the crossing configuration must then name the
+              ``SPARE_`` cell.                                        new receiver.
+R11  low      The equivalence of the placed netlist holds some 80     Run on the placed layout.                                  ``make equivalence``
+              spare flops clocked by a tie and spares with open
+              outputs, which the reference lacks.
+R12  low      The open outputs of the eight unused revision cells     Run the whole sign-off.                                    sign-off ``routing``,
+              are nets of one pin.                                                                                               ``lvs``
+R13  low      The gate-level read shows the revision is not folded,   The metal change is argued in section 8.8 (a wire end      ``make revision-sim``
+              not that the change is metal-only.                      moved by 0.16 um, no cell changed); a layout drill is      (read only)
+                                                                      not run.
+==== ======== ======================================================= ========================================================== ==========================

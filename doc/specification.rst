@@ -597,7 +597,8 @@ Offset Name           Access Reset          Fields
 0x048  STAT_EST       RO     0x00000000     [9:0] inliers, [25:16] iterations
 ====== ============== ====== ============== ==================================================================================
 
-Bits not listed read 0. FRAME_DONE is set on the ``ahb_hclk`` edge at which
+Bits not listed read 0. ID[7:0] is the revision, which comes from the
+revision cells of section 8.8. FRAME_DONE is set on the ``ahb_hclk`` edge at which
 a status snapshot is loaded (section 7.4). LIST_DROP is set on the same
 edge when the snapshot's dropped-record count (STAT_LIST[25:16]) is not
 zero. Both stay set until they are written with 1, and a set on the edge of
@@ -862,6 +863,123 @@ Release 1.2 inserts its two registers into the ``ahb_hclk`` chain behind
 grows by two, so the chain's parity is kept, and ``make scan-shift`` holds
 every chain to its length.
 
+8.8 ECO readiness
+-----------------
+
+Release 1.3 is a new base-layer build of release 1.2's function, made so
+that the next fix after tape-out can change the metal masks only. Two things
+serve that: islands of spare cells spread over every region that holds
+standard cells, and a revision field of the ID that a metal change can
+move.
+
+Reach of an island. A patch takes a signal from the logic to a spare gate
+and back, so it adds one gate and two wires of the distance d between the
+logic and the island, measured along the routing axes. At SS, with the
+stack's signal wire of 0.173 fF and 32 ohm per um, an x1 gate of the kit
+(``NAND2x1_ASAP7_75t_R``) gains about 6.4 ps per fF of load, and its own
+delay into a few fF is 30 to 70 ps. The patch then costs:
+
+========= ========= ================ ============== ============ =======
+d (um)    Wire (fF) Driver's extra   Spare gate     Wire RC and  Total
+                    load (ps)        (ps)           slew (ps)    (ps)
+========= ========= ================ ============== ============ =======
+10        1.7       11               38             4            about 55
+20        3.5       22               55             10           about 87
+30        5.2       33               70             17           about 120
+40        6.9       44               85             24           about 155
+========= ========= ================ ============== ============ =======
+
+In the whole sign-off of release 1.2 (run 12), 99.1% of the setup endpoints
+at SS have at least 120 ps of slack and 98.9% at least 150 ps, against a
+period of 1,111 ps. The reach is therefore set to 30 um along the axes from
+the centre of an island: a patch through one spare gate within it fits the
+slack of all but about 1% of the endpoints without new timing closure, and
+the tightest ones take the island's x2 inverters and ``BUFx2`` for drive.
+Beyond 30 um the cost passes a tenth of the period. A patch of two levels
+costs about one more gate, 30 to 40 ps, since both gates sit in one island.
+
+Islands, pitch and count. Along the axes a point lies within the reach of
+an island when it lies in the diamond of that radius round it. The islands
+are planned on the lattice of such diamonds with a radius of 27 um, which
+leaves 3 um for the spread of an island's own cells: rows 27 um apart,
+points 54 um apart in a row, every other row shifted by 27 um. After the
+first global placement, each lattice point nearest to at least 50 logic
+cells gets an island at the centroid of those cells, so that an island in a
+channel between macros stands in the channel and not under a macro. Once
+the logic is legal and the placement repairs have added their buffers, a
+second pass adds an island for each logic cell still farther than 27 um
+from every island, at the centroid of the unreached cells within 27 um of
+the farthest one. Run 13 got 27 islands from the lattice and 15 from the
+second pass, mostly for port buffers and repair buffers along the edges, so
+42 in all. The islands are placed before the scan stitch, so the legal
+placement and everything after it take them into account.
+
+Mix. Every island holds the same 36 spare cells, from cells that the flow
+already uses in RVT:
+
+====================================== ======= ============================================
+Cell                                   Count   Use
+====================================== ======= ============================================
+``SDFHx1_ASAP7_75t_R``                 2       register (scan flop used as a plain flop)
+``INVx1``, ``INVx2``                   3, 2    inversion, drive
+``NAND2x1``, ``NOR2x1``                2, 2    any function in two levels
+``AND2x2``, ``AND3x1``, ``AND4x1``     4, 2, 3 decode and enables
+``OR2x2``, ``OR3x1``, ``OR4x1``        3, 2, 1 merges
+``AO21x1``, ``OA21x2``                 2, 1    set and clear terms
+``AO22x1``                             2       a multiplexer with one inverter, which the
+                                               kit's 7.5-track libraries lack
+``XOR2x1``                             1       compare and parity
+``BUFx2``                              2       drive of a patched net
+``HB1xp67``                            2       hold delay on a patched short path
+====================================== ======= ============================================
+
+The 42 islands hold 1,512 spare cells, 2.8% of the placed cells at
+placement (1% to 3% is the plan), and 252 tie cells. The change of release
+1.2, rebuilt from spares alone, takes 2 flops and 40 gates of the mix, since
+its 32 gates include cells that the mix lacks (``AND5x1`` as AND4 and AND2,
+``AO31x2`` as AND3 and OR2, ``OA31x2`` as OR3 and AND2, ``OR5x1`` as OR4 and
+OR2, ``NOR3x1`` as OR3 and INV): AND2 8, AND3 3, AND4 6, AO22 2, INV 6, NOR2
+4, OR2 5, OR3 3, OR4 2, XOR2 1. Two islands hold that. The patch joins the
+configuration registers and the fabric's status copy, so the islands within
+the reach of the centroid of ``u_regs`` or of ``u_cdc.status_copy`` must
+hold it together.
+
+Ties. Each spare input is tied low by a ``TIELOx1_ASAP7_75t_R`` of its own
+island, one tie cell for up to 16 inputs, placed among the spares that it
+ties, so that each tie net is a few um long inside the island. A spare
+flop's clock, scan enable, scan input and data input are all tied. Outputs
+are open. Spare and tie cells carry the prefix ``SPARE_`` in their names
+(``SPARE_<island>_<cell>_<n>``, ``SPARE_<island>_tie_<n>``), and no other
+cell does. Spares are dont-touch and placed FIRM from the moment they are
+made, so no repair sizes, moves or removes them. Spare flops are released
+for the tree builder's run alone, which does not accept a dont-touch flop,
+and are dont-touch again right after it.
+
+Layers of a metal-only change. Every connection of a spare, to its tie or
+to the logic, is routed wiring between the cells' M1 pins, and no spare
+shares a net with the logic. A later ECO therefore cuts a spare's inputs off
+their tie net, joins them and the output to the logic, and moves no cell,
+which is a change of the routing layers (M1 to M7 and V1 to V6) alone, with
+every device, contact and local interconnect layer of the base unchanged.
+The tie nets are expected on M1 to M3 inside their islands, where a cut is
+local, and the spare check fails on a tie net above M4. The new wires of a
+patch are not bound to low layers: the router took release 1.2's patch of
+34 nets, none longer than 23 um, up to M5, M6 and M7, and rerouted 11
+untouched neighbours. An ECO that must leave some masks as they are holds
+the other wiring fixed and routes the patch on the layers it allows. A used
+spare flop joins the nearest leaf net of its clock, which runs on M4 to M7.
+
+Revision cells. The ID's low byte (the revision) comes from
+``fme_revision``: for each bit a ``TIEHIx1_ASAP7_75t_R`` and a
+``TIELOx1_ASAP7_75t_R`` abutted in one row, the bit's net on the cell that
+gives 0x02 and the other cell's output open. The 16 cells and the 8 nets
+are dont-touch in synthesis and layout, so the constant is not folded into
+the read logic and each net runs from its tie cell into the ID's read
+multiplexer. The cells stand beside ``u_regs``. Moving a bit's net from one
+cell to its neighbour moves the end of one routed wire by 0.16 um and
+changes no cell, so it is a change of the routing layers alone: bit 0 moved
+gives the ID 0x464D4503.
+
 9 Revision history
 ==================
 
@@ -876,6 +994,8 @@ Release Layout                       ID         Change
                                                 flow, sign-off and hand-off views, every bus in index order along its
                                                 edge, hold cells of the keypoint inputs chosen on routed wires
 1.2     ECO on the layout of run 11  0x464D4502 LIST_DROP, DROP_IRQ_EN and their term in ``irq``, new ID
+1.3     run 13                       0x464D4502 release 1.2's function on a new base: ECO islands of spare cells,
+                                                the ID's revision byte from metal-programmable revision cells
 ======= ============================ ========== ==================================================================
 
 Release 1.2 adds STATUS[2] LIST_DROP and CTRL[2] DROP_IRQ_EN, adds
@@ -897,3 +1017,23 @@ of release 1.1 is kept as it is, and the change is a patch
 (``eco/rtl.patch``) that the build applies to a copy. The ECO added 34
 cells (two scan flops and 32 gates) beside the configuration registers and
 moved none, so release 1.2 has 52,895 placed cells (run 12).
+
+Release 1.3 is a new base-layer build with release 1.2's function, so that
+the next fix after tape-out can be made by a change of the metal masks
+alone (section 8.8). Software sees exactly release 1.2: the same registers,
+the same ID 0x464D4502, and the same outline, ports, pins and pin order.
+The RTL changes in exactly two ways against the frozen RTL of release 1.1:
+
+- Release 1.2's patch (LIST_DROP, DROP_IRQ_EN, their term in ``irq`` and
+  the ID 0x464D4502, sections 7.2 and 7.4) is folded into ``rtl/``,
+  because the new base must carry release 1.2's function and its ECO
+  starts from release 1.1's layout, which this base replaces.
+- A wrapper, ``fme_revision``, gives the ID's low byte from one revision
+  cell per bit, because on release 1.2 the ID is a constant that
+  synthesis folds into the read logic and only new base layers could
+  change it; with the revision cells a metal change alone can.
+
+The RTL is frozen again with release 1.3. The layout is new from the
+synthesized netlist on, so its Liberty views, netlist, parasitics, clock
+latencies and the contents of every scan chain are new, while its abstract
+(LEF) keeps release 1.2's pins and shapes.
