@@ -4,6 +4,7 @@
     "rtl/fme_pkg.sv",
     "rtl/fme_sync.sv",
     "rtl/fme_clock_gate.sv",
+    "rtl/fme_revision.sv",
     "rtl/fme_sram_256x256.sv",
     "rtl/fme_sram_256x64.sv",
     "rtl/fme_ingest.sv",
