@@ -158,7 +158,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 # Placement and scan chains
 # ------------------------------------------------------------------------------
 
-PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report_place.tcl
 PLACED_DEF    := $(BUILD)/3_3_place.def
 
 $(STAMPS)/place.sha: FORCE $(BUILD)/2_floorplan.odb
@@ -197,6 +197,7 @@ check-floorplan: $(BUILD)/3_3_place.odb
 	@grep -E "^FAIL  u_match_list.u_list1.u_macro flush" $(LOGS)/check_bad_floorplan.log
 	@grep -E "^FAIL  u_bank1.u_macro is R0" $(LOGS)/check_bad_floorplan.log
 	@grep -E "^FAIL  kp_tdata in index order .* out of order" $(LOGS)/check_bad_floorplan.log
+	@grep -E "^FAIL  no unclocked register but the [0-9]+ spare flops .*u_regs.irq" $(LOGS)/check_bad_floorplan.log
 	@echo "floorplan check fails on the bad floorplan, as it must"
 
 # Constraints and taps of the placed layout, as sign-off reads them
@@ -221,7 +222,7 @@ unit:
 # the lengths that the chip's test patterns are built for. The trace alone
 # then runs with one length wrong and must fail.
 SCAN_NETLIST ?= $(BUILD)/3_3_place.v
-SCAN_LENGTHS ?= 1334 1335 1334 1335 1334 1335 1335 609
+SCAN_LENGTHS ?= 1334 1335 1334 1335 1334 1335 1335 611
 SCAN_SHIFT    = python3 scripts/scan_shift/scan_shift.py --netlist $(SCAN_NETLIST) \
                 --cell-models $(PLATFORM_DIR)/verilog/stdcell \
                 --macro-models tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv \
@@ -239,6 +240,65 @@ VT_DEF ?= $(PLACED_DEF)
 vt-share: $(VT_DEF)
 	@mkdir -p $(REPORTS)
 	python3 scripts/check_vt_share.py $< | tee $(REPORTS)/vt_share.txt
+
+# Spare islands and revision cells against the plan of the specification
+# (section 8.8). The same check then runs on copies with a spare input on a
+# logic net, one island removed and a revision bit moved to its other cell,
+# and must fail on each.
+SPARES_DEF ?= $(PLACED_DEF)
+SPARES_LEFS = $(STACK) $(CELL_LEFS) $(MACRO_LEFS)
+SPARES_BAD := $(BUILD)/checks/spares
+check-spares: $(SPARES_DEF) $(STACK)
+	@mkdir -p $(REPORTS) $(SPARES_BAD)
+	python3 scripts/check_spares.py $(SPARES_DEF) --lef $(SPARES_LEFS) | tee $(REPORTS)/spares.txt
+	@for fault in tie-on-logic no-island revision-swap; do \
+	    python3 tests/cases/make_bad_spares.py --from $(SPARES_DEF) --fault $$fault --lef $(SPARES_LEFS) \
+	        --out $(SPARES_BAD)/$$fault.def > /dev/null || exit 1; \
+	    if python3 scripts/check_spares.py $(SPARES_BAD)/$$fault.def --lef $(SPARES_LEFS) \
+	            > $(SPARES_BAD)/$$fault.txt 2>&1; then \
+	        echo "spare check passed the bad copy $$fault, see $(SPARES_BAD)/$$fault.txt"; exit 1; fi; \
+	done
+	@grep -E "^FAIL  spare inputs tied: .*not SPARE_" $(SPARES_BAD)/tie-on-logic.txt
+	@grep -E "^FAIL  reach: " $(SPARES_BAD)/no-island.txt
+	@grep -E "^FAIL  revision value 0x03 " $(SPARES_BAD)/revision-swap.txt
+	@echo "spare check fails on the bad copies, as it must"
+
+# ID read on a copy of the final netlist with revision bit 0 moved to its
+# other tie cell, and on the unchanged netlist, which must fail that check
+REVISION_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+REVISION_ID      := 464D4503
+REVISION_WORK    := $(BUILD)/checks/revision
+revision-sim: $(REVISION_NETLIST)
+	@mkdir -p $(REVISION_WORK) $(REPORTS)
+	python3 scripts/move_revision_bit.py $< $(REVISION_WORK)/moved.v --bit 0 | tee $(REPORTS)/revision_sim.txt
+	THREADS=$(THREADS) $(RUN_REVISION) $(REVISION_WORK)/moved $(REVISION_WORK)/moved.v $(REVISION_ID) \
+	    | tee -a $(REPORTS)/revision_sim.txt
+	@if THREADS=$(THREADS) $(RUN_REVISION) $(REVISION_WORK)/unchanged $< $(REVISION_ID) \
+	        > $(REVISION_WORK)/unchanged.txt 2>&1; then \
+	    echo "revision sim: the unchanged netlist passed the check for $(REVISION_ID)"; exit 1; fi
+	@grep "^ID read 464d4502" $(REVISION_WORK)/unchanged.txt | tee -a $(REPORTS)/revision_sim.txt
+	@echo "revision sim: the unchanged netlist fails the check for $(REVISION_ID), as it must" \
+	    | tee -a $(REPORTS)/revision_sim.txt
+
+# The abstract keeps release 1.2's pins, shapes, order and outline. The
+# comparison then runs on a copy with one pin moved and must fail.
+PINS_REFERENCE := handoff/release_1_2/$(DESIGN).lef
+check-pins: $(HANDOFF_DIR)/$(DESIGN).lef
+	@mkdir -p $(REPORTS) $(BUILD)/checks
+	python3 scripts/compare_lef_pins.py $(PINS_REFERENCE) $< | tee $(REPORTS)/lef_pins.txt
+	python3 scripts/compare_lef_pins.py --move-first-pin $(BUILD)/checks/moved_pin.lef $(PINS_REFERENCE) $< > /dev/null
+	@if python3 scripts/compare_lef_pins.py $(PINS_REFERENCE) $(BUILD)/checks/moved_pin.lef \
+	        > $(BUILD)/checks/moved_pin.txt 2>&1; then \
+	    echo "pin comparison passed a moved pin, see $(BUILD)/checks/moved_pin.txt"; exit 1; fi
+	@grep -E "^FAIL" $(BUILD)/checks/moved_pin.txt
+	@echo "pin comparison fails on a moved pin, as it must"
+
+# Floorplan, pins, layers, supplies and chains of the final layout. The
+# strips before the macros' pin edges are filled there, so that item is
+# skipped.
+check-final-floorplan: $(FINAL_DIR)/$(DESIGN).def
+	$(LAYOUT_ENV) CHECK_DB=$(BUILD)/6_final.odb CHECK_STAGE=final $(RUN_LAYOUT) flow/check_floorplan.tcl \
+	    2>&1 | tee $(LOGS)/check_final_floorplan.log
 
 # Unit map of the final layout for the README (doc/fme_layout.png)
 layout-picture: $(FINAL_DIR)/$(DESIGN).def
@@ -272,7 +332,14 @@ signoff: views handoff route-picture
 	            "$(MAKE) -s scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v" \
 	            "$(MAKE) -s vt-share VT_DEF=$(FINAL_DIR)/$(DESIGN).def" \
 	            "$(MAKE) -s gds-layers" \
-	            "$(MAKE) -s clock-tree"; do \
+	            "$(MAKE) -s clock-tree" \
+	            "$(MAKE) -s check-final-floorplan" \
+	            "$(MAKE) -s check-spares SPARES_DEF=$(FINAL_DIR)/$(DESIGN).def" \
+	            "$(MAKE) -s revision-sim" \
+	            "$(MAKE) -s check-pins" \
+	            "$(MAKE) -s timing-compare" \
+	            "$(MAKE) -s check-views" \
+	            "$(MAKE) -s check-handoff-sdc"; do \
 	    echo "=== $$step"; \
 	    $$step || failed="$$failed\n  $$step"; \
 	done; \
@@ -413,7 +480,7 @@ check-views: $(filter %.lib,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(DESIGN).v $(HANDO
 
 # What continuous integration runs: the flow through placement, its checks,
 # the equivalence of the placed netlist and the early sign-off run
-ci: place check-floorplan equivalence early
+ci: place check-floorplan check-spares equivalence early
 
 clean:
 	rm -rf $(BUILD)
@@ -426,4 +493,5 @@ clean:
 include tools/tools.mk
 
 .PHONY: all stack synth floorplan place picture cts route gds views check-floorplan early ci clean \
-        xcheck scan-shift vt-share check-faults gds-layers clock-tree signoff layout-picture unit check-handoff-sdc
+        xcheck scan-shift vt-share check-faults gds-layers clock-tree signoff layout-picture unit check-handoff-sdc \
+        check-spares revision-sim check-pins check-final-floorplan

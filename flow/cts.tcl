@@ -35,11 +35,26 @@ foreach inst [$block getInsts] {
 # above, at about 19 ohm/um.
 set_wire_rc -clock -layer M5
 
+# The tree builder stops on a dont-touch flop, so the spare flops of the
+# ECO islands are released for its run alone. Their clock pins are tied,
+# so the tree never reaches them.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SPARE_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend spare_flops $inst
+    }
+}
+
 set max_skew 25
 clock_tree_synthesis \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -max_skew $max_skew
+
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
 
 # ------------------------------------------------------------------------------
 # Macros on the register tree

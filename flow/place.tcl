@@ -19,6 +19,14 @@ global_placement -timing_driven -density $density {*}[run_hook global_placement_
 save_step 3_1_global
 
 # ------------------------------------------------------------------------------
+# ECO islands and revision cells
+# ------------------------------------------------------------------------------
+
+source flow/spares.tcl
+place_islands
+save_step 3_1_spares
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
@@ -41,6 +49,9 @@ detailed_placement
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 60 -format end > $reports/3_place_before_repair.txt
 repair_timing -setup
+
+# The repairs put buffers on long wires, also where no logic stood before
+cover_islands
 detailed_placement
 optimize_mirroring
 check_placement -verbose

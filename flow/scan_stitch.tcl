@@ -45,9 +45,11 @@ proc clock_flops {port} {
 set core_flops   [clock_flops core_clk]
 set fabric_flops [clock_flops ahb_hclk]
 
+# Spare flops of the ECO islands stay off every chain. Their inputs are
+# tied, and an ECO that uses one decides whether it joins a chain.
 set scan_flop_count 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match SPARE_* [$inst getName]]} {
         incr scan_flop_count
     }
 }
