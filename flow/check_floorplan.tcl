@@ -40,10 +40,32 @@ set sdc_text [sta::redirect_string_end]
 set unmatched [regexp -all -inline -line {^.*(STA-0366|STA-0471|not found|does nothing).*$} $sdc_text]
 result [expr {[llength $unmatched] == 0}] "every functional constraint matches objects $unmatched"
 
+# The spare flops of the ECO islands (prefix SPARE_) have their clock tied
+# until an ECO uses them, so their clock pins are the only unclocked pins
+# allowed, and are counted apart
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
 set setup_text [string trim [sta::redirect_string_end]]
-result [expr {$setup_text eq ""}] "no unconstrained endpoint, unclocked register or loop [string range $setup_text 0 400]"
+result [expr {$setup_text eq ""}] "no unconstrained endpoint or loop [string range $setup_text 0 400]"
+
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set clock_lines [split [string trim [sta::redirect_string_end]] \n]
+set spare_clocks 0
+set unclocked {}
+foreach line $clock_lines {
+    set line [string trim $line]
+    if {$line eq "" || [string match "Warning: There *unclocked*" $line]} {
+        continue
+    }
+    if {[regexp {^SPARE_\S+/CLK$} $line]} {
+        incr spare_clocks
+    } else {
+        lappend unclocked $line
+    }
+}
+result [expr {[llength $unclocked] == 0}] \
+    "no unclocked register but the $spare_clocks spare flops [string range [join $unclocked] 0 400]"
 
 # The shift constraints are read on top only to find names that match nothing
 sta::redirect_string_begin
@@ -559,8 +581,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set scan_flops 0
 set unchained 0
 set enable_open 0
+# Spare flops stay off every chain and off scan_en until an ECO uses them
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match SPARE_* [$inst getName]]} continue
     incr scan_flops
     if {![dict exists $chained [$inst getName]]} {
         incr unchained

@@ -54,5 +54,18 @@ foreach bterm [list $first $second] shape [lreverse $shapes] {
     $pin setPlacementStatus $status
 }
 
+# A functional flop with its clock tied, as only a spare flop may have it
+set flop [$block findInst {u_regs.irq$_SDFF_PP0_}]
+if {$flop eq "NULL"} {
+    error "no flop u_regs.irq found"
+}
+set tie_net [odb::dbNet_create $block bad_tied_clock]
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] bad_clock_tie]
+[$tie findITerm L] connect $tie_net
+$tie setLocation [[$flop getBBox] xMin] [[$flop getBBox] yMin]
+$tie setPlacementStatus PLACED
+[$flop findITerm CLK] disconnect
+[$flop findITerm CLK] connect $tie_net
+
 write_db $::env(BAD_DB)
 puts "bad floorplan written to $::env(BAD_DB)"

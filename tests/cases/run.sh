@@ -142,5 +142,45 @@ expect fail timing_unknown  'u_x9\[37\].* missing in the flow' timing_compare ti
 expect fail timing_bad_line 'func/FF/sta.tsv:3: .0\.01x2. is no number' timing_compare timing_bad_line
 expect fail timing_no_table 'missing sign-off table .*shift/FF/sta.tsv' timing_compare timing_no_table
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# A small layout with two islands, the revision cells and their read path,
+# made from the kit's own LEF files, and copies of it with one fault each
+spare_lefs="$STACK_DIR/tech_7layer.lef $CELL_LEFS $MACRO_LEFS"
+
+make_spares() {
+    python3 tests/cases/make_bad_spares.py --lef $spare_lefs --out "$work/$1.def" "${@:2}" > "$work/$1.make.log" 2>&1
+}
+
+check_spares() {
+    python3 scripts/check_spares.py "$work/$1.def" --lef $spare_lefs
+}
+
+make_spares spares_good
+make_spares spares_routed    --routed
+make_spares spares_logic     --fault tie-on-logic
+make_spares spares_island    --fault no-island
+make_spares spares_revision  --fault revision-swap
+make_spares spares_apart     --fault revision-apart --bit 3
+make_spares spares_clock     --fault spare-clock
+make_spares spares_mix       --fault mix
+make_spares spares_unfixed   --fault unfixed
+make_spares spares_tie_layer --fault tie-layer --routed
+sed '/^NETS /,$d' "$work/spares_good.def" > "$work/spares_cut.def"
+
+expect pass spares_good      '^Spare check: all passed' check_spares spares_good
+expect pass spares_routed    '^PASS  tie net layers: M1 V1 M2 on [0-9]+ tie nets' check_spares spares_routed
+expect fail spares_logic     '^FAIL  spare inputs tied: .*not SPARE_i00_AND2x2_0/A on ' check_spares spares_logic
+expect fail spares_island    '^FAIL  reach: .* [1-9][0-9]* of [0-9]+ beyond 30 um' check_spares spares_island
+expect fail spares_revision  '^FAIL  revision value 0x03 from the cells' check_spares spares_revision
+expect fail spares_apart     '^FAIL  revision cells: .*not bit 3 \(20 sites' check_spares spares_apart
+expect fail spares_clock     '^FAIL  spare flop clocks .*SPARE_i00_SDFHx1_0/CLK on clock net ahb_hclk' check_spares spares_clock
+expect fail spares_mix       '^FAIL  mix: .*i01 XOR2x1 0 of 1' check_spares spares_mix
+expect fail spares_unfixed   '^FAIL  spare and tie cells fixed: [0-9]+ of [0-9]+, not SPARE_i00_AND2x2_0' check_spares spares_unfixed
+expect fail spares_tie_layer '^FAIL  tie net layers: .*SPARE_i00_tie_net_0 on V4 M5' check_spares spares_tie_layer
+expect fail spares_cut       '^FAIL  .* has no NETS section' check_spares spares_cut
+
 echo "faults: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
