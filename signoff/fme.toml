@@ -119,8 +119,8 @@ reason = "configuration holding copy, loaded one fabric cycle before the request
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.status_copy*"]
-to     = ["u_regs.stat[*"]
-reason = "status holding copy, loaded one core cycle before the request rises and held until the acknowledge; the fabric loads it with an enable from the synchronized request"
+to     = ["u_regs.stat[*", "u_regs.list_drop*", "u_regs.hrdata[2]*", "u_regs.irq$*"]
+reason = "status holding copy, loaded one core cycle before the request rises and held until the acknowledge; the fabric loads it with an enable from the synchronized request, and the same enable qualifies the dropped count where it sets LIST_DROP, which STATUS[2] and irq read as its next state"
 
 # -----------------------------------------------------------------------------
 # Structure
@@ -142,6 +142,45 @@ names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_h
 reason = "every access is a word access and HSIZE is not decoded; a transfer starts on HTRANS[1], so NONSEQ and SEQ are alike (specification 7.1)"
 
 # -----------------------------------------------------------------------------
+# Faults planted in the lines of release 1.2 and in the revision cells
+# -----------------------------------------------------------------------------
+
+# Sign-off applies each patch with patch -p1 in its own copy of the project,
+# so rtl/ in the checkout is never touched and no build step is needed.
+
+[[fault]]
+patch = "tests/cases/faults/list_drop_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/drop_irq_en_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/list_drop_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/drop_irq_en_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_no_list_drop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/id_unchanged.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/revision_bit_flipped.patch"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 
@@ -158,3 +197,11 @@ built     = "build/fme/handoff/fme_ss.lib"
 [[rebuilt]]
 committed = "handoff/fme_ff.lib"
 built     = "build/fme/handoff/fme_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/fme_shift_ss.lib"
+built     = "build/fme/handoff/fme_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/fme_shift_ff.lib"
+built     = "build/fme/handoff/fme_shift_ff.lib"
