@@ -138,14 +138,17 @@ CORE_AREA_UM2 ?= 42726
 # Floorplan, pins, taps, power grid and scan flops
 # ------------------------------------------------------------------------------
 
+# Every signal pin stands where release 1.2's abstract has it
+PINS_REFERENCE := handoff/release_1_2/$(DESIGN).lef
+
 LAYOUT_ENV = NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) BUILD_DIR=$(BUILD) \
-             REPORTS_DIR=$(REPORTS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+             REPORTS_DIR=$(REPORTS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) PINS_REFERENCE=$(PINS_REFERENCE) \
              CELL_AREA_UM2=$(CELL_AREA_UM2) CORE_AREA_UM2=$(CORE_AREA_UM2)
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_replace.tcl
 
 $(STAMPS)/floorplan.sha: FORCE $(NETLIST)
-	$(call stamp,$(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(LAYOUT_HOOKS) $(STACK_DIR)/make_tracks.tcl,\
+	$(call stamp,$(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(LAYOUT_HOOKS) $(STACK_DIR)/make_tracks.tcl $(PINS_REFERENCE),\
 	             $(CELL_AREA_UM2) $(CORE_AREA_UM2))
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
@@ -282,7 +285,6 @@ revision-sim: $(REVISION_NETLIST)
 
 # The abstract keeps release 1.2's pins, shapes, order and outline. The
 # comparison then runs on a copy with one pin moved and must fail.
-PINS_REFERENCE := handoff/release_1_2/$(DESIGN).lef
 check-pins: $(HANDOFF_DIR)/$(DESIGN).lef
 	@mkdir -p $(REPORTS) $(BUILD)/checks
 	python3 scripts/compare_lef_pins.py $(PINS_REFERENCE) $< | tee $(REPORTS)/lef_pins.txt

@@ -121,3 +121,42 @@ set_io_pin_constraint -pin_names {scan_en test_mode scan_in[*] scan_out[*]} \
 set_io_pin_constraint -pin_names [concat scan_en test_mode [bus_bits scan_in] [bus_bits scan_out]] -group -order
 
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -corner_avoidance 2.0
+
+# ------------------------------------------------------------------------------
+# Pins of the released abstract
+# ------------------------------------------------------------------------------
+
+# From release 1.3 on, every signal pin stands where release 1.2's abstract
+# has it, so the chip's top level needs no change. The pins placed above
+# by rule come out in the same places; those that the pin placer chose
+# from the netlist (the AHB and scan groups and some single pins) would
+# move with a new netlist, so each pin is placed again from that abstract.
+set reference [open $::env(PINS_REFERENCE)]
+set pin ""
+set layer ""
+set placed 0
+foreach line [split [read $reference] \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+        set pin $name
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+        set layer $name
+    } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+        if {$pin ni {VDD VSS}} {
+            place_pin -pin_name $pin -layer $layer \
+                -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+                -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+            incr placed
+        }
+        set pin ""
+    }
+}
+close $reference
+set signal_pins 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL"} {
+        incr signal_pins
+    }
+}
+if {$placed != $signal_pins} {
+    error "$placed pins placed from $::env(PINS_REFERENCE), the block has $signal_pins"
+}
