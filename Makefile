@@ -304,7 +304,7 @@ check-final-floorplan: $(FINAL_DIR)/$(DESIGN).def
 
 # Unit map of the final layout for the README (doc/fme_layout.png)
 layout-picture: $(FINAL_DIR)/$(DESIGN).def
-	python3 scripts/draw_layout.py $< doc/fme_layout.png --lef $(STACK) $(CELL_LEFS) $(MACRO_LEFS)
+	python3 scripts/draw_layout.py $< doc/fme_layout.png --lef $(STACK) $(CELL_LEFS) $(MACRO_LEFS) --islands
 
 # No shape above M7 in the final GDS
 gds-layers: $(GDS)

@@ -961,7 +961,7 @@ shares a net with the logic. A later ECO therefore cuts a spare's inputs off
 their tie net, joins them and the output to the logic, and moves no cell,
 which is a change of the routing layers (M1 to M7 and V1 to V6) alone, with
 every device, contact and local interconnect layer of the base unchanged.
-The tie nets are expected on M1 to M3 inside their islands, where a cut is
+The tie nets run on M1 to M4 inside their islands (run 13), where a cut is
 local, and the spare check fails on a tie net above M4. The new wires of a
 patch are not bound to low layers: the router took release 1.2's patch of
 34 nets, none longer than 23 um, up to M5, M6 and M7, and rerouted 11

@@ -27,6 +27,7 @@ OTHER = (110, 110, 110)
 MACRO = (60, 60, 60)
 OUTLINE = (200, 200, 200)
 MARK = (255, 255, 255)
+REVISION = (255, 40, 40)
 
 
 def read_sizes(lef_files):
@@ -75,6 +76,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--mark", help="file of instance names to draw in white, framed together")
+    parser.add_argument("--islands", action="store_true",
+                        help="draw the spare cells in white, each island framed, and the revision cells in red")
     args = parser.parse_args()
     marked = set()
     if args.mark:
@@ -93,6 +96,7 @@ def main():
     pattern = re.compile(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
     drawn = 0
     boxes = []
+    groups = {}
     for match in pattern.finditer(section):
         instance, master, x, y, orient = match.groups()
         if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
@@ -110,28 +114,37 @@ def main():
         image[rows, cols] = colour_of(name, master)
         if name in marked:
             boxes.append((x0, y0, x1, y1))
+        island = re.match(r"SPARE_(i\d+)_", name)
+        if args.islands and island:
+            groups.setdefault(island.group(1), (MARK, []))[1].append((x0, y0, x1, y1))
+        elif args.islands and name.startswith("u_regs.u_revision."):
+            groups.setdefault("revision", (REVISION, []))[1].append((x0, y0, x1, y1))
         drawn += 1
 
-    # Marked cells, three pixels at least, and a frame around them all
-    for x0, y0, x1, y1 in boxes:
-        image[max(height - int(np.ceil(y1)) - 1, 0):height - int(y0) + 1, max(int(x0) - 1, 0):int(np.ceil(x1)) + 1] = MARK
-    if boxes:
-        pad = 6
-        left = max(int(min(box[0] for box in boxes)) - pad, 0)
-        right = min(int(np.ceil(max(box[2] for box in boxes))) + pad, args.width - 1)
-        bottom = max(int(min(box[1] for box in boxes)) - pad, 0)
-        top = min(int(np.ceil(max(box[3] for box in boxes))) + pad, height - 1)
-        image[height - 1 - top, left:right + 1] = MARK
-        image[height - 1 - bottom, left:right + 1] = MARK
-        image[height - 1 - top:height - bottom, left] = MARK
-        image[height - 1 - top:height - bottom, right] = MARK
+    # Marked cells, three pixels at least, and a frame around each group
+    for colour, group in [(MARK, boxes)] + list(groups.values()):
+        for x0, y0, x1, y1 in group:
+            image[max(height - int(np.ceil(y1)) - 1, 0):height - int(y0) + 1,
+                  max(int(x0) - 1, 0):int(np.ceil(x1)) + 1] = colour
+        if not group:
+            continue
+        pad = 6 if group is boxes else 3
+        left = max(int(min(box[0] for box in group)) - pad, 0)
+        right = min(int(np.ceil(max(box[2] for box in group))) + pad, args.width - 1)
+        bottom = max(int(min(box[1] for box in group)) - pad, 0)
+        top = min(int(np.ceil(max(box[3] for box in group))) + pad, height - 1)
+        image[height - 1 - top, left:right + 1] = colour
+        image[height - 1 - bottom, left:right + 1] = colour
+        image[height - 1 - top:height - bottom, left] = colour
+        image[height - 1 - top:height - bottom, right] = colour
 
     image[0, :] = OUTLINE
     image[-1, :] = OUTLINE
     image[:, 0] = OUTLINE
     image[:, -1] = OUTLINE
     write_png(args.png, image)
-    print(f"{drawn} instances drawn, {len(boxes)} of them marked, {args.width} x {height} pixels")
+    print(f"{drawn} instances drawn, {len(boxes)} of them marked, {len(groups)} groups framed, "
+          f"{args.width} x {height} pixels")
 
 
 if __name__ == "__main__":
