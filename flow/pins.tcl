@@ -130,7 +130,7 @@ place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -corner_avoidance 2.0
 # has it, so the chip's top level needs no change. The pins placed above
 # by rule come out in the same places; those that the pin placer chose
 # from the netlist (the AHB and scan groups and some single pins) would
-# move with a new netlist, so each pin is placed again from that abstract.
+# move with a new netlist, so each pin is drawn again from that abstract.
 set reference [open $::env(PINS_REFERENCE)]
 set pin ""
 set layer ""
@@ -141,10 +141,17 @@ foreach line [split [read $reference] \n] {
     } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
         set layer $name
     } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+        # The shape is drawn exactly as the abstract gives it, since a
+        # centre and size can round its edge by one database unit
         if {$pin ni {VDD VSS}} {
-            place_pin -pin_name $pin -layer $layer \
-                -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
-                -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+            set bterm [[ord::get_db_block] findBTerm $pin]
+            foreach bpin [$bterm getBPins] {
+                odb::dbBPin_destroy $bpin
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+                [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+            $bpin setPlacementStatus FIRM
             incr placed
         }
         set pin ""

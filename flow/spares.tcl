@@ -24,6 +24,9 @@ set island_reach 27.0
 # A grid rectangle with fewer logic cells than this gets no island of its
 # own; the cover pass serves its cells from a neighbour or a new island.
 set island_min_logic 50
+
+# No spare cell within this distance of a signal pin, in um
+set pin_keepout 10.0
 set tie_master   TIELOx1_ASAP7_75t_R
 set tie_pin      L
 set tie_inputs   16
@@ -101,6 +104,23 @@ proc find_free_sites {} {
             take $row [$box xMin] [$box xMax]
         }
     }
+
+    # Islands keep clear of the pins' fan-out, where the input buffers and
+    # the hold cells of the keypoint beat already fill the routing
+    set keepout [dbu $::pin_keepout]
+    foreach bterm [$::block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            set x_min [expr {[$box xMin] - $keepout}]
+            set x_max [expr {[$box xMax] + $keepout}]
+            foreach row [rows_at [expr {[$box yMin] - $keepout}] [expr {[$box yMax] + $keepout}]] {
+                take $row $x_min $x_max
+            }
+        }
+    }
 }
 
 # Nearest free position of a cell of the given width in one row, on the
@@ -145,7 +165,7 @@ proc place_near {inst x y {width ""}} {
     if {$width eq ""} {
         set width [[$inst getMaster] getWidth]
     }
-    set reach [dbu 8.0]
+    set reach [dbu 16.0]
     set best {}
     foreach row [rows_at [expr {$y - $reach}] [expr {$y + $reach}]] {
         set box   [$row getBBox]
