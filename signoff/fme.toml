@@ -205,3 +205,7 @@ built     = "build/fme/handoff/fme_shift_ss.lib"
 [[rebuilt]]
 committed = "handoff/fme_shift_ff.lib"
 built     = "build/fme/handoff/fme_shift_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/fme_spares.tsv"
+built     = "build/fme/handoff/fme_spares.tsv"
