@@ -15,7 +15,43 @@ read_constraints
 # A target density a little above the starting utilization keeps each unit
 # together and leaves room in the channels for buffers and the tree.
 set density 0.56
+
+# The keypoint pins stand 0.048 um apart on the north edge, and after
+# placement each of their 288 nets gains a port buffer (global route) and a
+# delay cell (hold repair on routed wires) beside the pins. The rows under
+# the pin field are held to a lower density during global placement, so
+# that those cells find sites there and the router room to escape the pins.
+# The screen is removed before legalization, which would read it as a hard
+# blockage.
+set pin_field_depth   8.0
+set pin_field_side    4.0
+set pin_field_density 30.0
+proc pin_field_screen {pattern} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set x_min inf
+    set x_max -inf
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x_min [expr {min($x_min, [$box xMin])}]
+                set x_max [expr {max($x_max, [$box xMax])}]
+            }
+        }
+    }
+    set screen [odb::dbBlockage_create $block \
+        [expr {int($x_min) - [dbu $::pin_field_side]}] [expr {[$core yMax] - [dbu $::pin_field_depth]}] \
+        [expr {int($x_max) + [dbu $::pin_field_side]}] [$core yMax]]
+    $screen setMaxDensity $::pin_field_density
+    puts "pin field screen of $pattern: [microns [expr {int($x_min)}]] to [microns [expr {int($x_max)}]] um, density $::pin_field_density %"
+    return $screen
+}
+set screen [pin_field_screen {kp_tdata*}]
 global_placement -timing_driven -density $density {*}[run_hook global_placement_options]
+odb::dbBlockage_destroy $screen
 save_step 3_1_global
 
 # ------------------------------------------------------------------------------
