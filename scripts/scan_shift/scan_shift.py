@@ -22,6 +22,9 @@ CLOCK_GATE = re.compile(r"^ICG")
 # Bits of the pattern that the testbench checks at each scan output
 PATTERN_BITS = 96
 
+# Name prefix of the spare cells of the ECO islands (specification 8.8)
+SPARE_PREFIX = "SPARE_"
+
 
 def base_name(cell):
     match = CELL.match(cell)
@@ -297,6 +300,11 @@ def main():
     on_chains = {id(flop) for chain in chains for flop in chain.flops}
     outside = [flop.name for flop in graph.scan_flops if id(flop) not in on_chains]
     outside += [flop.name for flop in graph.plain_flops]
+    # Spare flops of the ECO islands stay off the chains until an ECO uses
+    # them (specification section 8.8), so they are counted apart. Only the
+    # spare prefix is left out; the spare check holds their ties.
+    spares = [name for name in outside if name.startswith(SPARE_PREFIX)]
+    outside = [name for name in outside if not name.startswith(SPARE_PREFIX)]
 
     # Simulate
     flavours = {CELL.match(cell).group(2) for cell in design.modules if CELL.match(cell)}
@@ -345,6 +353,7 @@ def main():
             failed += 1
 
     status = 0 if failed == 0 else 1
+    print(f"spare flops off the chains, as planned: {len(spares)}")
     if outside:
         print(f"flops outside every chain: {len(outside)} (first {outside[0]})")
         status = 1
