@@ -33,9 +33,26 @@ proc report_scenes {file} {
 # core_rst_n without one. A repair buffer that already serves a port is kept
 # as its buffer, since a later repair may otherwise rebuild it into logic,
 # and the ports are checked again after the repairs at global route.
+#
+# An input's buffer must also stand beside its pin. A repair buffer near a
+# far load (the first flop of a scan chain, a hold buffer of the tree step)
+# leaves the chip's driver a wire of up to 85 um inside the block, whose
+# delay the timing views can only lump into the pin: on ``scan_in[2]``, with
+# 77 um to an inverter, the views read setup 5.6 ps from sign-off. Such an
+# input gets a port buffer of its own at the pin.
 set block [ord::get_db_block]
 set port_buffer_master BUFx4f_ASAP7_75t_R
 set clock_ports {core_clk ahb_hclk}
+set port_buffer_reach 20.0
+
+# Distance along the axes from a port's pin to an instance, in um
+proc pin_distance {bterm inst} {
+    set pin [$bterm getBBox]
+    set box [$inst getBBox]
+    set dx [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - ([$box xMin] + [$box xMax]) / 2)}]
+    set dy [expr {abs(([$pin yMin] + [$pin yMax]) / 2 - ([$box yMin] + [$box yMax]) / 2)}]
+    return [microns [expr {$dx + $dy}]]
+}
 
 proc buffer_ports {} {
     set inserted {}
@@ -45,21 +62,32 @@ proc buffer_ports {} {
         if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $::clock_ports} {
             continue
         }
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
         set bare 0
+        set far 0
         set buffers {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            set sink [expr {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]}]
+            set sink [expr {$input || [$iterm isOutputSignal]}]
             if {!$sink} {
                 continue
             }
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-                lappend buffers [$inst getName]
-            } else {
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
                 set bare 1
+            } elseif {$input && [pin_distance $bterm $inst] > $::port_buffer_reach} {
+                set far 1
+            } else {
+                lappend buffers [$inst getName]
             }
         }
-        if {$bare} {
+        if {$far && !$bare} {
+            set pin [$bterm getBBox]
+            set location [list [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] \
+                               [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]]
+            set buffer [insert_buffer -buffer_cell $::port_buffer_master -net [$net getName] \
+                -location $location -buffer_name port_buffer -net_name port_net]
+            lappend inserted [$buffer getName]
+        } elseif {$bare} {
             set buffer [insert_buffer -buffer_cell $::port_buffer_master -net [$net getName] \
                 -buffer_name port_buffer -net_name port_net]
             lappend inserted [$buffer getName]
