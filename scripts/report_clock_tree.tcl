@@ -91,10 +91,18 @@ foreach clock $clocks {
     }
 }
 
-# A register that no clock reaches would be left out of every figure above
+# A register that no clock reaches would be left out of every figure above.
+# The spare flops of the ECO islands have their clocks tied until an ECO
+# uses them (specification 8.8), so they are counted apart; the spare check
+# holds their ties.
 set unclocked 0
+set spare_flops 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
     if {![dict exists $clocked [get_full_name $pin]]} {
+        if {[string match SPARE_* [get_full_name $pin]]} {
+            incr spare_flops
+            continue
+        }
         if {[incr unclocked] <= 5} {
             lappend problems "no clock reaches [get_full_name $pin]"
         }
@@ -115,6 +123,7 @@ foreach row $rows {
     lassign $row name group count low mean high skew
     lappend lines [format "%-10s %-7s %7d %9.1f %9.1f %9.1f %9.1f" $name $group $count $low $mean $high $skew]
 }
+lappend lines "spare flops off the tree, as planned: $spare_flops"
 foreach problem $problems {
     lappend lines "problem: $problem"
 }
