@@ -88,7 +88,11 @@ correction terms (400,000 random cycles against the patched RTL), the
 crossing, the scan insertion, the clock leaf and the free sites. The cases
 below are its findings and those met while the specification was written.
 Severities are rated as in section 3. The run ``list_drop`` follows
-``registers`` in one testbench run.
+``registers`` in one testbench run. The ECO's configuration, stage and views
+named in the rows (``signoff/fme_eco.toml``, ``eco/``, ``handoff/eco/``)
+are kept at the tag ``v1.2``, where those checks run; release 1.3 carries
+the change in ``rtl/`` and ``tb/``, and its own configuration keeps the
+planted faults (section 5).
 
 ==== ======== ======================================================= ========================================================== ==========================
 Item Severity Failing case                                            Fix                                                        Covered by

@@ -14,9 +14,10 @@ feature detector (north) and the warp engine (south) of one camera pipeline.
 It is laid out flat on ASAP7 with the seven-layer stack (M1 to M7) and is
 supplied over its M7 straps. Its function, ports and registers are given in
 the Shyok-FME specification and the fme interface specification. The figures
-in these notes come from the final layout of run 11 of the run table
-(release 1.1), unless a row says otherwise. Release 1.2 is an ECO on that
-layout, and section 9 gives what it changed for the chip.
+in these notes come from the final layout of run 13 of the run table
+(release 1.3), unless a row says otherwise. Release 1.3 is a new
+base-layer build with release 1.2's function, and section 9 gives what it
+changed for the chip against release 1.2.
 
 The main figures of the block are listed below.
 
@@ -29,7 +30,8 @@ Metal               M1 to M7, no shape above M7
 Timing corners      SS 0.63 V 100 C, FF 0.77 V 0 C
 Clocks              ``core_clk`` 900 MHz, ``ahb_hclk`` 400 MHz, asynchronous
 Signal pins         700
-Cells               52,861 placed standard cells and eight SRAM macros (run 11)
+Cells               55,356 placed standard cells, among them 1,584 spare, 264 tie
+                    and 16 revision cells, and eight SRAM macros (run 13)
 =================== =================================================================
 
 2 Abstract
@@ -190,16 +192,16 @@ technology do not.
 ================================= ====================== ================ ===============
 Rules                             Technology             Net capacitance  Nets equal
 ================================= ====================== ================ ===============
-kit's (reference)                 kit's, M1 to M9        74.151 pF        --
-derived                           seven-metal            74.121 pF        57,042 of
-                                                         (-0.04%)         59,015
-kit's                             seven-metal            71.14 pF         --
-                                                         (-4.06%)
+kit's (reference)                 kit's, M1 to M9        72.993 pF        --
+derived                           seven-metal            72.963 pF        58,044 of
+                                                         (-0.04%)         59,933
+kit's                             seven-metal            69.97 pF         --
+                                                         (-4.14%)
 ================================= ====================== ================ ===============
 
-The resistance of every net is equal in the first two rows. The
-capacitance of 1,973 nets differs, by at most 3.8% (``_005568_``, 4.39 fF
-against 4.22 fF), and 1,972 of them have wires on M7: the extractor reads
+The resistance of every net is equal in the first two rows (run 13). The
+capacitance of 1,889 nets differs, by at most 5.6% (``net2839``, 4.17 fF
+against 4.42 fF), and all of them have wires on M7: the extractor reads
 an M7 wire as the top metal of the seven-metal technology and as a metal
 under an empty M8 on the kit's. No rules file that the seven-metal
 technology can read removes that difference. Sign-off extracts with the
@@ -211,7 +213,7 @@ layout.
 Nothing is drawn above M7. Signals are routed on M2 to M7 and clocks on M4
 to M7, and the grid ends on the M7 straps. ``make gds-layers`` counts the
 shapes of the final GDS by layer and fails on any layer above M7 or on any
-layer that it cannot name. On run 11 it found none above M7 (15,185 M7
+layer that it cannot name. On run 13 it found none above M7 (14,604 M7
 shapes and 198 M7 pin shapes on the 66 straps of section 2.2), and sign-off
 found no net routed above M7.
 
@@ -223,18 +225,19 @@ found no net routed above M7.
 
 Each clock enters on one pin and drives one tree over the whole block. The
 core clock's tree also clocks the eight macros, one level above the flops,
-so the macros are clocked about 50 ps ahead of the flops that drive their
+so the macros are clocked 20 to 60 ps ahead of the flops that drive their
 inputs (Shyok-FME specification, section 8.6). The clocks are listed below
-with sign-off's insertion delays on the final layout of run 11, taken with
+with sign-off's insertion delays on the final layout of run 13, taken with
 extracted parasitics and 5% OCV. Each delay is the mean over the clock's
 flops, followed by the earliest and the latest flop. Macros and clock gates
-are not counted.
+are not counted, and neither are the 88 spare flops, whose clocks are
+tied.
 
 ============ ============================ ======== ===== ======================== ========================
 Clock        Pin                          Period   Flops Insertion delay, SS (ps) Insertion delay, FF (ps)
 ============ ============================ ======== ===== ======================== ========================
-``core_clk`` north edge, M3, x 139.545 um 1.111 ns 9,342 296.7 (285.9 to 310.1)   185.6 (178.0 to 196.7)
-``ahb_hclk`` east edge, M4, y 15.948 um   2.5 ns   609   173.1 (171.0 to 175.7)   107.5 (105.5 to 109.1)
+``core_clk`` north edge, M3, x 139.545 um 1.111 ns 9,342 290.1 (282.0 to 297.3)   182.5 (176.5 to 187.8)
+``ahb_hclk`` east edge, M4, y 15.948 um   2.5 ns   611   196.4 (194.4 to 198.7)   117.5 (114.8 to 118.7)
 ============ ============================ ======== ===== ======================== ========================
 
 The registers that face the ports are held close to that mean, as listed
@@ -243,8 +246,8 @@ below for SS. Sign-off's limit is 5% of the period.
 ============ ============== ====================== =======
 Clock        Port registers Farthest from the mean Limit
 ============ ============== ====================== =======
-``core_clk`` 1,975          6.9 ps                 55.6 ps
-``ahb_hclk`` 373            2.6 ps                 125 ps
+``core_clk`` 1,975          7.2 ps                 55.6 ps
+``ahb_hclk`` 375            2.3 ps                 125 ps
 ============ ============== ====================== =======
 
 Both clocks run at 100 MHz in scan shift. Setup uncertainty is 35 ps and
@@ -258,8 +261,8 @@ tree to balance against.
 
 Every port budget counts from the mean arrival of its clock at the block's
 registers, because both neighbours abut. Each budget is referenced to the
-register whose clock arrival is nearest that mean (at SS in run 11, for
-``core_clk`` ``u_ingest.entry_q[160]`` at 296.7 ps), and the hand-off
+register whose clock arrival is nearest that mean (at SS in run 13, for
+``core_clk`` ``u_solver.g_reg[7].entry[18]`` at 290.1 ps), and the hand-off
 SDCs name such a register as a fixed reference pin. A budget holds
 at the chip level when the neighbour's register is clocked at that same
 mean arrival. The chip's tree must therefore balance the neighbours' port
@@ -294,52 +297,53 @@ mean arrival of its own domain's clock, with a load of 5 fF.
 the reset pin has a path to both outputs within one cycle. That path has
 1111 - 450 - 450 - 35 = 176 ps to ``kp_tready`` and 126 ps to
 ``hom_valid`` inside the block. Both budgets count from the same reference
-register, so its clock cancels, and sign-off gives the two paths +64.7 ps
-and +34.1 ps of setup at SS in run 11 (+117.1 ps and +68.1 ps at FF).
+register, so its clock cancels, and sign-off gives the two paths +72.9 ps
+and +22.3 ps of setup at SS in run 13 (+122.8 ps and +66.9 ps at FF).
 
 Sign-off times every budget from its reference register's clock at the late
 arrival for setup and at the early arrival for hold, at both ends of a
-path. The reference registers and their arrivals in run 11 are listed
-below, from the clock's source through the driving cell of the clock pin.
+path. The reference registers of run 13 are listed below with their
+arrival, from the clock's source through the driving cell of the clock
+pin, and the spread between their early and late arrival.
 
-============ ====== ========================================== ========== ========= ===========
-Clock        Corner Reference register                         Early (ps) Late (ps) Spread (ps)
-============ ====== ========================================== ========== ========= ===========
-``core_clk`` SS     ``u_ingest.entry_q[160]``                  273.8      319.6     45.7
-``ahb_hclk`` SS     ``u_regs.stat[68]``                        159.3      186.9     27.7
-``core_clk`` FF     ``u_ingest.occupancy_q[743]``              172.1      199.1     27.0
-``ahb_hclk`` FF     ``u_regs.den_min[30]``                     99.0       115.9     16.9
-============ ====== ========================================== ========== ========= ===========
+============ ====== ========================================== ============ ===========
+Clock        Corner Reference register                         Arrival (ps) Spread (ps)
+============ ====== ========================================== ============ ===========
+``core_clk`` SS     ``u_solver.g_reg[7].entry[18]``            290.1        45.9
+``ahb_hclk`` SS     ``u_cdc.cfg_copy[228]``                    196.4        32.4
+``core_clk`` FF     ``u_solver.coordinate[113]``               182.5        27.3
+``ahb_hclk`` FF     ``u_regs.hrdata[1]``                       117.5        16.5
+============ ====== ========================================== ============ ===========
 
 A chip check that clocks the neighbour's register at the mean arrival reads
 every input's setup and hold slack half the spread better than sign-off
-(22.9 ps for ``core_clk`` at SS), and every output's half the spread worse.
+(23.0 ps for ``core_clk`` at SS), and every output's half the spread worse.
 Port-to-port paths do not move. The Liberty views count every arc from the
 block's clock pin. Their setup and hold checks carry the block's 5%
 derates, but their clock-to-output and port-to-port delays carry none, so
 the chip's check must derate them as it derates its cells. An output's
 tables count the load from the pin's own capacitance, the net inside the
-block (8.6 fF at ``irq``). ``make check-views`` reads the views in this way
-and compares every port group with sign-off's slack. On run 11 every group
-agreed within 2.5 ps at SS and FF, the ``core_rst_n`` arcs within 0.2 ps,
+block (12.1 fF at ``irq``). ``make check-views`` reads the views in this way
+and compares every port group with sign-off's slack. On run 13 every group
+agreed within 1.0 ps at SS and FF, the ``core_rst_n`` arcs within 0.3 ps,
 as listed below for the reset paths.
 
 ===== ====== ================================== ========= ========= ======
 Check Corner Path                               View (ps) Sign-off  Delta
 ===== ====== ================================== ========= ========= ======
-setup SS     ``core_rst_n`` to ``hom_valid``    34.0      34.1      -0.1
-setup SS     ``core_rst_n`` to ``kp_tready``    64.6      64.7      -0.1
-hold  SS     ``core_rst_n`` to ``hom_valid``    64.3      64.3      0.0
-hold  SS     ``core_rst_n`` to ``kp_tready``    80.0      79.9      0.1
-setup FF     ``core_rst_n`` to ``hom_valid``    68.0      68.1      -0.1
-setup FF     ``core_rst_n`` to ``kp_tready``    116.9     117.1     -0.2
-hold  FF     ``core_rst_n`` to ``hom_valid``    36.1      36.1      0.0
-hold  FF     ``core_rst_n`` to ``kp_tready``    37.8      37.7      0.1
+setup SS     ``core_rst_n`` to ``hom_valid``    22.0      22.3      -0.2
+setup SS     ``core_rst_n`` to ``kp_tready``    72.7      72.9      -0.3
+hold  SS     ``core_rst_n`` to ``hom_valid``    75.2      75.1      0.1
+hold  SS     ``core_rst_n`` to ``kp_tready``    73.8      73.8      0.0
+setup FF     ``core_rst_n`` to ``hom_valid``    66.6      66.9      -0.3
+setup FF     ``core_rst_n`` to ``kp_tready``    122.5     122.8     -0.3
+hold  FF     ``core_rst_n`` to ``hom_valid``    39.6      39.5      0.1
+hold  FF     ``core_rst_n`` to ``kp_tready``    33.9      33.8      0.1
 ===== ====== ================================== ========= ========= ======
 
 The layout tool's own timer charges the spread at the reference register on
 port paths, which sign-off's timer does not, so the flow's reports read
-``hom_valid`` at -11.6 ps where sign-off reads +34.1 ps.
+``hom_valid`` at -24.2 ps where sign-off reads +22.3 ps.
 
 4.3 Clock-domain crossings
 --------------------------
@@ -362,11 +366,12 @@ configuration holding copy ``cfg_copy``           fabric to core  ``cfg``, loade
                                                                   enabled from the synchronized request
 status request ``stat_req``                       core to fabric  ``u_stat_req_sync``
 status acknowledge ``stat_ack``                   fabric to core  ``u_stat_ack_sync``
-status holding copy ``status_copy``               core to fabric  STAT registers, loaded with an enable from
-                                                                  the synchronized request
+status holding copy ``status_copy``               core to fabric  STAT registers, LIST_DROP and bit 2 of the
+                                                                  read data and ``irq``, loaded with an enable
+                                                                  from the synchronized request
 ================================================= =============== ===========================================
 
-Sign-off found 316 crossings in run 11, all of them in these groups. Paths
+Sign-off found 346 crossings in run 13, all of them in these groups. Paths
 between the clocks are bounded to 1.111 ns without clock latency, for the
 data to settle before the synchronized level arrives, and hold is not
 checked between them. No scan chain crosses between the domains.
@@ -447,14 +452,15 @@ and is an estimate.
 ========================================= ==================================================
 Figure                                    Value
 ========================================= ==================================================
-Power at TT, workload (sign-off, run 11)  59.6 mW, of which 46.5 mW in the macros
-Standard cells alone                      13.1 mW, of which 0.05 mW leakage
+Power at TT, workload (sign-off, run 13)  59.6 mW, of which 46.5 mW in the macros
+Standard cells alone                      13.1 mW, of which 0.05 mW leakage (spare and tie
+                                          cells 0.2 uW of it, no switching)
 Macros by their Liberty alone             20.5 mW, of which 1.03 mW leakage
-Static drop at TT 0.70 V, at the power    0.22 % on VDD (1.51 mV), 0.28 % on VSS (1.99 mV)
-above (sign-off, run 11)
-Static drop at SS 0.63 V, 109 mW, cells   1.29 % on VDD (8.14 mV), 1.26 % on VSS (7.96 mV)
+Static drop at TT 0.70 V, at the power    0.22 % on VDD (1.51 mV), 0.22 % on VSS (1.52 mV)
+above (sign-off, run 13)
+Static drop at SS 0.63 V, 108 mW, cells   1.63 % on VDD (10.30 mV), 1.56 % on VSS (9.82 mV)
 at a toggle rate of 0.1, macros by their
-Liberty (``make ir-drop``, run 11)
+Liberty (``make ir-drop``, run 13)
 ========================================= ==================================================
 
 Both drop analyses hold every M7 strap at the supply and measure the drop
@@ -469,12 +475,13 @@ workload's cell power, bounds it.
 ======
 
 Every flop of the block is a scan flop, stitched by location after global
-placement into eight chains. Seven chains hold the ``core_clk`` flops and
-one the ``ahb_hclk`` flops. No chain crosses a domain or ends on the first
+placement into eight chains, except the 88 spare flops of the ECO islands,
+which stay off the chains until an ECO uses them (section 9). Seven
+chains hold the ``core_clk`` flops and one the ``ahb_hclk`` flops. No chain crosses a domain or ends on the first
 stage of a synchronizer. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, and the scan ports stand on the west edge.
 
-The chains of the final netlist of run 11 are listed below. The kit's scan
+The chains of the final netlist of run 13 are listed below. The kit's scan
 flops have an inverted output only. Data therefore invert at each stage,
 and repair has added inverter pairs on some chains. The last column gives the
 parity of all inversions from ``scan_in`` to ``scan_out``. A chain with odd
@@ -484,23 +491,23 @@ flops.
 ===== ================ ================= ============ ===== ========== ======
 Chain Input            Output            Clock        Flops Inversions Parity
 ===== ================ ================= ============ ===== ========== ======
-0     ``scan_in[0]``   ``scan_out[0]``   ``core_clk`` 1,334 1,344      even
-1     ``scan_in[1]``   ``scan_out[1]``   ``core_clk`` 1,335 1,369      odd
-2     ``scan_in[2]``   ``scan_out[2]``   ``core_clk`` 1,334 1,450      even
-3     ``scan_in[3]``   ``scan_out[3]``   ``core_clk`` 1,335 1,371      odd
-4     ``scan_in[4]``   ``scan_out[4]``   ``core_clk`` 1,334 1,392      even
-5     ``scan_in[5]``   ``scan_out[5]``   ``core_clk`` 1,335 1,409      odd
-6     ``scan_in[6]``   ``scan_out[6]``   ``core_clk`` 1,335 1,341      odd
-7     ``scan_in[7]``   ``scan_out[7]``   ``ahb_hclk`` 609   611        odd
+0     ``scan_in[0]``   ``scan_out[0]``   ``core_clk`` 1,334 1,350      even
+1     ``scan_in[1]``   ``scan_out[1]``   ``core_clk`` 1,335 1,359      odd
+2     ``scan_in[2]``   ``scan_out[2]``   ``core_clk`` 1,334 1,430      even
+3     ``scan_in[3]``   ``scan_out[3]``   ``core_clk`` 1,335 1,389      odd
+4     ``scan_in[4]``   ``scan_out[4]``   ``core_clk`` 1,334 1,370      even
+5     ``scan_in[5]``   ``scan_out[5]``   ``core_clk`` 1,335 1,381      odd
+6     ``scan_in[6]``   ``scan_out[6]``   ``core_clk`` 1,335 1,339      odd
+7     ``scan_in[7]``   ``scan_out[7]``   ``ahb_hclk`` 611   621        odd
 ===== ================ ================= ============ ===== ========== ======
 
 ``scan_en`` high selects the scan input of every flop. ``test_mode`` high
 enables all clock gates and holds the macros' chip enables low. The macros
 are then idle, and the chains do not test them. Both are held at 1 in
 shift, at 100 MHz on both clocks, and at 0 in the functional mode. Only
-scan shift is a timed test mode, with a setup slack of +800 ps at SS in
-run 11. ``make scan-shift`` simulates a 96-bit pattern through each chain
-of the final netlist, and all eight passed on run 11. The order of the flops
+scan shift is a timed test mode, with a setup slack of +734 ps at SS in
+run 13. ``make scan-shift`` simulates a 96-bit pattern through each chain
+of the final netlist, and all eight passed on run 13. The order of the flops
 in each chain is written by the flow to
 ``build/fme/reports/scan_chains.tsv``.
 
@@ -512,20 +519,20 @@ view, and the chip must hold both steady while it shifts. ``make
 check-views`` reads each shift view as a chip-level check does, with the
 budgets, loads and reference registers of sign-off's shift mode, and
 compares every scan input and output alone with sign-off's slack. The worst
-difference of each scan port group on the final layout of run 11 is listed
-below. Every other port group of the shift views agreed within 2.5 ps.
+difference of each scan port group on the final layout of run 13 is listed
+below. Every other port group of the shift views agreed within 1.0 ps.
 
 ===== ====== ============ =============== ========= ============== ==========
 Check Corner Ports        Worst port      View (ps) Sign-off (ps)  Delta (ps)
 ===== ====== ============ =============== ========= ============== ==========
-setup SS     ``scan_in``  ``scan_in[0]``  6741.7    6743.3         -1.6
-setup SS     ``scan_out`` ``scan_out[7]`` 6575.5    6575.7         -0.3
-hold  SS     ``scan_in``  ``scan_in[0]``  50.5      48.9           1.5
-hold  SS     ``scan_out`` ``scan_out[6]`` 167.1     167.6          -0.5
-setup FF     ``scan_in``  ``scan_in[0]``  6858.9    6860.4         -1.5
-setup FF     ``scan_out`` ``scan_out[1]`` 6857.2    6857.4         -0.3
-hold  FF     ``scan_in``  ``scan_in[0]``  12.2      10.5           1.7
-hold  FF     ``scan_out`` ``scan_out[6]`` 86.2      86.4           -0.2
+setup SS     ``scan_in``  ``scan_in[2]``  6746.7    6747.0         -0.2
+setup SS     ``scan_out`` ``scan_out[7]`` 6598.8    6599.6         -0.8
+hold  SS     ``scan_in``  ``scan_in[6]``  50.7      50.5           0.2
+hold  SS     ``scan_out`` ``scan_out[1]`` 134.5     135.1          -0.6
+setup FF     ``scan_in``  ``scan_in[7]``  6801.5    6801.3         0.2
+setup FF     ``scan_out`` ``scan_out[7]`` 6785.8    6786.4         -0.5
+hold  FF     ``scan_in``  ``scan_in[7]``  85.2      85.4           -0.3
+hold  FF     ``scan_out`` ``scan_out[3]`` 65.7      65.9           -0.3
 ===== ====== ============ =============== ========= ============== ==========
 
 8 Hand-off views
@@ -534,8 +541,9 @@ hold  FF     ``scan_out`` ``scan_out[6]`` 86.2      86.4           -0.2
 ``make handoff`` builds the hand-off views from the final layout into
 ``build/fme/handoff/``, with a list of their SHA-256 sums in
 ``SHA256SUMS``. The LEF views and the SPEF are on the seven-layer stack,
-and one SPEF serves both corners. The LEF abstract and the four Liberty
-views are also committed in ``handoff/``. The views, what each is built
+and one SPEF serves both corners. The LEF abstract, the four Liberty
+views and the list of spare and revision cells are also committed in
+``handoff/``. The views, what each is built
 from and what checked it are listed below.
 
 ======================= ================================================ ======================================================
@@ -563,6 +571,9 @@ View                    Built from                                       Checked
                         no other file (``flow/handoff_sdc.tcl``)         sign-off with only Liberty, netlist and SPEF
 ``derive_stack.py``,    ``flow/derive_stack.py`` and its output          sign-off, which reads the derived LEF for its layout
 ``tech_7layer.lef``                                                       checks
+``fme_spares.tsv``      the final DEF, by ``scripts/check_spares.py``    sign-off, equal to the committed copy; ``make
+                        (every spare, tie and revision cell with its     check-spares`` on the same DEF
+                        type, place, orientation and island)
 ======================= ================================================ ======================================================
 
 The views carry the following caveats:
@@ -574,10 +585,10 @@ The views carry the following caveats:
   same wire parasitics and differ only by their cells.
 - The shift views have the libraries ``fme_shift_ss`` and ``fme_shift_ff``
   and the cell ``fme``, like the functional views, so a chip timing session
-  loads the views of one mode only. On run 11 they differ from the
-  functional views of the same corner only in six (SS) or seven (FF) table
+  loads the views of one mode only. On run 13 they differ from the
+  functional views of the same corner only in five (SS) or eight (FF) table
   rows of the clock pins (minimum period, minimum pulse width and clock tree
-  path), by at most 0.21 ps. The port arcs are the same, and the slack of
+  path), by at most 0.22 ps. The port arcs are the same, and the slack of
   the two modes differs through the period, budgets and loads of each
   mode's SDC.
 - The SDCs hold times in ps and loads in fF. Their port delays count from
@@ -596,44 +607,59 @@ The views carry the following caveats:
 - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the pins of the cells and extracted no devices.
 - Sign-off's DRC ran the kit's deck on 97 of the 481 windows of the die in
-  run 11, and did not judge 77,577 markers in the 12 rules that stock blocks
+  run 13, and did not judge 77,746 markers in the 13 rules that stock blocks
   also break.
 - The netlist was proved equal to the synthesized netlist. Against the RTL,
-  8,925 of 9,951 next states were proved and the rest were compared in 64
+  8,928 of 9,953 next states were proved and the rest were compared in 64
   random runs of 20,000 cycles, with ``scan_en`` at 0.
 
-9 Release 1.2
+9 Release 1.3
 =============
 
-Release 1.2 adds STATUS[2] LIST_DROP, CTRL[2] DROP_IRQ_EN and their term in
-``irq``, and changes the ID to 0x464D4502 (Shyok-FME specification, sections
-7.2 and 9). It was made as an ECO on the routed layout of release 1.1, which
-added 34 cells beside the configuration registers and moved none. Its views
-are built by ``make eco-handoff`` into ``build/fme_eco/handoff/``, and the
-LEF and Liberty views are committed in ``handoff/eco/``. The items that
-changed for the chip, and those that did not, are listed below.
+Release 1.3 is a new base-layer build of release 1.2's function, with
+islands of spare cells for a later metal-only ECO and a revision byte of
+the ID that a metal change can move (Shyok-FME specification, sections 8.8
+and 9). Software sees release 1.2 exactly: the same registers, the same ID
+0x464D4502 and the same function. Release 1.2 was an ECO on the layout of
+release 1.1; release 1.3 is laid out again from synthesis, so every view
+but the abstract is new. The items that changed for the chip, and those
+that did not, are listed below.
 
 ================================ ================================================ ================================================
-Item                             Release 1.1                                      Release 1.2
+Item                             Release 1.2                                      Release 1.3
 ================================ ================================================ ================================================
-ID                               0x464D4501                                       0x464D4502
-``irq``                          FRAME_DONE and IRQ_EN                            also LIST_DROP and DROP_IRQ_EN, from the same
-                                                                                  register
-Pins, outline, supply pins       as section 2                                     unchanged: 702 pins and 898 shapes equal in the
-                                                                                  LEF (``make eco-check-pins``)
-Scan chain 7 (``ahb_hclk``)      609 flops, 611 inversions, odd                   611 flops, 613 inversions, odd
-Other scan chains                as section 7                                     unchanged
-Placed cells                     52,861                                           52,895
-Clock tree                       as section 4.1                                   unchanged; leaf ``clknet_leaf_16_ahb_hclk`` has
-                                                                                  17 sinks in place of 15
-Port budgets and hand-off SDC    as section 4.2                                   unchanged constraints, written again on the
-                                                                                  ECO layout
-Liberty views                    functional mode at SS and FF                     functional mode and scan shift at SS and FF
+Function, registers, ID          section 7 of the specification, ID 0x464D4502    unchanged
+LEF abstract: outline, pins,     as section 2                                     unchanged: 702 pins and 898 shapes equal, same
+pin order, supply pins                                                            order and outline (``make check-pins``)
+Ports and port budgets           as section 4.2                                   unchanged constraints
+Liberty views                    functional mode and scan shift at SS and FF      new, from the new layout; the chip times with
+                                                                                  these
+Netlist and SPEF                 ECO netlist of release 1.1's layout              new
+Clock insertion delay, SS        ``core_clk`` 296.7 ps (285.9 to 310.1), skew     ``core_clk`` 290.1 ps (282.0 to 297.3), skew
+                                 24.1 ps; ``ahb_hclk`` 173.1 ps (171.0 to 175.7)  15.3 ps; ``ahb_hclk`` 196.4 ps (194.4 to 198.7)
+Clock insertion delay, FF        ``core_clk`` 185.6 ps (178.0 to 196.7);          ``core_clk`` 182.5 ps (176.5 to 187.8);
+                                 ``ahb_hclk`` 107.5 ps (105.5 to 109.1)           ``ahb_hclk`` 117.5 ps (114.8 to 118.7)
+Port registers from the mean, SS ``core_clk`` 6.9 ps, ``ahb_hclk`` 2.6 ps         ``core_clk`` 7.2 ps, ``ahb_hclk`` 2.3 ps
+Scan chains                      8 chains, chain 7 of 611 flops                   8 chains of the same lengths (1,334 or 1,335
+                                                                                  and 611), stitched again: the order of the
+                                                                                  flops in every chain is new
+Spare cells                      none                                             1,584 in 44 islands, 264 tie cells, listed in
+                                                                                  ``handoff/fme_spares.tsv``
+Placed cells                     52,895                                           55,356
+Power, workload at TT            59.6 mW                                          59.6 mW
 ================================ ================================================ ================================================
 
-The chip's test patterns of chain 7 must be generated again for its new
-length. Software written for release 1.1 must write 0 to CTRL[2], or clear
-LIST_DROP as well as FRAME_DONE. Sign-off of the ECO layout gave the same
-worst setup (+21.0 ps at SS) and hold (+5.1 ps at FF) as release 1.1, the
-same power (59.6 mW) and drop, and its worst slack on the new logic is 0.61
-ns, in scan shift, from ``u_cdc.status_copy[29]`` to ``u_regs.hrdata[2]``.
+The chip must time the block with release 1.3's Liberty views and netlist,
+balance its tree against the new insertion delays, and generate its test
+patterns again for all eight chains, whose lengths are unchanged but whose
+contents are new. ``core_clk`` arrives 6.6 ps earlier on average at SS
+and ``ahb_hclk`` 23.3 ps later, both within the chip's port skew limits of
+section 4.1 once its tree balances to them. The floorplan, the supply
+connection and the routing of the chip around the block stay as they were
+for release 1.2.
+
+The 88 spare flops stay off the chains and off the clock tree until an ECO
+uses them; their clock, scan enable, scan input and data input are tied
+low, like every other spare input. An ECO that uses one joins it to the
+nearest leaf of its clock and decides whether it joins a chain, which then
+changes that chain's length for the chip's patterns.

@@ -793,6 +793,15 @@ M5 track a bit and take 13.8 um. The result is centred in the 40 um east
 of the ``hom_valid`` column, which keeps the output registers off the
 reset path to ``hom_valid``.
 
+Each of the 288 keypoint inputs gains a port buffer at global route and a
+delay cell when hold is repaired on routed wires (section 8.2 gives the
+inputs no hold budget), and both stand at the pins. Global placement
+therefore holds the rows under the keypoint pins, 8 um deep and 4 um beyond
+the field on either side, to 30% density, and the screen is removed before
+legalization. Without it those rows were 98% full once the port buffers
+stood, and the router left 1,676 violations beside the pins after the hold
+repair (run 13, first layout).
+
 8.5 Power grid
 --------------
 
@@ -909,9 +918,10 @@ channel between macros stands in the channel and not under a macro. Once
 the logic is legal and the placement repairs have added their buffers, a
 second pass adds an island for each logic cell still farther than 27 um
 from every island, at the centroid of the unreached cells within 27 um of
-the farthest one. Run 13 got 27 islands from the lattice and 15 from the
-second pass, mostly for port buffers and repair buffers along the edges, so
-42 in all. The islands are placed before the scan stitch, so the legal
+the farthest one. Run 13 got 27 islands from the lattice and 17 from the
+second pass, 44 in all. Of the second pass's islands, 10 stand within
+15 um of an edge of the core, by the port buffers and the repair buffers
+there, and 7 in gaps between lattice islands. The islands are placed before the scan stitch, so the legal
 placement and everything after it take them into account.
 
 Mix. Every island holds the same 36 spare cells, from cells that the flow
@@ -933,8 +943,9 @@ Cell                                   Count   Use
 ``HB1xp67``                            2       hold delay on a patched short path
 ====================================== ======= ============================================
 
-The 42 islands hold 1,512 spare cells, 2.8% of the placed cells at
-placement (1% to 3% is the plan), and 252 tie cells. The change of release
+The 44 islands hold 1,584 spare cells, 2.92% of the placed cells at
+placement and 2.86% at the final layout (1% to 3% is the plan), and 264
+tie cells. The change of release
 1.2, rebuilt from spares alone, takes 2 flops and 40 gates of the mix, since
 its 32 gates include cells that the mix lacks (``AND5x1`` as AND4 and AND2,
 ``AO31x2`` as AND3 and OR2, ``OA31x2`` as OR3 and AND2, ``OR5x1`` as OR4 and
@@ -942,7 +953,8 @@ OR2, ``NOR3x1`` as OR3 and INV): AND2 8, AND3 3, AND4 6, AO22 2, INV 6, NOR2
 4, OR2 5, OR3 3, OR4 2, XOR2 1. Two islands hold that. The patch joins the
 configuration registers and the fabric's status copy, so the islands within
 the reach of the centroid of ``u_regs`` or of ``u_cdc.status_copy`` must
-hold it together.
+hold it together. In run 13 four islands lie within that reach (``i03``,
+``i10``, ``i16`` and ``i37``), and they hold it twice over.
 
 Ties. Each spare input is tied low by a ``TIELOx1_ASAP7_75t_R`` of its own
 island, one tie cell for up to 16 inputs, placed among the spares that it
@@ -1013,8 +1025,9 @@ bits of CTRL that it does not know would now enable the interrupt of
 LIST_DROP, which it never clears, so such software must write 0 to CTRL[2].
 
 The change was made as an ECO on the routed layout of release 1.1. The RTL
-of release 1.1 is kept as it is, and the change is a patch
-(``eco/rtl.patch``) that the build applies to a copy. The ECO added 34
+of release 1.1 was kept as it was, and the change was a patch
+(``eco/rtl.patch``, kept at the tag ``v1.2``) that the build applied to a
+copy. The ECO added 34
 cells (two scan flops and 32 gates) beside the configuration registers and
 moved none, so release 1.2 has 52,895 placed cells (run 12).
 
