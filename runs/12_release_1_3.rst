@@ -219,4 +219,35 @@ found the stack's rules within 0.04% of the kit's on the kit's technology
 Release run
 -----------
 
-See the section added when the release run is made.
+A fresh clone of commit ``9dd4967`` (tag ``v1.3``), with an empty build
+folder, an empty home folder and only the tool paths in its environment,
+ran::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It rebuilt every stage from synthesis to the GDS and the hand-off views
+(about 22 minutes, with a continuous integration run beside it for the
+first 15), ran the whole sign-off with the release bars (about 30
+minutes) and the project's own checks, and took 4,050 s in all. Its final
+DEF (SHA-256 ``f7c8ed1646e0250a...``), like its routed DEF, is the same
+byte for byte as that of the recorded run. It gave::
+
+    SIGNOFF PASS fme: 30 passed; not applicable: lock, frozen, antenna, levels
+    XCHECK PASS
+    scan shift: 8 passed, 0 failed
+    vt share: SLVT 6.1 % (limit 25 %): pass
+    gds layers: pass, no shape above M7
+    Spare check: all passed
+    REVISION PASS
+    pins: all 702 pins and 898 shapes equal those of handoff/release_1_2/fme.lef
+    timing compare: pass, 800 endpoints compared
+    views SS: pass, every port group within 5 ps of sign-off
+    whole sign-off: every step passed
+
+``record`` held every figure to ``runs/signoff.csv`` (17 of 17 items),
+``rebuilt`` held the committed views and the spare list (6 of 6), and the
+release bars found ``signoff/pending`` empty. In that clone sign-off found
+no locked files to compare, so ``lock`` was not applicable there; in the
+working checkout it passed (3 of 3). The continuous integration run
+(``.ci/run``) in another clean clone of ``v1.3`` with an empty home folder
+passed its 14 steps in 873 s.

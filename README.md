@@ -48,8 +48,19 @@ The layout of release 1.3 (run 13) was built from commit `e32b40c`
     SIGNOFF PASS fme: 30 passed; not applicable: frozen, antenna, levels, record
 
 with an empty `signoff/pending` and every own check passing. Release 1.3
-is tagged `v1.3`; its release run in a fresh clone is recorded in
-`runs/12_release_1_3.rst`.
+is tagged `v1.3` at `9dd4967`.
+
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of `9dd4967` with
+an empty build folder and an empty home folder rebuilt every stage, wrote
+the final DEF of the recorded run byte for byte (SHA-256
+`f7c8ed1646e0...`), and gave
+
+    SIGNOFF PASS fme: 30 passed; not applicable: lock, frozen, antenna, levels
+
+with every own check passing (`whole sign-off: every step passed`), in
+4,050 s. In that clone sign-off found no locked files to compare, so
+`lock` was not applicable; in the working checkout it passed. The run is
+recorded in `runs/12_release_1_3.rst`.
 
 Only SIGNOFF PASS from the installed `signoff` command counts as signed
 off.
@@ -61,7 +72,7 @@ off.
 | 1.0 | run 7 | `v1.0`, `5c71e78` | +22.7 ps | +3.3 ps | 52,902 | `runs/08_release.rst` | `git checkout v1.0`, then `make signoff` |
 | 1.1 | run 11 | `v1.1`, `8b310cf` | +21.0 ps | +5.1 ps | 52,861 | `runs/10_release.rst` | `git checkout v1.1`, then `make signoff` |
 | 1.2 | run 12, ECO on run 11 | `v1.2`, `822994f` | +21.0 ps | +5.1 ps | 52,895 | `runs/11_release_1_2.rst` | `git checkout v1.2`, then `make eco-layout` (or `make signoff` for both 1.1 and 1.2) |
-| 1.3 | run 13 | `v1.3` | +22.3 ps | +5.2 ps | 55,356 | `runs/12_release_1_3.rst` | `make signoff` on this checkout |
+| 1.3 | run 13 | `v1.3`, `9dd4967` | +22.3 ps | +5.2 ps | 55,356 | `runs/12_release_1_3.rst` | `make signoff` on this checkout |
 
 Release 1.0 was signed off with the kit's extraction rules read on the
 seven-metal technology, which read 4.1% less capacitance than the layout
