@@ -47,7 +47,10 @@ The layout of release 1.3 (run 13) was built from commit `e32b40c`
 
     SIGNOFF PASS fme: 30 passed; not applicable: frozen, antenna, levels, record
 
-with an empty `signoff/pending` and every own check passing. Release 1.3
+with an empty `signoff/pending`. In that run the clock tree report failed
+on the spare flops, which it took for unclocked registers; it now counts
+them apart and passed on the same layout, and every other own check
+passed. Release 1.3
 is tagged `v1.3` at `9dd4967`.
 
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of `9dd4967` with
