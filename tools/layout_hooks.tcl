@@ -46,3 +46,17 @@ proc hook_before_timing_view {} {
     set_signoff_aim -off
     set_joint_inputs 0
 }
+
+# Spacing and shorts by the router's own rule check, and opens, dead ends,
+# loops and overlaps of the wiring, on a layout whose wires were spliced in
+# from elsewhere. Returns the number of faults of both.
+proc hook_routing_faults {} {
+    set report $::reports/6_drc.rpt
+    drt::check_drc -output_file $report
+    set file [open $report]
+    set violations [regexp -all {violation type} [read $file]]
+    close $file
+    set wiring [check_wiring -verbose]
+    puts "routing faults: $violations rule violations, $wiring wiring faults"
+    return [expr {$violations + $wiring}]
+}
