@@ -50,7 +50,9 @@ The AHB-Lite slave on ``ahb_hclk`` accepts a transfer in every address phase
 in which ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high. It has
 no wait states and always answers OKAY. Every access is a word access, and
 ``ahb_hsize`` is ignored. The registers are listed in section 7.2 of the
-Shyok-FME specification. ``irq`` is high while FRAME_DONE and IRQ_EN are both
+Shyok-FME specification. The ID register reads 0x464D4503 in release 1.4
+(0x464D4502 in releases 1.2 and 1.3), and its low byte is the revision.
+``irq`` is high while FRAME_DONE and IRQ_EN are both
 set, or while LIST_DROP and DROP_IRQ_EN are both set. It changes on the same
 ``ahb_hclk`` edge as these bits.
 
@@ -90,9 +92,9 @@ read in the cycle after a write                Returns the value after the write
                                                is read as it will be after that edge, with FRAME_DONE and LIST_DROP
                                                as set by a snapshot or cleared by a write on that edge.
 write of 1 to FRAME_DONE as a snapshot arrives The snapshot wins, and FRAME_DONE stays set.
-write of 1 to LIST_DROP as a snapshot arrives  A snapshot with dropped records wins, and LIST_DROP stays set. With
-                                               a dropped count of 0 the write wins, and LIST_DROP is 0 after the
-                                               edge. FRAME_DONE is set in both cases.
+write of 1 to LIST_DROP as a snapshot arrives  A snapshot with dropped records or with its mark set wins, and
+                                               LIST_DROP stays set. Otherwise the write wins, and LIST_DROP is 0
+                                               after the edge. FRAME_DONE is set in both cases.
 snapshot without drops while LIST_DROP is set  LIST_DROP stays set, and STAT_LIST then reads a dropped count of 0.
 CTRL write on the edge that sets LIST_DROP     Both bits take their new values on that edge, and ``irq`` with them.
                                                With DROP_IRQ_EN written to 1, ``irq`` rises on that edge and is
@@ -100,13 +102,16 @@ CTRL write on the edge that sets LIST_DROP     Both bits take their new values o
                                                bit. With DROP_IRQ_EN written to 0, LIST_DROP raises ``irq`` on
                                                neither edge, and ``irq`` is high only while FRAME_DONE and the
                                                IRQ_EN just written are both set.
-two frames end during one status transfer      Only the later frame's snapshot is sent when the transfer completes. A
-                                               frame whose snapshot was replaced sets no LIST_DROP, whatever its
-                                               dropped count. The frame count shows the gap.
+two frames end during one status transfer      Only the later frame's snapshot is sent when the transfer completes,
+                                               and STAT_LIST gives its figures. If a frame whose snapshot was
+                                               replaced dropped records, the snapshot that is sent carries a mark
+                                               and sets LIST_DROP (specification 7.4). The frame count shows the
+                                               gap.
 remembered APPLY served on a write edge        The holding copy takes the registers as they were before that write.
                                                The write is sent with the next APPLY.
 read of STAT registers as a snapshot arrives   The read returns the previous snapshot. FRAME_DONE, and LIST_DROP
-                                               for a snapshot with dropped records, are already set on that edge,
+                                               for a snapshot with dropped records or a mark, are already set on
+                                               that edge,
                                                so a STAT read after a STATUS read that shows them returns the new
                                                snapshot.
 core reset during a configuration transfer     The transfer completes after the reset, or is repeated by the core's
@@ -120,7 +125,8 @@ core reset during a status transfer            The holding copy is not cleared. 
 fabric reset during a status transfer          STAT registers return to 0, and FRAME_DONE and LIST_DROP are cleared.
                                                A snapshot the fabric had loaded is not sent again. One whose request
                                                is still raised when the reset ends is loaded after it (section 5)
-                                               and sets FRAME_DONE, and LIST_DROP if it has dropped records.
+                                               and sets FRAME_DONE, and LIST_DROP if it has dropped records or a
+                                               mark.
 core reset with a result waiting               The result is dropped and ``hom_valid`` falls with the pin.
 core reset in mid-frame                        The frame is abandoned and gives no result. The next frame is the
                                                first after reset and gives the identity.

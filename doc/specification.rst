@@ -111,8 +111,8 @@ the request synchronizer and ``stat_ack`` are reset with ``ahb_hresetn``.
 Its snapshot is loaded on the third ``ahb_hclk`` edge at which
 ``ahb_hresetn`` is sampled high at the earliest, and exactly on that edge
 when the request is already raised at the release. It sets FRAME_DONE, and
-LIST_DROP when its dropped-record count is not zero, although the frame it
-reports ended before the reset.
+LIST_DROP when its dropped-record count is not zero or its mark is set
+(section 7.4), although the frame it reports ended before the reset.
 
 2.4 Modes
 ---------
@@ -579,7 +579,7 @@ The registers are listed below. Reset values apply after ``ahb_hresetn``.
 ====== ============== ====== ============== ==================================================================================
 Offset Name           Access Reset          Fields
 ====== ============== ====== ============== ==================================================================================
-0x000  ID             RO     0x464D4502
+0x000  ID             RO     0x464D4503
 0x004  CTRL           RW     0x00000000     [0] APPLY (write 1, reads 0), [1] IRQ_EN, [2] DROP_IRQ_EN
 0x008  STATUS         mixed  0x00000000     [0] APPLY_PENDING (RO), [1] FRAME_DONE (write 1 to clear), [2] LIST_DROP (write 1 to clear)
 0x010  CELL_RECIP     RW     0x01E50222     [15:0] RECIP_X (546), [31:16] RECIP_Y (485)
@@ -601,7 +601,8 @@ Bits not listed read 0. ID[7:0] is the revision, which comes from the
 revision cells of section 8.8. FRAME_DONE is set on the ``ahb_hclk`` edge at which
 a status snapshot is loaded (section 7.4). LIST_DROP is set on the same
 edge when the snapshot's dropped-record count (STAT_LIST[25:16]) is not
-zero. Both stay set until they are written with 1, and a set on the edge of
+zero or its mark of replaced snapshots with dropped records is set
+(section 7.4). Both stay set until they are written with 1, and a set on the edge of
 the write wins over the clear. ``irq`` is ``(FRAME_DONE and IRQ_EN) or
 (LIST_DROP and DROP_IRQ_EN)`` from a register. The register takes the next
 state of these four bits, so ``irq`` changes on the same edge as they do
@@ -656,10 +657,38 @@ snapshot.
 
 LIST_DROP (section 7.2) is set only by a snapshot that reaches the fabric.
 When two or more frames end while one status transfer is open, only the
-last of them is sent, and the dropped records of a frame whose snapshot was
-replaced set no LIST_DROP. A later snapshot without dropped records does
-not clear LIST_DROP, so STAT_LIST can read a dropped count of 0 while
-LIST_DROP is set. What a reset of one domain does to LIST_DROP and to a
+last of them is sent, and STAT_FRAME, STAT_LIST and STAT_EST give that last
+frame's figures. A snapshot that is replaced is never sent, so the core
+keeps a mark with the waiting snapshot: it is set when a frame end replaces
+a waiting snapshot that dropped records or that carried the mark itself,
+goes into the holding copy with the snapshot at the copy load, and is
+cleared at every copy load. The fabric sets LIST_DROP on the edge at which
+it loads a snapshot whose dropped count is not zero or whose mark is set.
+A frame end on the same core edge as a copy load replaces nothing, because
+that copy takes the older snapshot with its mark. A later snapshot without
+dropped records does not clear LIST_DROP, so STAT_LIST can read a dropped
+count of 0 while LIST_DROP is set.
+
+The outcomes below cover the cases that the testbench makes. A is the frame
+whose status transfer is open, and B and C end, in that order, before it
+completes.
+
+============================================== ==================================================
+Frames                                         LIST_DROP when the last snapshot is loaded
+============================================== ==================================================
+B with dropped records, C without              set, STAT_LIST gives C's figures
+B and C without dropped records                unchanged (clear if it was clear)
+B, C and D replaced, one of them dropping      set
+B ends on the core edge of A's copy load       B is sent after A, its own count decides
+frame sent with drops, LIST_DROP cleared,      clear
+then two frames without drops
+============================================== ==================================================
+
+A core reset clears the mark together with the waiting snapshot, so a
+frame end after the reset starts without it. A mark already in the holding
+copy goes with that snapshot, as its dropped count does (section 2.3). A
+fabric reset clears LIST_DROP, and a snapshot loaded after the reset sets
+it again by its own count or its mark. What a reset of one domain does to a
 snapshot in flight is given in section 2.3.
 
 8 Implementation
@@ -991,6 +1020,72 @@ multiplexer. The cells stand beside ``u_regs``. Moving a bit's net from one
 cell to its neighbour moves the end of one routed wire by 0.16 um and
 changes no cell, so it is a change of the routing layers alone: bit 0 moved
 gives the ID 0x464D4503.
+
+8.9 Release 1.4 ECO
+-------------------
+
+Release 1.4 makes the change of section 7.4 and the ID 0x464D4503 in the
+metal layers of release 1.3 alone. No cell is added, removed, moved,
+resized or renamed, fill included, and the wires and vias of M5, M6, M7,
+V4, V5 and V6 stay as they are, so at most the masks of M1 to M4 and V1 to
+V3 change. The RTL of release 1.3 stays as it is. The change is a patch
+(``eco/rtl.patch``) that the build applies to a copy, and the ECO is a
+scripted stage on release 1.3's final routed database.
+
+The patch adds two registers, the mark of the waiting snapshot
+(``u_cdc.snapshot_mark``) and its holding copy (``u_cdc.status_mark``),
+both clocked by ``core_clk``. In the netlist of release 1.3 each
+``snapshot`` and ``status_copy`` bit has an inverted output, the dropped
+bits of the holding copy already meet in an AND5 whose output is high when
+all of them are 0, and ``stat_copy_load`` and ``frame_release`` are present
+in both polarities. The change therefore takes two spare flops and the 11
+gates below, all from island ``i16`` (centre 277, 32 um), which lies 5 to
+15 um from the ``snapshot`` and ``status_copy`` registers. The two nets of
+``snapshot_new`` and ``stat_copy_load`` run near (294, 11 um), about 31 um
+from the island, so their stubs are the longest of the patch. The copy's
+mark feeds the fabric's LIST_DROP term 15 um away, on a path with more than
+600 ps of slack.
+
+========== ============ ======================================================
+Cell       Output       Function
+========== ============ ======================================================
+AND4x1     ``a``        bits 0 to 3 of the snapshot's dropped count all 0
+AND4x1     ``b``        bits 4 to 7 all 0
+AND2x2     ``c``        bits 8 and 9 all 0
+AND3x1     ``z``        the snapshot's dropped count is 0
+NOR2x1     ``t``        ``frame_release`` and a count that is not 0
+INVx1      ``m``        the mark, from the flop's inverted output
+OA21x2     ``v``        (``m`` or ``t``) and ``snapshot_new``
+AND2x2     mark D       ``v`` and not ``stat_copy_load``
+INVx1      ``k``        the copy's mark, from the flop's inverted output
+AO22x1     copy D       ``stat_copy_load`` ? ``m`` : ``k``
+AND2x2     ``z'``       the copy's dropped count is 0 and its mark is clear,
+                        in place of the AND5's output at the OAI21 that sets
+                        LIST_DROP
+========== ============ ======================================================
+
+Each spare input is cut from its tie net and joined to the logic. Revision
+bit 0 moves from ``u_rev_lo_0`` to ``u_rev_hi_0``. Each used spare flop
+joins the nearest leaf net of ``core_clk`` as a new branch, and the nearest
+``scan_en`` net. Both flops join the scan chain that passes nearest,
+between two neighbouring flops of it, so that chain grows by two flops and
+keeps its parity (section 8.7).
+
+Only the changed nets get new wiring. A net that loses a pin (a tie net,
+the AND5's output, the chain link that is cut) is routed again whole on M1
+to M4, and has no wiring above M4 in release 1.3. Revision bit 0 runs on M5
+between its cell and the read logic, so its wiring stays: only the V1 via
+and the M2 piece that reach the tie-low cell's pin are cut, and a stub joins
+the tie-high cell beside it to the M3 wire that remains.
+A net that gains a pin keeps its wiring whole and gains a stub from the new
+pin to an M1 to M3 point of its old wiring, because several of them (the
+clock leaves and ``frame_release``) run on M5 and would lose those wires if
+routed again. The routing is done in a separate session from the DEF, in
+which every other net and the old wiring of the stubbed nets are held as
+fixed special wiring, with M1 to M4 as the only routing layers. The new
+wiring is then spliced into the DEF of release 1.3. Setup at SS, hold at FF
+and scan shift are timed at the flow's margins, and a hold miss takes an
+island's ``HB1xp67`` or ``BUFx2``.
 
 9 Revision history
 ==================
