@@ -111,9 +111,8 @@ remembered APPLY served on a write edge        The holding copy takes the regist
                                                The write is sent with the next APPLY.
 read of STAT registers as a snapshot arrives   The read returns the previous snapshot. FRAME_DONE, and LIST_DROP
                                                for a snapshot with dropped records or a mark, are already set on
-                                               that edge,
-                                               so a STAT read after a STATUS read that shows them returns the new
-                                               snapshot.
+                                               that edge, so a STAT read after a STATUS read that shows them
+                                               returns the new snapshot.
 core reset during a configuration transfer     The transfer completes after the reset, or is repeated by the core's
                                                own request. The core loads one whole copy.
 fabric reset during a configuration transfer   The transfer is abandoned. The core keeps its configuration. A copy
