@@ -491,14 +491,14 @@ clean:
 # Tools
 # ------------------------------------------------------------------------------
 
-# Commands of the synthesis, layout and check tools, and their own rules
-include tools/tools.mk
-
 # ------------------------------------------------------------------------------
 # Release 1.4, an ECO on the final layout
 # ------------------------------------------------------------------------------
 
 include eco/eco.mk
+
+# Commands of the synthesis, layout and check tools, and their own rules
+include tools/tools.mk
 
 .PHONY: all stack synth floorplan place picture cts route gds views check-floorplan early ci clean \
         xcheck scan-shift vt-share check-faults gds-layers clock-tree signoff layout-picture unit check-handoff-sdc \

@@ -143,4 +143,111 @@ eco-layout: $(ECO_GDS)
 
 .PHONY: eco-final eco-layout
 
+# ------------------------------------------------------------------------------
+# Hand-off views and the project's own checks on the ECO layout
+# ------------------------------------------------------------------------------
+
+# The rules of release 1.3 serve the ECO layout with the build folder set to
+# the ECO's. Its final layout is the ECO stage's result, so that make never
+# builds it from the floorplan there. The spare check and the revision read
+# take the spares that the ECO uses and release 1.4's revision.
+ECO_USED         := $(ECO_BUILD)/eco_1_edit.used
+ECO_RELEASE_VARS := SPARES_USED=$(abspath $(ECO_USED)) SPARES_REVISION=0x03 \
+                    REVISION_ID_AS_IS=464D4503 REVISION_ID_MOVED=464D4502
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_FINAL)/$(DESIGN).def $(ECO_RELEASE_VARS)
+
+# The chain that takes the two new flops grows from 1,334 to 1,336
+ECO_SCAN_LENGTHS := 1334 1335 1336 1335 1334 1335 1335 611
+ECO_SIGNOFF_OUT  := $(ECO_BUILD)/signoff/whole
+ECO_HANDOFF      := $(ECO_BUILD)/handoff
+ECO_COMMITTED    := handoff/release_1_4
+
+# Masks that release 1.4 changes, from the two GDS files layer by layer.
+# Only the routing layers up to M4 and V3 may differ. The same comparison
+# then runs on a copy of the ECO's GDS with one shape added on the active
+# layer (11/0), on that layer alone for time, and must fail.
+ECO_MASK_LAYERS := M1 M2 M3 M4 V1 V2 V3
+$(ECO_HANDOFF)/$(DESIGN)_masks.tsv: $(ECO_GDS) $(GDS) scripts/compare_gds_masks.py
+	@mkdir -p $(ECO_HANDOFF) $(ECO_REPORTS)
+	$(PYTHON_EXE) scripts/compare_gds_masks.py $(GDS) $(ECO_GDS) --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --allowed $(ECO_MASK_LAYERS) --list $@.new | tee $(ECO_REPORTS)/masks.txt
+	mv $@.new $@
+
+eco-masks: $(ECO_HANDOFF)/$(DESIGN)_masks.tsv
+	@mkdir -p $(ECO_BUILD)/checks
+	$(PYTHON_EXE) tests/cases/make_bad_gds.py $(ECO_GDS) $(ECO_BUILD)/checks/base_layer.gds
+	@if $(PYTHON_EXE) scripts/compare_gds_masks.py $(GDS) $(ECO_BUILD)/checks/base_layer.gds \
+	        --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --allowed $(ECO_MASK_LAYERS) --layers 11/0 \
+	        > $(ECO_BUILD)/checks/base_layer.txt 2>&1; then \
+	    echo "mask comparison passed a changed base layer, see $(ECO_BUILD)/checks/base_layer.txt"; exit 1; fi
+	@grep -E "^FAIL" $(ECO_BUILD)/checks/base_layer.txt
+	@echo "mask comparison fails on a changed base layer, as it must"
+
+eco-handoff: $(ECO_FINAL)/$(DESIGN).def $(ECO_GDS) $(ECO_HANDOFF)/$(DESIGN)_masks.tsv
+	$(ECO_MAKE) stack handoff
+
+# Renews the committed copies of the ECO's abstract, timing views and lists
+eco-update-handoff: eco-handoff
+	@mkdir -p $(ECO_COMMITTED)
+	cp $(addprefix $(ECO_HANDOFF)/,$(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_shift_ss.lib \
+	       $(DESIGN)_shift_ff.lib $(DESIGN)_spares.tsv $(DESIGN)_masks.tsv) $(ECO_COMMITTED)/
+
+# The LEF of the ECO layout must give every pin exactly as release 1.3's
+# does. The same comparison then runs on a copy with one pin moved and must
+# fail.
+eco-check-pins: eco-handoff
+	@mkdir -p $(ECO_BUILD)/checks $(ECO_REPORTS)
+	python3 scripts/compare_lef_pins.py handoff/$(DESIGN).lef $(ECO_HANDOFF)/$(DESIGN).lef \
+	    | tee $(ECO_REPORTS)/lef_pins.txt
+	python3 scripts/compare_lef_pins.py --move-first-pin $(ECO_BUILD)/checks/moved_pin.lef \
+	    handoff/$(DESIGN).lef $(ECO_HANDOFF)/$(DESIGN).lef > /dev/null
+	@if python3 scripts/compare_lef_pins.py handoff/$(DESIGN).lef $(ECO_BUILD)/checks/moved_pin.lef \
+	        > $(ECO_BUILD)/checks/moved_pin.txt 2>&1; then \
+	    echo "pin comparison passed a moved pin, see $(ECO_BUILD)/checks/moved_pin.txt"; exit 1; fi
+	@grep -E "^FAIL" $(ECO_BUILD)/checks/moved_pin.txt
+	@echo "pin comparison fails on a moved pin, as it must"
+
+# Four-state reset check of the patched RTL
+eco-xcheck: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_BUILD)/checks
+	$(RUN_XCHECK) $(ECO_BUILD)/checks/xcheck $(ECO_RTL_FILES)
+
+# Floorplan, pins, layers, supplies and chains of the ECO layout
+eco-check-floorplan: $(ECO_FINAL)/$(DESIGN).def
+	$(ECO_ENV) CHECK_DB=$(ECO_BUILD)/6_final.odb CHECK_STAGE=final $(RUN_LAYOUT) flow/check_floorplan.tcl \
+	    2>&1 | tee $(ECO_LOGS)/check_floorplan.log
+
+# The sign-off of the ECO layout and the project's own checks on it. Every
+# step runs, and the target fails at the end if any of them failed.
+eco-signoff: eco-handoff eco-masks $(ECO_SRC)/applied $(ECO_NETLIST)
+	@failed=""; \
+	for step in "signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)" \
+	            "$(MAKE) -s eco-equivalence" \
+	            "$(MAKE) -s eco-xcheck" \
+	            "$(ECO_MAKE) -s scan-shift SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v SCAN_LENGTHS='$(ECO_SCAN_LENGTHS)'" \
+	            "$(ECO_MAKE) -s vt-share VT_DEF=$(ECO_FINAL)/$(DESIGN).def" \
+	            "$(ECO_MAKE) -s gds-layers" \
+	            "$(ECO_MAKE) -s clock-tree" \
+	            "$(MAKE) -s eco-check-floorplan" \
+	            "$(ECO_MAKE) -s check-spares SPARES_DEF=$(ECO_FINAL)/$(DESIGN).def" \
+	            "$(ECO_MAKE) -s revision-sim" \
+	            "$(MAKE) -s eco-check-pins" \
+	            "$(MAKE) -s eco-masks" \
+	            "$(ECO_MAKE) -s timing-compare" \
+	            "$(ECO_MAKE) -s check-views" \
+	            "$(ECO_MAKE) -s check-handoff-sdc"; do \
+	    echo "=== $$step"; \
+	    eval "$$step" || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo -e "ECO sign-off: failed steps:$$failed"; exit 1; fi; \
+	echo "ECO sign-off: every step passed"
+
+# Unit map of the ECO layout for the README, its used spares in white
+eco-layout-picture: $(ECO_FINAL)/$(DESIGN).def
+	python3 scripts/draw_layout.py $< doc/fme_layout.png --lef $(STACK) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --islands --mark $(ECO_USED)
+
+.PHONY: eco-masks eco-handoff eco-update-handoff eco-check-pins eco-xcheck eco-check-floorplan eco-signoff \
+        eco-layout-picture
+
 endif

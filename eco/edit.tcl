@@ -242,6 +242,15 @@ lappend connections \
 foreach {inst_name pin net_name} $connections {
     join_pin $inst_name $pin $net_name
 }
+
+# Spares that the patch uses, for the spare check and the hand-off list
+set used [open $build_dir/eco_1_edit.used w]
+foreach inst_name [lsort -unique [lmap {inst_name pin net_name} $connections {set inst_name}]] {
+    if {[string match SPARE_* $inst_name]} {
+        puts $used $inst_name
+    }
+}
+close $used
 foreach object [lsort -unique $held] {
     $object setDoNotTouch 1
 }
