@@ -185,3 +185,59 @@ R13  low      The gate-level read shows the revision is not folded,   The metal 
               not that the change is metal-only.                      moved by 0.16 um, no cell changed); a layout drill is      (read only)
                                                                       not run.
 ==== ======== ======================================================= ========================================================== ==========================
+
+6 Release 1.4 review
+====================
+
+The change of release 1.4 (specification sections 7.4 and 8.9, and the RTL
+patch) was reviewed against the requirements by a reviewer who had no part
+in it, with release 1.3's final netlist and DEF and a first ECO layout at
+hand. The review worked frames ending back to back, a frame end on and
+around the copy-load edge, three replaced snapshots, each reset alone with a
+mark pending or in the holding copy, the crossing, the stub routing, scan
+capture with the new flops, the clock leaf, the spare checks and the
+revision read of release 1.3, and wrong fixes of the mark. Every gate of
+the plan was checked against the nets it names. The mark logic held in
+every case. Severities are rated as in section 3.
+
+==== ======== ======================================================= ========================================================== ==========================
+Item Severity Failing case                                            Fix                                                        Covered by
+==== ======== ======================================================= ========================================================== ==========================
+E1   high     Revision bit 0 runs on M5 with two V4 vias in release   Bit 0 is a pin move: its wiring stays, the V1 via and M2   sign-off ``frozen``
+              1.3, so routing it again whole on M1 to M4, as the      piece on the tie-low pin are cut, and a stub joins the     (layers), ``make
+              plan had it, changes the M5 and V4 masks.               tie-high pin to the M3 wire that remains.                  eco-masks``
+E2   high     The copy's mark is a spare flop whose name matches no   The qualified status crossing names                        sign-off ``crossings``
+              source of the qualified status crossing, so the         ``SPARE_i16_SDFHx1_1``.
+              crossing of the mark into LIST_DROP is unlisted.
+E3   high     The spare check fails five items on the ECO layout      The check takes the used spares and the expected           ``make check-spares`` on
+              (used spares not tied or open, a flop clocked, revision revision of the release it judges, and the bad copies      both releases
+              0x03), counts used spares as free, and its bad copy     follow that revision.
+              looks for revision 0x03, which the ECO already has.
+E4   high     The revision read moves bit 0 on the ECO netlist and    The ID read as is and the ID after the move are set for    ``make revision-sim`` on
+              expects 0x464D4503, which it then no longer reads.      each release, and both are checked.                        both releases
+E5   high     The testbench expects ID 0x464D4502 and makes none of   ``eco/tb.patch`` changes the ID check and adds             sign-off ``bench``
+              the cases of section 7.4.                               ``list_drop_replaced``.
+E6   high     The ECO configuration had no ``[frozen]`` table, so no  ``[frozen]`` keeps ports, base layers, placement, pins,    sign-off ``frozen``,
+              check showed a metal-only change.                       order, outline and clock tree, and holds M5 to M7 and V4   ``goals``
+                                                                      to V6.
+E7   medium   The new flops join chain 2, which grows from 1,334 to   The ECO's scan shift takes the new lengths. Left off the   ``make scan-shift`` on
+              1,336 flops, while the scan shift check still expects   chains, the flops would capture X into LIST_DROP, bit 2    the ECO netlist
+              1,334. Left off the chains, their X would reach         of the read data and ``irq``.
+              LIST_DROP, ``hrdata[2]`` and ``irq`` in capture.
+E8   medium   No planted fault breaks the mark, so a wrong fix of     Seven faults of the mark, its clear, its copy, its term    sign-off ``faults``
+              the mark could pass the bench.                          in LIST_DROP and the revision each fail the bench.
+E9   low      Section 8.9 put island ``i16`` 3 to 15 um from the      The text gives the stubs of ``snapshot_new`` and           ECO timing, sign-off
+              logic, but ``snapshot_new`` and ``stat_copy_load`` run  ``stat_copy_load`` and the slack of the fabric path.       ``slack``
+              31 um away (stubs of 30.6 and 32.4 um).
+E10  low      The RTL comment said a core reset clears the mark       The comment says that such a copy is never sent, because   ``core_reset`` run,
+              before any copy load can take it, but a copy load on    the reset clears ``stat_start``.                           ``list_drop_replaced``
+              the reset's first edge can.
+E11  low      Sections 2.3 and 7.2 still gave the old LIST_DROP rule  Both sections and the ID are updated, and section 9 has   specification
+              and the ID 0x464D4502.                                  the row of release 1.4.
+==== ======== ======================================================= ========================================================== ==========================
+
+The testbench showed that at the specified clocks a snapshot is replaced
+only while a fabric reset holds a transfer open: frames end at least 19
+core cycles apart and a status transfer takes 21 to 24. The random runs
+therefore never set the mark, and ``list_drop_replaced`` makes every case
+with a fabric reset held while frames end.
