@@ -354,6 +354,10 @@ def short_name(master):
     return master[:-len(LIBRARY_SUFFIX)] if master.endswith(LIBRARY_SUFFIX) else master
 
 
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -377,7 +381,15 @@ def first(items, count=3):
     return shown + (f" and {len(items) - count} more" if len(items) > count else "")
 
 
-def check(design, library, report):
+def read_used(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise ReadError(f"cannot read the used spare list {path}: {error.strerror}")
+    return {line.strip() for line in lines if line.strip() and not line.lstrip().startswith("#")}
+
+
+def check(design, library, report, revision=REVISION, used=frozenset()):
     masters = library.masters
     unknown = Counter(master for master, *_ in design.cells.values() if master not in masters)
     if unknown:
@@ -433,6 +445,10 @@ def check(design, library, report):
     report.line(not misnamed, f"names: {len(spares)} spare and {len(ties)} tie cells"
                 + (f", {first(misnamed)}" if misnamed else f", islands {islands[0]} to {islands[-1]}"))
 
+    # Spares that an ECO of this layout joined to the logic
+    free = {name: island for name, island in spares.items() if name not in used}
+    used_islands = {spares[name] for name in used if name in spares}
+
     members = defaultdict(list)
     for name, island in list(spares.items()) + list(ties.items()):
         members[island].append(name)
@@ -481,8 +497,9 @@ def check(design, library, report):
             tie_faults.append(f"{name} drives {net}, not SPARE_{island}_tie_net_<n>")
         loads = [(cell, pin) for cell, pin in design.nets[net]
                  if cell in spares and pin in masters[design.cells[cell][0]].inputs]
-        if not 1 <= len(loads) <= TIE_INPUTS:
-            tie_faults.append(f"{net} ties {len(loads)} inputs, 1 to {TIE_INPUTS} planned")
+        fewest = 0 if island in used_islands else 1
+        if not fewest <= len(loads) <= TIE_INPUTS:
+            tie_faults.append(f"{net} ties {len(loads)} inputs, {fewest} to {TIE_INPUTS} planned")
         strangers = [f"{cell}/{pin}" for cell, pin in loads if spares[cell] != island]
         if strangers:
             tie_faults.append(f"{net} of {island} ties {first(strangers)} of another island")
@@ -496,7 +513,7 @@ def check(design, library, report):
     inputs = 0
     busy = []
     outputs = 0
-    for name, island in spares.items():
+    for name, island in free.items():
         master = masters[design.cells[name][0]]
         for pin in master.inputs:
             inputs += 1
@@ -510,15 +527,41 @@ def check(design, library, report):
             net = design.pin_net.get((name, pin))
             if net is not None and len(design.nets[net]) > 1:
                 busy.append(f"{name}/{pin} on {net}")
+    apart = f" ({len(spares) - len(free)} used spares apart)" if len(free) < len(spares) else ""
     report.line(not untied and inputs > 0, f"spare inputs tied: {inputs - len(untied)} of {inputs} on a tie net "
-                "of their island" + (f", not {first(untied)}" if untied else ""))
-    report.line(not busy, f"spare outputs open: {outputs - len(busy)} of {outputs}"
+                "of their island" + apart + (f", not {first(untied)}" if untied else ""))
+    report.line(not busy, f"spare outputs open: {outputs - len(busy)} of {outputs}" + apart
                 + (f", driving {first(busy)}" if busy else ""))
+
+    # Used spares joined to the logic
+    if not used:
+        report.note("used spares: none listed")
+    else:
+        idle = []
+        joined_inputs = 0
+        joined_outputs = 0
+        for name in sorted(used, key=natural):
+            if name not in spares:
+                idle.append(f"{name} is no spare cell of the layout")
+                continue
+            master = masters[design.cells[name][0]]
+            nets = [design.pin_net.get((name, pin)) for pin in master.inputs]
+            taken = sum(1 for net in nets if net is not None and tie_nets.get(net) != spares[name])
+            driving = sum(1 for pin in master.outputs
+                          if design.pin_net.get((name, pin)) is not None
+                          and len(design.nets[design.pin_net[(name, pin)]]) > 1)
+            joined_inputs += taken
+            joined_outputs += driving
+            if not taken and not driving:
+                idle.append(f"{name} still tied and open")
+        report.line(not idle, f"used spares: {len(used) - len(idle)} of {len(used)} listed joined to the logic, "
+                    f"{joined_inputs} inputs off their tie nets and {joined_outputs} outputs driving a net"
+                    + (f", not {first(idle)}" if idle else ""))
 
     # Apart from chains and trees
     shared = set()
     connected = 0
-    for name in list(spares) + list(ties):
+    for name in list(free) + list(ties):
         for pin in masters[design.cells[name][0]].inputs + masters[design.cells[name][0]].outputs:
             net = design.pin_net.get((name, pin))
             if net is None:
@@ -528,20 +571,21 @@ def check(design, library, report):
             if others:
                 shared.add(f"{name}/{pin} on {net} with {others[0]}")
     report.line(not shared, f"spare nets apart: {len(shared)} of {connected} spare and tie pins on a net "
-                "with a logic cell or port" + (f", {first(sorted(shared))}" if shared else ""))
+                "with a logic cell or port" + apart + (f", {first(sorted(shared))}" if shared else ""))
     clocked = []
     flops = 0
-    for name in spares:
+    for name in free:
         for pin in masters[design.cells[name][0]].clocks:
             flops += 1
             net = design.pin_net.get((name, pin))
             if net is not None and design.net_use.get(net) == "CLOCK":
                 clocked.append(f"{name}/{pin} on clock net {net}")
-    report.line(not clocked, f"spare flop clocks off the clock nets: {flops - len(clocked)} of {flops}"
+    report.line(not clocked, f"spare flop clocks off the clock nets: {flops - len(clocked)} of {flops}" + apart
                 + (f", not {first(clocked)}" if clocked else ""))
 
-    # Reach
-    points = [centres[island] for island in islands]
+    # Reach of the islands that still hold a free spare
+    serving = sorted(set(free.values()), key=islands.index)
+    points = [centres[island] for island in serving]
     worst = (0.0, None, None)
     beyond = []
     for name in logic:
@@ -555,7 +599,7 @@ def check(design, library, report):
     if not logic:
         report.line(False, "reach: no logic cell found")
     else:
-        island = islands[worst[2]] if worst[2] is not None else "no island"
+        island = serving[worst[2]] if worst[2] is not None else "no island"
         farthest = first(f"{name} {distance:.1f} um" for distance, name in sorted(beyond, reverse=True))
         report.line(not beyond, f"reach: worst logic cell {worst[1]} {worst[0]:.1f} um from {island}, "
                     f"{len(beyond)} of {len(logic)} beyond {REACH_UM:g} um" + (f" ({farthest})" if beyond else ""))
@@ -566,11 +610,9 @@ def check(design, library, report):
         cells = [centre(design, library, name) for name in logic if name.startswith(prefix)]
         if cells:
             anchors.append((prefix, sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells)))
-    near = [island for island in islands
+    near = [island for island in serving
             if any(abs(centres[island][0] - x) + abs(centres[island][1] - y) <= REACH_UM for _, x, y in anchors)]
-    total = Counter()
-    for island in near:
-        total.update(held[island])
+    total = Counter(short_name(design.cells[name][0]) for name, island in free.items() if island in near)
     short = [f"{'+'.join(cells)} {sum(total[cell] for cell in cells)} of {need}"
              for cells, need in REBUILD if sum(total[cell] for cell in cells) < need]
     places = ", ".join(f"{prefix.rstrip('.')} at ({x:.1f}, {y:.1f})" for prefix, x, y in anchors)
@@ -578,7 +620,7 @@ def check(design, library, report):
                 f"rebuild of release 1.2 within {REACH_UM:g} um of {places or 'no anchor'}: islands {' '.join(near) or 'none'}"
                 + (f" short of {first(short, 11)}" if short else " hold it"))
 
-    check_revision(design, library, report, logic)
+    check_revision(design, library, report, logic, revision)
 
     # Tie wiring
     if not design.routed:
@@ -619,10 +661,10 @@ def check(design, library, report):
         report.line(not faults and bool(tie_nets), f"tie net layers: {' '.join(order) or 'none'} on {len(tie_nets)} "
                     f"tie nets" + (f", {'; '.join(faults)}" if faults else f", none above {TOP_TIE_LAYER}"))
 
-    return islands, members, centres
+    return islands, members, centres, free
 
 
-def check_revision(design, library, report, logic):
+def check_revision(design, library, report, logic, revision):
     cells = {}
     missing = []
     for bit in range(REVISION_BITS):
@@ -672,11 +714,11 @@ def check_revision(design, library, report, logic):
         value |= level << bit
         if cell_net != net:
             faults.append(f"bit {bit} drives {cell_net}, not {net}")
-        if level != (REVISION >> bit) & 1:
+        if level != (revision >> bit) & 1:
             faults.append(f"bit {bit} on {cells[bit, level]}")
         nets[bit] = cell_net
-    report.line(not faults and value == REVISION, f"revision value 0x{value:02X} from the cells, "
-                f"0x{REVISION:02X} planned" + (f", {first(faults, 8)}" if faults else ""))
+    report.line(not faults and value == revision, f"revision value 0x{value:02X} from the cells, "
+                f"0x{revision:02X} planned" + (f", {first(faults, 8)}" if faults else ""))
 
     # Read paths
     for bit, net in sorted(nets.items()):
@@ -733,36 +775,49 @@ def trace(design, library, net, flop):
 # Report and list
 # ------------------------------------------------------------------------------
 
-def print_islands(islands, members, centres):
+def print_islands(islands, members, centres, free):
     print()
-    print("island  centre x (um)  centre y (um)  spares  ties")
+    print("island  centre x (um)  centre y (um)  spares  used  ties")
     for island in islands:
         tie_count = sum(1 for name in members[island] if SPARE_NAME.match(name).group(2) == "tie")
+        spare_count = len(members[island]) - tie_count
+        used_count = spare_count - sum(1 for name in members[island] if name in free)
         print(f"{island:7s} {centres[island][0]:13.2f}  {centres[island][1]:13.2f}  "
-              f"{len(members[island]) - tie_count:6d}  {tie_count:4d}")
+              f"{spare_count:6d}  {used_count:4d}  {tie_count:4d}")
     print()
 
 
-def write_list(path, def_path, design, islands, members):
+def write_list(path, def_path, design, islands, members, free):
     lines = [f"# generated by scripts/check_spares.py from {Path(def_path).name}",
-             "instance\tmaster\tx_um\ty_um\torientation\tisland"]
+             "instance\tmaster\tx_um\ty_um\torientation\tisland\tuse"]
 
-    def row(name, island):
+    def row(name, island, use):
         master, _, x, y, orient = design.cells[name]
-        return f"{name}\t{master}\t{x / design.units:.3f}\t{y / design.units:.3f}\t{orient}\t{island}"
+        return f"{name}\t{master}\t{x / design.units:.3f}\t{y / design.units:.3f}\t{orient}\t{island}\t{use}"
 
-    number = re.compile(r"(\d+)")
+    # Spares are used or free, tie cells are marked as such
     for island in islands:
-        for name in sorted(members[island], key=lambda text: [int(part) if part.isdigit() else part
-                                                               for part in number.split(text)]):
-            lines.append(row(name, island))
+        for name in sorted(members[island], key=natural):
+            use = "tie" if SPARE_NAME.match(name).group(2) == "tie" else "free" if name in free else "used"
+            lines.append(row(name, island, use))
+
+    # The revision cell on its bit's net is used, its open neighbour free
     for bit in range(REVISION_BITS):
-        for kind in ("hi", "lo"):
+        for kind, (_, pin) in (("hi", REVISION_HIGH), ("lo", REVISION_LOW)):
             name = f"{REVISION_SCOPE}u_rev_{kind}_{bit}"
             if name in design.cells:
-                lines.append(row(name, "revision"))
+                net = design.pin_net.get((name, pin))
+                driving = net is not None and len(design.nets[net]) > 1
+                lines.append(row(name, "revision", "used" if driving else "free"))
     Path(path).write_text("\n".join(lines) + "\n")
     return len(lines) - 2
+
+
+def revision_value(text):
+    value = int(text, 0)
+    if not 0 <= value < 1 << REVISION_BITS:
+        raise argparse.ArgumentTypeError(f"{text} does not fit in {REVISION_BITS} bits")
+    return value
 
 
 def main():
@@ -770,22 +825,28 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--list", metavar="FILE", help="write the spare and revision cells as TSV")
+    parser.add_argument("--revision", type=revision_value, default=REVISION,
+                        help=f"revision that the cells must give (default 0x{REVISION:02X})")
+    parser.add_argument("--used", metavar="FILE", help="spares joined to the logic by an ECO, one name a line")
     args = parser.parse_args()
 
-    print(f"Spare check of {args.def_file}")
+    print(f"Spare check of {args.def_file}, revision 0x{args.revision:02X}")
     report = Report()
     try:
         library = read_lefs(args.lef)
         design = read_def(args.def_file)
-        islands, members, centres = check(design, library, report)
+        used = read_used(args.used) if args.used else set()
+        if args.used and not used:
+            raise ReadError(f"the used spare list {args.used} names no cell")
+        islands, members, centres, free = check(design, library, report, args.revision, used)
     except ReadError as error:
         print(f"FAIL  {error}")
         print("Spare check: failed, the input could not be read")
         return 1
 
-    print_islands(islands, members, centres)
+    print_islands(islands, members, centres, free)
     if args.list:
-        count = write_list(args.list, args.def_file, design, islands, members)
+        count = write_list(args.list, args.def_file, design, islands, members, free)
         print(f"NOTE  {count} spare, tie and revision cells listed in {args.list}")
     if report.failures:
         print(f"Spare check: {report.failures} failed")
