@@ -13,7 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 import check_spares as spares  # noqa: E402
 
 FAULTS = ("tie-on-logic", "no-island", "revision-swap", "revision-apart", "spare-clock", "mix", "unfixed",
-          "tie-layer")
+          "tie-layer", "used-tied")
 
 UNITS  = 1000
 SITE   = 54
@@ -286,11 +286,17 @@ def remove_cells(document, names):
     document.replace("NETS", kept)
 
 
-def apply_fault(text, fault, library, island=None, bit=0):
+def apply_fault(text, fault, library, island=None, bit=0, used=frozenset()):
     design = spares.parse_def(text, "the copied DEF")
     document = DefText(text)
+
+    # Faults are made on free spares, so that an ECO's used spares stay as they are
     spare_cells = sorted((name for name in design.cells if spares.SPARE_NAME.match(name)
-                          and spares.SPARE_NAME.match(name).group(2) != "tie"), key=natural)
+                          and spares.SPARE_NAME.match(name).group(2) != "tie" and name not in used), key=natural)
+
+    if fault == "used-tied":
+        listed = sorted(used, key=natural) + [spare_cells[0]]
+        return "\n".join(listed) + "\n", f"used list with the free spare {spare_cells[0]} added"
 
     if fault == "tie-on-logic":
         name = next((name for name in spare_cells if "_AND2x2_" in name), spare_cells[0])
@@ -400,14 +406,17 @@ def main():
     parser.add_argument("--fault", choices=FAULTS)
     parser.add_argument("--island", help="island that no-island removes")
     parser.add_argument("--bit", type=int, default=0, help="revision bit that revision-swap and revision-apart move")
+    parser.add_argument("--used", metavar="FILE", help="spares joined to the logic by an ECO, left as they are")
     args = parser.parse_args()
 
+    # used-tied writes a copy of the used list, every other fault a DEF
     try:
         library = spares.read_lefs(args.lef)
         text = Path(args.source).read_text() if args.source else make_layout(library, args.routed)
+        used = spares.read_used(args.used) if args.used else set()
         note = "good"
         if args.fault:
-            text, note = apply_fault(text, args.fault, library, args.island, args.bit)
+            text, note = apply_fault(text, args.fault, library, args.island, args.bit, used)
     except (OSError, spares.ReadError) as error:
         sys.exit(f"make_bad_spares: {error}")
     Path(args.out).write_text(text)
