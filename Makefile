@@ -247,24 +247,39 @@ vt-share: $(VT_DEF)
 # Spare islands and revision cells against the plan of the specification
 # (section 8.8). The same check then runs on copies with a spare input on a
 # logic net, one island removed and a revision bit moved to its other cell,
-# and must fail on each.
-SPARES_DEF ?= $(PLACED_DEF)
-SPARES_LEFS = $(STACK) $(CELL_LEFS) $(MACRO_LEFS)
-SPARES_BAD := $(BUILD)/checks/spares
-check-spares: $(SPARES_DEF) $(STACK)
+# and on a used list that names a free spare, and must fail on each.
+# An ECO build names the spares it joined to the logic (SPARES_USED) and
+# the revision its cells give (SPARES_REVISION).
+SPARES_DEF      ?= $(PLACED_DEF)
+SPARES_USED     ?=
+SPARES_REVISION ?= 0x02
+SPARES_LEFS      = $(STACK) $(CELL_LEFS) $(MACRO_LEFS)
+SPARES_OPTIONS   = --lef $(SPARES_LEFS) --revision $(SPARES_REVISION)
+SPARES_LISTED    = $(if $(SPARES_USED),--used $(SPARES_USED))
+SPARES_BAD      := $(BUILD)/checks/spares
+check-spares: $(SPARES_DEF) $(STACK) $(SPARES_USED)
 	@mkdir -p $(REPORTS) $(SPARES_BAD)
-	python3 scripts/check_spares.py $(SPARES_DEF) --lef $(SPARES_LEFS) | tee $(REPORTS)/spares.txt
+	python3 scripts/check_spares.py $(SPARES_DEF) $(SPARES_OPTIONS) $(SPARES_LISTED) | tee $(REPORTS)/spares.txt
 	@for fault in tie-on-logic no-island revision-swap; do \
 	    python3 tests/cases/make_bad_spares.py --from $(SPARES_DEF) --fault $$fault --lef $(SPARES_LEFS) \
-	        --out $(SPARES_BAD)/$$fault.def > /dev/null || exit 1; \
-	    if python3 scripts/check_spares.py $(SPARES_BAD)/$$fault.def --lef $(SPARES_LEFS) \
+	        $(SPARES_LISTED) --out $(SPARES_BAD)/$$fault.def > /dev/null || exit 1; \
+	    if python3 scripts/check_spares.py $(SPARES_BAD)/$$fault.def $(SPARES_OPTIONS) $(SPARES_LISTED) \
 	            > $(SPARES_BAD)/$$fault.txt 2>&1; then \
 	        echo "spare check passed the bad copy $$fault, see $(SPARES_BAD)/$$fault.txt"; exit 1; fi; \
 	done
+	@python3 tests/cases/make_bad_spares.py --from $(SPARES_DEF) --fault used-tied --lef $(SPARES_LEFS) \
+	    $(SPARES_LISTED) --out $(SPARES_BAD)/used-tied.used > /dev/null
+	@if python3 scripts/check_spares.py $(SPARES_DEF) $(SPARES_OPTIONS) --used $(SPARES_BAD)/used-tied.used \
+	        > $(SPARES_BAD)/used-tied.txt 2>&1; then \
+	    echo "spare check passed a used list with a free spare, see $(SPARES_BAD)/used-tied.txt"; exit 1; fi
 	@grep -E "^FAIL  spare inputs tied: .*not SPARE_" $(SPARES_BAD)/tie-on-logic.txt
 	@grep -E "^FAIL  reach: " $(SPARES_BAD)/no-island.txt
-	@grep -E "^FAIL  revision value 0x03 " $(SPARES_BAD)/revision-swap.txt
+	@planned=$$(printf '0x%02X' $$(( $(SPARES_REVISION) ))); swapped=$$(printf '0x%02X' $$(( $(SPARES_REVISION) ^ 1 ))); \
+	    grep -E "^FAIL  revision value $$swapped from the cells, $$planned planned" $(SPARES_BAD)/revision-swap.txt
+	@grep -E "^FAIL  used spares: .*still tied and open" $(SPARES_BAD)/used-tied.txt
 	@echo "spare check fails on the bad copies, as it must"
+
+$(HANDOFF_DIR)/$(DESIGN)_spares.tsv: $(SPARES_USED)
 
 # ID read on a copy of the final netlist with revision bit 0 moved to its
 # other tie cell, and on the unchanged netlist, which must fail that check

@@ -262,11 +262,13 @@ $(HANDOFF_DIR)/%.sdc: $(VIEWS_DIR)/%.sdc
 	sed -e '1s|^# generated-by:.*|# $(HANDOFF_NOTE)|' -e '2{/^# libraries:/d}' $< > $@
 
 # Spare and revision cells of the final layout (instance, cell, place,
-# island), for the metal-only ECOs of this base. The list is written by the
-# spare check, so a layout that misses the plan gives no list.
+# island, used or free), for the metal-only ECOs of this base. The list is
+# written by the spare check, so a layout that misses the plan gives no
+# list. The revision and the used list are the spare check's settings
+# (SPARES_REVISION, SPARES_USED), which the Makefile sets after this file.
 $(HANDOFF_DIR)/$(DESIGN)_spares.tsv: $(FINAL_DIR)/$(DESIGN).def scripts/check_spares.py $(STACK)
 	@mkdir -p $(HANDOFF_DIR) $(REPORTS)
-	python3 scripts/check_spares.py $< --lef $(STACK) $(CELL_LEFS) $(MACRO_LEFS) --list $@ \
+	python3 scripts/check_spares.py $< $(SPARES_OPTIONS) $(SPARES_LISTED) --list $@ \
 	    | tee $(REPORTS)/spares_final.txt
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(GDS)
