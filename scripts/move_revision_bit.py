@@ -125,13 +125,26 @@ def move(text, prefix, bit):
 # Main
 # ------------------------------------------------------------------------------
 
+def identifier(text):
+    value = int(text, 16)
+    if not 0 <= value < 1 << 32:
+        raise argparse.ArgumentTypeError(f"{text} is no 32-bit ID")
+    return value
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist", help="flat gate-level netlist")
     parser.add_argument("output", help="netlist to write")
     parser.add_argument("--bit", type=int, required=True, choices=range(8))
     parser.add_argument("--prefix", default="u_regs.u_revision", help="instance path of the revision cells")
+    parser.add_argument("--as-is-id", type=identifier, help="ID that the netlist as it is must give, in hex")
+    parser.add_argument("--moved-id", type=identifier, help="ID that the copy must give, in hex")
     args = parser.parse_args()
+
+    if args.as_is_id is not None and args.moved_id is not None and args.as_is_id ^ args.moved_id != 1 << args.bit:
+        print(f"move revision bit: IDs {args.as_is_id:08X} and {args.moved_id:08X} differ in more than bit {args.bit}")
+        return 1
 
     if os.path.realpath(args.netlist) == os.path.realpath(args.output):
         print("move revision bit: the output must be a copy, not the netlist itself")
@@ -150,6 +163,13 @@ def main():
     if after != before ^ (1 << args.bit):
         print(f"move revision bit: revision {before:02x} became {after:02x}, not bit {args.bit} alone")
         return 1
+
+    # The cells must give the revision byte of each expected ID
+    for name, value, expected in (("netlist", before, args.as_is_id), ("copy", after, args.moved_id)):
+        if expected is not None and value != expected & 0xFF:
+            print(f"move revision bit: the {name} gives revision {value:02x}, ID {expected:08X} needs "
+                  f"{expected & 0xFF:02x}")
+            return 1
 
     with open(args.output, "w") as out:
         out.write(moved)
