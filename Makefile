@@ -281,21 +281,27 @@ check-spares: $(SPARES_DEF) $(STACK) $(SPARES_USED)
 
 $(HANDOFF_DIR)/$(DESIGN)_spares.tsv: $(SPARES_USED)
 
-# ID read on a copy of the final netlist with revision bit 0 moved to its
-# other tie cell, and on the unchanged netlist, which must fail that check
-REVISION_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
-REVISION_ID      := 464D4503
-REVISION_WORK    := $(BUILD)/checks/revision
+# ID read of the final netlist as it is and of a copy with revision bit 0
+# moved to its other tie cell, each against its own ID. The netlist as it
+# is must then fail the check for the moved ID. An ECO build that moved the
+# bit swaps the two IDs.
+REVISION_NETLIST  ?= $(FINAL_DIR)/$(DESIGN).v
+REVISION_ID_AS_IS ?= 464D4502
+REVISION_ID_MOVED ?= 464D4503
+REVISION_WORK     := $(BUILD)/checks/revision
 revision-sim: $(REVISION_NETLIST)
 	@mkdir -p $(REVISION_WORK) $(REPORTS)
-	python3 scripts/move_revision_bit.py $< $(REVISION_WORK)/moved.v --bit 0 | tee $(REPORTS)/revision_sim.txt
-	THREADS=$(THREADS) $(RUN_REVISION) $(REVISION_WORK)/moved $(REVISION_WORK)/moved.v $(REVISION_ID) \
+	python3 scripts/move_revision_bit.py $< $(REVISION_WORK)/moved.v --bit 0 \
+	    --as-is-id $(REVISION_ID_AS_IS) --moved-id $(REVISION_ID_MOVED) | tee $(REPORTS)/revision_sim.txt
+	THREADS=$(THREADS) $(RUN_REVISION) $(REVISION_WORK)/as_is $< $(REVISION_ID_AS_IS) \
 	    | tee -a $(REPORTS)/revision_sim.txt
-	@if THREADS=$(THREADS) $(RUN_REVISION) $(REVISION_WORK)/unchanged $< $(REVISION_ID) \
+	THREADS=$(THREADS) $(RUN_REVISION) $(REVISION_WORK)/moved $(REVISION_WORK)/moved.v $(REVISION_ID_MOVED) \
+	    | tee -a $(REPORTS)/revision_sim.txt
+	@if THREADS=$(THREADS) $(RUN_REVISION) $(REVISION_WORK)/unchanged $< $(REVISION_ID_MOVED) \
 	        > $(REVISION_WORK)/unchanged.txt 2>&1; then \
-	    echo "revision sim: the unchanged netlist passed the check for $(REVISION_ID)"; exit 1; fi
-	@grep "^ID read 464d4502" $(REVISION_WORK)/unchanged.txt | tee -a $(REPORTS)/revision_sim.txt
-	@echo "revision sim: the unchanged netlist fails the check for $(REVISION_ID), as it must" \
+	    echo "revision sim: the unchanged netlist passed the check for $(REVISION_ID_MOVED)"; exit 1; fi
+	@grep -i "^ID read $(REVISION_ID_AS_IS)" $(REVISION_WORK)/unchanged.txt | tee -a $(REPORTS)/revision_sim.txt
+	@echo "revision sim: the unchanged netlist fails the check for $(REVISION_ID_MOVED), as it must" \
 	    | tee -a $(REPORTS)/revision_sim.txt
 
 # The abstract keeps release 1.2's pins, shapes, order and outline. The
