@@ -224,6 +224,7 @@ eco-signoff: eco-handoff eco-masks $(ECO_SRC)/applied $(ECO_NETLIST)
 	for step in "signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)" \
 	            "$(MAKE) -s eco-equivalence" \
 	            "$(MAKE) -s eco-xcheck" \
+	            "bash tests/cases/eco_bench_on_release_1_3.sh $(ECO_BUILD)/checks/release_1_3_bench" \
 	            "$(ECO_MAKE) -s scan-shift SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v SCAN_LENGTHS='$(ECO_SCAN_LENGTHS)'" \
 	            "$(ECO_MAKE) -s vt-share VT_DEF=$(ECO_FINAL)/$(DESIGN).def" \
 	            "$(ECO_MAKE) -s gds-layers" \
