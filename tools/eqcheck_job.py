@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE held for --reset-cycles ticks first")
     parser.add_argument("--reset-cycles", type=int, default=4)
     parser.add_argument("--libs", nargs="+", required=True)
+    parser.add_argument("--rename", nargs="*", default=[],
+                        help="OLD=NEW instance names in the checker's copy of the netlist")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1200)
     parser.add_argument("--golden-x", choices=("free", "dont_care"), default="free",
@@ -65,6 +67,16 @@ def main():
     netlist = args.netlist.read_text()
     if args.remove_ports:
         netlist = strip_ports(netlist, args.remove_ports)
+
+    # A register built from a spare cell keeps the spare's name in the layout.
+    # The checker's copy gives it the name that synthesis gives the RTL's
+    # register, so that the hints of the synthesis pair the two.
+    for item in args.rename:
+        old, new = item.split("=", 1)
+        pattern = re.compile(r"(\s)" + re.escape(old) + r"(\s*\()")
+        netlist, count = pattern.subn(lambda match: match.group(1) + "\\" + new + " " + match.group(2).lstrip(), netlist)
+        if count != 1:
+            raise SystemExit(f"eqcheck job: instance {old} found {count} times in {args.netlist}")
     (inputs / "net.v").write_text(netlist)
     hints = []
     if args.stages and args.stages.is_dir():
