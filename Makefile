@@ -341,14 +341,14 @@ clock-tree: $(FINAL_DIR)/$(DESIGN).def
 
 # The whole sign-off: every stage to the GDS and the hand-off views, the
 # sign-off command, and the project's own checks on the final layout, for
-# the block. Every
+# release 1.3 and then for the ECO layout of release 1.4. Every
 # step runs; the target fails at the end if any of them failed. The sign-off
 # compares its main figures with runs/signoff.csv; after a change that moves
 # them, SIGNOFF_FLAGS=--record writes them anew, to be committed.
 SIGNOFF_JOBS  ?= 12
 SIGNOFF_OUT   ?= $(BUILD)/signoff/whole
 SIGNOFF_FLAGS ?=
-signoff: views handoff route-picture
+signoff: views handoff route-picture eco-handoff
 	@failed=""; \
 	for step in "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" \
 	            "$(MAKE) -s xcheck" \
@@ -362,7 +362,8 @@ signoff: views handoff route-picture
 	            "$(MAKE) -s check-pins" \
 	            "$(MAKE) -s timing-compare" \
 	            "$(MAKE) -s check-views" \
-	            "$(MAKE) -s check-handoff-sdc"; do \
+	            "$(MAKE) -s check-handoff-sdc" \
+	            "$(MAKE) -s eco-signoff"; do \
 	    echo "=== $$step"; \
 	    $$step || failed="$$failed\n  $$step"; \
 	done; \
