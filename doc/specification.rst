@@ -897,7 +897,10 @@ location after a first global placement into eight chains: seven of
 No chain crosses a domain or ends on a synchronizer's first stage. ASAP7's
 scan flops have an inverted output only, so data inverts at every stage.
 Release 1.2 inserts its two registers into the ``ahb_hclk`` chain behind
-``u_regs.irq_en``, which then holds 611 flops. The number of inversions
+``u_regs.irq_en``, which then holds 611 flops. Release 1.4 inserts its two
+spare flops into the chain of ``scan_in[2]`` between
+``u_sampler.grow_count[2]`` and ``u_sampler.grow_count[4]``, which then
+holds 1,336 flops with its parity kept. The number of inversions
 grows by two, so the chain's parity is kept, and ``make scan-shift`` holds
 every chain to its length.
 
@@ -1103,6 +1106,8 @@ Release Layout                       ID         Change
 1.2     ECO on the layout of run 11  0x464D4502 LIST_DROP, DROP_IRQ_EN and their term in ``irq``, new ID
 1.3     run 13                       0x464D4502 release 1.2's function on a new base: ECO islands of spare cells,
                                                 the ID's revision byte from metal-programmable revision cells
+1.4     metal-only ECO on run 13     0x464D4503 LIST_DROP for replaced snapshots, from 13 spare cells of island ``i16``
+                                                and revision bit 0 moved, in M1 to M4 and V1 to V3 alone
 ======= ============================ ========== ==================================================================
 
 Release 1.2 adds STATUS[2] LIST_DROP and CTRL[2] DROP_IRQ_EN, adds
@@ -1145,3 +1150,19 @@ The RTL is frozen again with release 1.3. The layout is new from the
 synthesized netlist on, so its Liberty views, netlist, parasitics, clock
 latencies and the contents of every scan chain are new, while its abstract
 (LEF) keeps release 1.2's pins and shapes.
+
+Release 1.4 makes LIST_DROP report the dropped records of a frame whose
+status snapshot was replaced before it was sent (section 7.4) and changes
+the ID to 0x464D4503. Software that reads STATUS sees LIST_DROP set in
+cases where release 1.3 left it clear, and nothing else reads differently.
+No port, register field, configuration or crossing scheme changed. The
+change was made as an ECO on the final routed layout of release 1.3, in
+the metal layers alone (section 8.9): 2 spare flops and 11 spare gates of
+island ``i16`` were joined to the logic and revision bit 0 moved to its
+tie-high cell. No cell was added, removed, moved or resized, the wires of
+M5 to M7 and V4 to V6 are unchanged, and the masks of M2, V1, V2, M3, V3
+and M4 differ from release 1.3's. The chain of ``scan_in[2]`` takes the two
+new flops and grows from 1,334 to 1,336 flops, so the chip's patterns of
+that chain must be generated again. The RTL of release 1.3 stays as it
+is, and the change is a patch (``eco/rtl.patch``) that the build applies
+to a copy.

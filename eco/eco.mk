@@ -243,12 +243,22 @@ eco-signoff: eco-handoff eco-masks $(ECO_SRC)/applied $(ECO_NETLIST)
 	if [ -n "$$failed" ]; then echo -e "ECO sign-off: failed steps:$$failed"; exit 1; fi; \
 	echo "ECO sign-off: every step passed"
 
+# Clock arrivals on the leaf that the new flops joined, and the worst setup
+# paths into and out of them, at SS on the final layout
+eco-new-sinks: $(ECO_FINAL)/$(DESIGN).def
+	@mkdir -p $(ECO_REPORTS)
+	STACK_DIR=$(ECO_BUILD)/stack ECO_DEF=$< ECO_SPEF=$(ECO_FINAL)/$(DESIGN)_ss.spef \
+	ECO_LEAF=clknet_leaf_127_core_clk ECO_NEW_FLOPS="SPARE_i16_SDFHx1_0 SPARE_i16_SDFHx1_1" \
+	ECO_SINK_REPORT=$(ECO_REPORTS)/new_sinks.txt \
+	    openroad -no_init -no_splash -exit -threads 1 eco/report_new_sinks.tcl
+	@cat $(ECO_REPORTS)/new_sinks.txt
+
 # Unit map of the ECO layout for the README, its used spares in white
 eco-layout-picture: $(ECO_FINAL)/$(DESIGN).def
 	python3 scripts/draw_layout.py $< doc/fme_layout.png --lef $(STACK) $(CELL_LEFS) $(MACRO_LEFS) \
 	    --islands --mark $(ECO_USED)
 
 .PHONY: eco-masks eco-handoff eco-update-handoff eco-check-pins eco-xcheck eco-check-floorplan eco-signoff \
-        eco-layout-picture
+        eco-new-sinks eco-layout-picture
 
 endif
