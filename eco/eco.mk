@@ -253,12 +253,18 @@ eco-new-sinks: $(ECO_FINAL)/$(DESIGN).def
 	    openroad -no_init -no_splash -exit -threads 1 eco/report_new_sinks.tcl
 	@cat $(ECO_REPORTS)/new_sinks.txt
 
+# Wire and vias that the changed nets gained or lost, by layer
+eco-wire: $(ECO_FINAL)/$(DESIGN).def
+	@mkdir -p $(ECO_REPORTS)
+	python3 eco/wire_delta.py --nets $(ECO_BUILD)/eco_1_edit.nets $(FINAL_DIR)/$(DESIGN).def $< \
+	    | tee $(ECO_REPORTS)/wire_delta.txt
+
 # Unit map of the ECO layout for the README, its used spares in white
 eco-layout-picture: $(ECO_FINAL)/$(DESIGN).def
 	python3 scripts/draw_layout.py $< doc/fme_layout.png --lef $(STACK) $(CELL_LEFS) $(MACRO_LEFS) \
 	    --islands --mark $(ECO_USED)
 
 .PHONY: eco-masks eco-handoff eco-update-handoff eco-check-pins eco-xcheck eco-check-floorplan eco-signoff \
-        eco-new-sinks eco-layout-picture
+        eco-new-sinks eco-wire eco-layout-picture
 
 endif
