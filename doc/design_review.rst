@@ -210,9 +210,10 @@ E2   high     The copy's mark is a spare flop whose name matches no   The qualif
               source of the qualified status crossing, so the         ``SPARE_i16_SDFHx1_1``.
               crossing of the mark into LIST_DROP is unlisted.
 E3   high     The spare check fails five items on the ECO layout      The check takes the used spares and the expected           ``make check-spares`` on
-              (used spares not tied or open, a flop clocked, revision revision of the release it judges, and the bad copies      both releases
-              0x03), counts used spares as free, and its bad copy     follow that revision.
-              looks for revision 0x03, which the ECO already has.
+              (used spares not tied or open, a flop clocked,          revision of the release it judges, and the bad copies      both releases
+              revision 0x03), counts used spares as free, and its     follow that revision.
+              bad copy looks for revision 0x03, which the ECO already
+              has.
 E4   high     The revision read moves bit 0 on the ECO netlist and    The ID read as is and the ID after the move are set for    ``make revision-sim`` on
               expects 0x464D4503, which it then no longer reads.      each release, and both are checked.                        both releases
 E5   high     The testbench expects ID 0x464D4502 and makes none of   ``eco/tb.patch`` changes the ID check and adds             sign-off ``bench``
@@ -232,7 +233,7 @@ E9   low      Section 8.9 put island ``i16`` 3 to 15 um from the      The text g
 E10  low      The RTL comment said a core reset clears the mark       The comment says that such a copy is never sent, because   ``core_reset`` run,
               before any copy load can take it, but a copy load on    the reset clears ``stat_start``.                           ``list_drop_replaced``
               the reset's first edge can.
-E11  low      Sections 2.3 and 7.2 still gave the old LIST_DROP rule  Both sections and the ID are updated, and section 9 has   specification
+E11  low      Sections 2.3 and 7.2 still gave the old LIST_DROP rule  Both sections and the ID are updated, and section 9 has    specification
               and the ID 0x464D4502.                                  the row of release 1.4.
 ==== ======== ======================================================= ========================================================== ==========================
 
