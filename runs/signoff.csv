@@ -16,16 +16,16 @@ fme,timed_endpoints,43232
 fme,wire_length_um,456956
 fme_eco,bench_keypoint_interval_cycles,4.998
 fme_eco,bench_match_latency_cycles,17
-fme_eco,cell_area_um2,8354.21
+fme_eco,cell_area_um2,8577.59
 fme_eco,core_area_um2,42726.1
 fme_eco,die_area_um2,44286.8
 fme_eco,excepted_endpoints,1276
 fme_eco,exceptions,12
-fme_eco,hold_slack_ns,0.005091
+fme_eco,hold_slack_ns,0.005158
 fme_eco,max_delays_ns,1.111
 fme_eco,period_ns,1.111
-fme_eco,power_mw,59.5825
-fme_eco,setup_slack_ns,0.021025
-fme_eco,synth_cells,47966
-fme_eco,timed_endpoints,43232
-fme_eco,wire_length_um,458502
+fme_eco,power_mw,59.597
+fme_eco,setup_slack_ns,0.022254
+fme_eco,synth_cells,49357
+fme_eco,timed_endpoints,43240
+fme_eco,wire_length_um,457287
