@@ -581,9 +581,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set scan_flops 0
 set unchained 0
 set enable_open 0
-# Spare flops stay off every chain and off scan_en until an ECO uses them
+# Spare flops stay off every chain and off scan_en until an ECO uses them.
+# A spare flop whose scan enable has left its tie net is in use, and must
+# then be in a chain like every other flop.
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]] || [string match SPARE_* [$inst getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match SPARE_* [$inst getName]]} {
+        set enable [[$inst findITerm SE] getNet]
+        if {$enable eq "NULL" || [string match SPARE_* [$enable getName]]} continue
+    }
     incr scan_flops
     if {![dict exists $chained [$inst getName]]} {
         incr unchained
