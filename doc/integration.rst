@@ -475,13 +475,16 @@ workload's cell power, bounds it.
 ======
 
 Every flop of the block is a scan flop, stitched by location after global
-placement into eight chains, except the 88 spare flops of the ECO islands,
-which stay off the chains until an ECO uses them (section 9). Seven
+placement into eight chains, except the spare flops of the ECO islands,
+which stay off the chains until an ECO uses them (section 9). Release 1.4
+uses two of the 88 and enters them into chain 2, so 86 stay off
+(section 10). Seven
 chains hold the ``core_clk`` flops and one the ``ahb_hclk`` flops. No chain crosses a domain or ends on the first
 stage of a synchronizer. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, and the scan ports stand on the west edge.
 
-The chains of the final netlist of run 13 are listed below. The kit's scan
+The chains of the final netlist of run 14 (release 1.4) are listed below.
+Only chain 2 differs from run 13, by the two flops of release 1.4. The kit's scan
 flops have an inverted output only. Data therefore invert at each stage,
 and repair has added inverter pairs on some chains. The last column gives the
 parity of all inversions from ``scan_in`` to ``scan_out``. A chain with odd
@@ -493,7 +496,7 @@ Chain Input            Output            Clock        Flops Inversions Parity
 ===== ================ ================= ============ ===== ========== ======
 0     ``scan_in[0]``   ``scan_out[0]``   ``core_clk`` 1,334 1,350      even
 1     ``scan_in[1]``   ``scan_out[1]``   ``core_clk`` 1,335 1,359      odd
-2     ``scan_in[2]``   ``scan_out[2]``   ``core_clk`` 1,334 1,430      even
+2     ``scan_in[2]``   ``scan_out[2]``   ``core_clk`` 1,336 1,432      even
 3     ``scan_in[3]``   ``scan_out[3]``   ``core_clk`` 1,335 1,389      odd
 4     ``scan_in[4]``   ``scan_out[4]``   ``core_clk`` 1,334 1,370      even
 5     ``scan_in[5]``   ``scan_out[5]``   ``core_clk`` 1,335 1,381      odd
@@ -506,8 +509,9 @@ enables all clock gates and holds the macros' chip enables low. The macros
 are then idle, and the chains do not test them. Both are held at 1 in
 shift, at 100 MHz on both clocks, and at 0 in the functional mode. Only
 scan shift is a timed test mode, with a setup slack of +734 ps at SS in
-run 13. ``make scan-shift`` simulates a 96-bit pattern through each chain
-of the final netlist, and all eight passed on run 13. The order of the flops
+run 13 and +645 ps in run 14, where the worst path passes the new term of
+LIST_DROP. ``make scan-shift`` simulates a 96-bit pattern through each
+chain of the final netlist, and all eight passed on runs 13 and 14. The order of the flops
 in each chain is written by the flow to
 ``build/fme/reports/scan_chains.tsv``.
 
@@ -663,3 +667,52 @@ uses them; their clock, scan enable, scan input and data input are tied
 low, like every other spare input. An ECO that uses one joins it to the
 nearest leaf of its clock and decides whether it joins a chain, which then
 changes that chain's length for the chip's patterns.
+
+10 Release 1.4
+==============
+
+Release 1.4 makes LIST_DROP report the dropped records of a frame whose
+status snapshot was replaced before it was sent, and changes the ID to
+0x464D4503 (Shyok-FME specification, sections 7.4, 8.9 and 9). It is a
+metal-only ECO on the final layout of release 1.3: two spare flops and 11
+spare gates of island ``i16`` are joined to the logic, and revision bit 0
+moves to its tie-high cell. No cell was added, removed, moved or resized,
+and the wires and vias of M5 to M7 and V4 to V6 are those of release 1.3.
+The items that changed for the chip, and those that did not, are listed
+below.
+
+================================ ================================================ ================================================
+Item                             Release 1.3                                      Release 1.4
+================================ ================================================ ================================================
+Function, registers              section 7 of the specification                   LIST_DROP also set for replaced snapshots with
+                                                                                  dropped records; no port or field changed
+ID                               0x464D4502                                       0x464D4503
+Masks                            base and all metal layers                        base layers and M1, M5, M6, M7, V4, V5, V6
+                                                                                  unchanged; M2, V1, V2, M3, V3 and M4 new
+                                                                                  (``handoff/release_1_4/fme_masks.tsv``)
+LEF abstract: outline, pins,     as section 2                                     unchanged: 702 pins and 898 shapes equal, same
+pin order, supply pins                                                            order and outline (``make eco-check-pins``);
+                                                                                  the file lists the supply pins first
+Ports and port budgets           as section 4.2                                   unchanged constraints
+Liberty views                    functional mode and scan shift at SS and FF      new, from the ECO layout
+                                                                                  (``handoff/release_1_4/``); the chip times with
+                                                                                  these
+Netlist and SPEF                 release 1.3's                                    new
+Clock insertion delay, SS        ``core_clk`` 290.1 ps, ``ahb_hclk`` 196.4 ps     unchanged to 0.1 ps; the two new ``core_clk``
+                                                                                  sinks arrive within the range of their leaf
+Scan chains                      8 chains of 1,334 or 1,335 and 611 flops         chain 2 has 1,336 flops; the others are
+                                                                                  unchanged in length and order
+Spare cells                      1,584, all free                                  13 of island ``i16`` used, listed in
+                                                                                  ``handoff/release_1_4/fme_spares.tsv``
+Placed cells                     55,356                                           55,356
+Power, workload at TT            59.6 mW                                          59.6 mW
+================================ ================================================ ================================================
+
+The chip must time the block with release 1.4's Liberty views and netlist.
+Its floorplan, supply connection, clock tree and routing around the block
+stay as they were for release 1.3. The chip's test patterns must be
+generated again: chain 2 is two flops longer, and the capture logic of
+LIST_DROP, bit 2 of the read data and ``irq``, whose flops are in chain 7,
+now reads the new flops. The order of the flops of every other chain is
+unchanged. Software that reads STATUS sees LIST_DROP set in cases where
+release 1.3 left it clear, and the revision byte of the ID reads 0x03.
