@@ -1090,6 +1090,15 @@ wiring is then spliced into the DEF of release 1.3. Setup at SS, hold at FF
 and scan shift are timed at the flow's margins, and a hold miss takes an
 island's ``HB1xp67`` or ``BUFx2``.
 
+On the ECO layout (run 14) the patch changed 39 nets: 13 new, 9 routed
+again whole and 17 with a stub, the longest stubs about 31 um. The changed
+nets gained 125 um of M3 and 218 um of M4 and lost 13 um of M2, and the
+masks of M2, V1, V2, M3, V3 and M4 differ from release 1.3's while M1 and
+every layer above M4 are unchanged. Both new flops arrive at 319.5 ps at
+SS on a leaf whose other 35 sinks arrive at 317.8 to 319.7 ps. No hold
+cell was needed: the worst setup slack into the new flops is 362 ps, and
+hold and setup of the block are those of release 1.3.
+
 9 Revision history
 ==================
 
