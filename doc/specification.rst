@@ -1096,8 +1096,10 @@ nets gained 125 um of M3 and 218 um of M4 and lost 13 um of M2, and the
 masks of M2, V1, V2, M3, V3 and M4 differ from release 1.3's while M1 and
 every layer above M4 are unchanged. Both new flops arrive at 319.5 ps at
 SS on a leaf whose other 35 sinks arrive at 317.8 to 319.7 ps. No hold
-cell was needed: the worst setup slack into the new flops is 362 ps, and
-hold and setup of the block are those of release 1.3.
+cell was needed: the worst setup slack into the new flops is 362 ps, the
+block's functional setup and hold are those of release 1.3, and the setup
+slack of scan shift fell from +734 to +645 ps on the path through the new
+term of LIST_DROP.
 
 9 Revision history
 ==================
