@@ -194,4 +194,19 @@ and 898 shapes equal to release 1.3's), masks, timing against sign-off
 Release run
 -----------
 
-Not yet recorded here.
+``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of
+``743547d`` with an empty build folder and an empty home folder. It built
+release 1.3 from synthesis, signed it off, ran the ECO stage on its final
+database and signed that off, in 4,062 s::
+
+    SIGNOFF PASS fme: 30 passed; not applicable: lock, frozen, antenna, levels
+    SIGNOFF PASS fme_eco: 31 passed; not applicable: lock, antenna, levels
+    ECO sign-off: every step passed
+    whole sign-off: every step passed
+
+Release 1.3's final DEF (SHA-256 ``f7c8ed1646e0...``) and the ECO's final
+DEF (SHA-256 ``5e31d936f44a...``) were byte for byte those of the working
+checkout. ``lock`` found no locked files in that clone and was not
+applicable; it passed in the working checkout. CI (``.ci/run``) in a clean
+clone of ``743547d`` with an empty home folder gave 15 passed, 0 failed,
+in 414 s.

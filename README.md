@@ -53,8 +53,21 @@ M5, M6, M7, V4, V5 or V6 (`cells_added`, `cells_removed`, `cells_moved`,
 `cells_resized` 0, `nets_rerouted` 38 of the patch's 39 changed nets). In
 that run the floorplan check failed on the two used spare flops, which it
 left out of the scan flop count; it now counts them and passed on the same
-layout, and every other own check passed. The release run is described
-below.
+layout, and every other own check passed.
+
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of `743547d` with
+an empty build folder and an empty home folder rebuilt release 1.3's final
+DEF byte for byte (SHA-256 `f7c8ed1646e0...`) and the ECO's final DEF byte
+for byte (SHA-256 `5e31d936f44a...`), and gave
+
+    SIGNOFF PASS fme: 30 passed; not applicable: lock, frozen, antenna, levels
+    SIGNOFF PASS fme_eco: 31 passed; not applicable: lock, antenna, levels
+
+with every own check of both releases passing (`ECO sign-off: every step
+passed`, `whole sign-off: every step passed`), in 4,062 s. In that clone
+sign-off found no locked files to compare, so `lock` was not applicable; in
+the working checkout it passed. Release 1.4 is tagged `v1.4` at the commit
+that holds this paragraph, whose build inputs are those of `743547d`.
 
 Only SIGNOFF PASS from the installed `signoff` command counts as signed
 off.
@@ -67,7 +80,7 @@ off.
 | 1.1 | run 11 | `v1.1`, `8b310cf` | +21.0 ps | +5.1 ps | 52,861 | `runs/10_release.rst` | `git checkout v1.1`, then `make signoff` |
 | 1.2 | run 12, ECO on run 11 | `v1.2`, `822994f` | +21.0 ps | +5.1 ps | 52,895 | `runs/11_release_1_2.rst` | `git checkout v1.2`, then `make eco-layout` (or `make signoff` for both 1.1 and 1.2) |
 | 1.3 | run 13 | `v1.3`, `9dd4967` | +22.3 ps | +5.2 ps | 55,356 | `runs/12_release_1_3.rst` | `make` on this checkout (`make signoff` signs it off with 1.4) |
-| 1.4 | run 14, metal-only ECO on run 13 | `v1.4` (see below) | +22.3 ps | +5.2 ps | 55,356 | `runs/13_release_1_4.rst` | `make eco-layout` on this checkout, or `make signoff` for both 1.3 and 1.4 |
+| 1.4 | run 14, metal-only ECO on run 13 | `v1.4` (release run on `743547d`) | +22.3 ps | +5.2 ps | 55,356 | `runs/13_release_1_4.rst` | `make eco-layout` on this checkout, or `make signoff` for both 1.3 and 1.4 |
 
 Release 1.0 was signed off with the kit's extraction rules read on the
 seven-metal technology, which read 4.1% less capacitance than the layout
