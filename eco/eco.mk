@@ -184,7 +184,7 @@ eco-masks: $(ECO_HANDOFF)/$(DESIGN)_masks.tsv
 	@echo "mask comparison fails on a changed base layer, as it must"
 
 eco-handoff: $(ECO_FINAL)/$(DESIGN).def $(ECO_GDS) $(ECO_HANDOFF)/$(DESIGN)_masks.tsv
-	$(ECO_MAKE) stack handoff
+	$(ECO_MAKE) HANDOFF_EXTRA=$(ECO_HANDOFF)/$(DESIGN)_masks.tsv stack handoff
 
 # Renews the committed copies of the ECO's abstract, timing views and lists
 eco-update-handoff: eco-handoff
