@@ -3055,6 +3055,29 @@ module fme_tb;
       check_all_regs();
     endtask
 
+    // -------------------------------------------------------------------------
+    // Test names
+    // -------------------------------------------------------------------------
+
+    task automatic run_named(string name);
+      case (name)
+        "workload":       run_workload();
+        "backpressure":   run_backpressure();
+        "core_reset":     run_core_reset();
+        "fabric_reset":   run_fabric_reset();
+        "overflow":       run_overflow();
+        "short_frames":   run_short_frames();
+        "degenerate":     run_degenerate();
+        "registers":      run_registers();
+        "stop_rule":      run_stop_rule();
+        "recovery":       run_recovery();
+        "cdc_sweep":      run_cdc_sweep();
+        "random_configs": run_random_configs();
+        "list_drop":      run_list_drop();
+        default:          abort($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
   endclass
 
   // ===========================================================================
@@ -3082,31 +3105,19 @@ module fme_tb;
     shadow_reset();
     $display("test %s seed %0d", test_name, seed);
 
-    case (test_name)
-      "workload":       runs.run_workload();
-      "backpressure":   runs.run_backpressure();
-      "core_reset":     runs.run_core_reset();
-      "fabric_reset":   runs.run_fabric_reset();
-      "overflow":       runs.run_overflow();
-      "short_frames":   runs.run_short_frames();
-      "degenerate":     runs.run_degenerate();
-      "registers":      runs.run_registers();
-      "stop_rule":      runs.run_stop_rule();
-      "recovery":       runs.run_recovery();
-      "cdc_sweep":      runs.run_cdc_sweep();
-      "random_configs": runs.run_random_configs();
-      "list_drop":      runs.run_list_drop();
-      default:          runs.abort($sformatf("unknown test %s", test_name));
-    endcase
+    runs.run_named(test_name);
 
-    // Sign-off takes at most twelve runs, so a further test may follow in
-    // the same run
+    // Sign-off takes at most twelve runs, so further tests may follow in the
+    // same run, named in order with a plus sign between them
     if ($value$plusargs("then=%s", then_name)) begin
-      $display("then %s", then_name);
-      if (then_name == "list_drop")
-        runs.run_list_drop();
-      else
-        runs.abort($sformatf("unknown test %s", then_name));
+      int start;
+      start = 0;
+      for (int n = 0; n <= then_name.len(); n++)
+        if (n == then_name.len() || then_name[n] == "+") begin
+          $display("then %s", then_name.substr(start, n - 1));
+          runs.run_named(then_name.substr(start, n - 1));
+          start = n + 1;
+        end
     end
 
     runs.wait_idle(20000);
