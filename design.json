@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=2",
-      "+test=core_reset +seed=3",
+      "+test=core_reset +seed=3 +then=core_reset_hold",
       "+test=fabric_reset +seed=4",
       "+test=overflow +seed=5",
       "+test=short_frames +seed=6",

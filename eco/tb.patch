@@ -1,4 +1,3 @@
-diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
 --- a/tb/fme_tb.sv
 +++ b/tb/fme_tb.sv
 @@ -135,6 +135,7 @@
@@ -17,7 +16,7 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
    int            beats_accepted        = 0;
    int            status_checks         = 0;
    longint        last_accept           = 0;
-@@ -339,7 +341,7 @@
+@@ -342,7 +344,7 @@
        fr.expected = model.pop_result();
        fr.modeled  = 1'b1;
        if (fr.expected.dropped != 0)
@@ -26,7 +25,7 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
        if (fr.delivered)
          compare_frame(fr);
      end
-@@ -352,6 +354,7 @@
+@@ -355,6 +357,7 @@
    function automatic void core_reset_seen();
      fme_tb_frame marker;
      core_resets++;
@@ -34,7 +33,7 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
      if (cur_frame != null)
        cur_frame.discarded = 1'b1;
      cur_frame = null;
-@@ -596,6 +599,8 @@
+@@ -614,6 +617,8 @@
    bit            shadow_list_drop    = 1'b0;
    bit            list_drop_unknown   = 1'b0;
    bit            drop_snapshot_due   = 1'b0;
@@ -43,7 +42,7 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
    logic          ahb_irq_q[$];
    bit            fabric_reset_prev = 1'b1;
    bit            fabric_was_reset = 1'b0;
-@@ -664,22 +669,41 @@
+@@ -682,22 +687,41 @@
      shadow_drop_irq_en = 1'b0;
      shadow_list_drop   = 1'b0;
      list_drop_unknown  = drop_snapshot_due;
@@ -86,7 +85,7 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
    function automatic void remember_config(config_t cfg);
      if (cfg_of_tag.exists(int'(cfg.tag))) begin
        if (cfg_of_tag[int'(cfg.tag)] != cfg)
-@@ -701,6 +725,7 @@
+@@ -719,6 +743,7 @@
      end else if (addr == REG_STATUS && data[2]) begin
        shadow_list_drop  = 1'b0;
        list_drop_unknown = drop_snapshot_due;
@@ -94,7 +93,7 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
      end
    endfunction
  
-@@ -714,7 +739,7 @@
+@@ -732,7 +757,7 @@
        value = live_reg[addr];
      else begin
        case (addr)
@@ -103,7 +102,7 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
          REG_CTRL:       value = {29'd0, shadow_drop_irq_en, shadow_irq_en, 1'b0};
          REG_STATUS: begin
            value[2] = shadow_list_drop;
-@@ -786,6 +811,8 @@
+@@ -804,6 +829,8 @@
        shadow_write(op.addr, op.data);
      else begin
        ahb_read_q.push_back(ahb_hrdata);
@@ -112,11 +111,10 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
        shadow_read(op.addr, value, care);
        if ((ahb_hrdata & care) !== (value & care))
          fail($sformatf("read of %03h gave %08h, expected %08h (mask %08h)", op.addr, ahb_hrdata, value, care));
-@@ -3055,6 +3082,275 @@
-       check_all_regs();
+@@ -3126,6 +3153,275 @@
      endtask
  
-+    // -------------------------------------------------------------------------
+     // -------------------------------------------------------------------------
 +    // list_drop_replaced
 +    // -------------------------------------------------------------------------
 +
@@ -385,23 +383,15 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
 +      check_settled("a marked snapshot sent after a fabric reset", 1'b1);
 +    endtask
 +
-   endclass
++    // -------------------------------------------------------------------------
+     // Test names
+     // -------------------------------------------------------------------------
  
-   // ===========================================================================
-@@ -3096,6 +3392,7 @@
-       "cdc_sweep":      runs.run_cdc_sweep();
-       "random_configs": runs.run_random_configs();
-       "list_drop":      runs.run_list_drop();
-+      "list_drop_replaced": runs.run_list_drop_replaced();
-       default:          runs.abort($sformatf("unknown test %s", test_name));
-     endcase
- 
-@@ -3105,6 +3402,8 @@
-       $display("then %s", then_name);
-       if (then_name == "list_drop")
-         runs.run_list_drop();
-+      else if (then_name == "list_drop_replaced")
-+        runs.run_list_drop_replaced();
-       else
-         runs.abort($sformatf("unknown test %s", then_name));
-     end
+@@ -3145,6 +3441,7 @@
+         "random_configs": run_random_configs();
+         "list_drop":      run_list_drop();
+         "core_reset_hold": run_core_reset_hold();
++        "list_drop_replaced": run_list_drop_replaced();
+         default:          abort($sformatf("unknown test %s", name));
+       endcase
+     endtask

@@ -168,6 +168,9 @@ module fme_tb;
   longint        last_accept           = 0;
   longint        last_take             = -1000;
   longint        release_cycle         = -100;
+  realtime       release_time          = 0.0;
+  realtime       ready_after_release   = -1.0;
+  bit            ready_bound_armed     = 1'b0;
   bit            in_reset              = 1'b1;
   bit            valid_seen            = 1'b0;
   bit            took_result           = 1'b0;
@@ -511,11 +514,26 @@ module fme_tb;
       last_accept = cycle;
     end else begin
       if (in_reset) begin
-        in_reset      = 1'b0;
-        release_cycle = cycle;
+        in_reset            = 1'b0;
+        release_cycle       = cycle;
+        release_time        = $realtime;
+        ready_after_release = -1.0;
       end
       if (kp_tready && cycle - release_cycle < 4)
         fail("kp_tready high before the configuration could have loaded");
+
+      // The core asks for its configuration only once it has left the reset.
+      // The request crosses two fabric flops and the fabric's own request two
+      // core flops on the way back, so kp_tready can't rise sooner than two
+      // fabric periods and three core cycles after the release. A transfer
+      // already open when the reset began may finish sooner, so a test arms
+      // the check only for a reset with none open.
+      if (kp_tready && ready_after_release < 0.0) begin
+        ready_after_release = $realtime - release_time;
+        if (ready_bound_armed && ready_after_release < 2.0 * 2.5 + 3.0 * 1.111)
+          fail($sformatf("kp_tready high %0.3f ns after core_rst_n rose, before the fabric could answer the core's request",
+                         ready_after_release));
+      end
 
       // Result port
       if (hom_valid) begin
@@ -3056,6 +3074,58 @@ module fme_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // core_reset_hold
+    // -------------------------------------------------------------------------
+
+    // Core resets of several lengths with beats waiting. The core's request
+    // for its configuration is raised throughout a reset, and the fabric must
+    // answer it only after the release, which the check on kp_tready at each
+    // core edge holds.
+    task automatic run_core_reset_hold();
+      fme_tb_scene scene;
+      config_t     cfg;
+      int          lengths[4];
+      int          shown_tag;
+
+      if (!next_hresetn) begin
+        power_up(1'b1);
+        probe();
+      end
+      cfg               = config_with_tag('hE1);
+      cfg.max_iter      = 8;
+      cfg.grow_interval = 2;
+      cfg.seed          = 32'(rng.next());
+      apply_config(cfg, 1'b1);
+      set_core_tag('hE1);
+      scene = new(rng, 1920.0, 1080.0, 40);
+      scene.first(30);
+      send(scene.frame, 0, 0, 1'b0, -1);
+      wait_idle(20000);
+
+      lengths = '{12, 30, 64, 9 + rng.below(8)};
+      foreach (lengths[n]) begin
+        scene.next(0.1, 1.0, -1.0, 4, 2, 0.3, 8);
+        send(scene.frame, 0, 0, 1'b0, -1);
+        wait_accepted(beats_accepted + 5 + rng.below(10), 4000);
+        ready_bound_armed = 1'b1;
+        core_reset_pulse(lengths[n]);
+        set_core_tag('hE1);
+        wait_idle(20000);
+        ready_bound_armed = 1'b0;
+        if (ready_after_release < 0.0)
+          fail("kp_tready never rose after a long core reset");
+        $display("core reset of %0d cycles: kp_tready rose %0.3f ns after the release", lengths[n],
+                 ready_after_release);
+        scene.next(0.1, 1.0, -1.0, 4, 2, 0.3, 8);
+        send(scene.frame, 0, 0, 1'b0, -1);
+        wait_idle(20000);
+      end
+      check_last_status(1'b0, shown_tag);
+      if (shown_tag != 'hE1)
+        fail("the core did not reload its configuration after the long resets");
+    endtask
+
+    // -------------------------------------------------------------------------
     // Test names
     // -------------------------------------------------------------------------
 
@@ -3074,6 +3144,7 @@ module fme_tb;
         "cdc_sweep":      run_cdc_sweep();
         "random_configs": run_random_configs();
         "list_drop":      run_list_drop();
+        "core_reset_hold": run_core_reset_hold();
         default:          abort($sformatf("unknown test %s", name));
       endcase
     endtask
