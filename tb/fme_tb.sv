@@ -3056,6 +3056,147 @@ module fme_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // scorer_edges
+    // -------------------------------------------------------------------------
+
+    // Records are {X, Y, UP, VP} in raw u12.4. A decoy 5 by 3 pixels from
+    // the partner, on bits that the query leaves alone, sets the second
+    // distance and so the bin.
+    task automatic send_records(int records[$][4], int query_flips[$], int decoy_flips[$], frame_expect_t want);
+      logic [287:0] previous[$];
+      logic [287:0] current[$];
+      logic [255:0] partner;
+      logic [255:0] decoy;
+      foreach (records[n]) begin
+        partner = rng.desc();
+        decoy   = '0;
+        previous.push_back(make_beat(records[n][2], records[n][3], partner));
+        if (decoy_flips[n] > 0) begin
+          decoy = rng.mask(decoy_flips[n], '0);
+          previous.push_back(make_beat(records[n][2] + 80, records[n][3] + 48, partner ^ decoy));
+        end
+        current.push_back(make_beat(records[n][0], records[n][1], partner ^ rng.mask(query_flips[n], decoy)));
+      end
+      send(previous, 0, 0, 1'b0, -1);
+      send(current, 0, 0, 1'b0, add_expect(want));
+      wait_idle(20000);
+    endtask
+
+    function automatic config_t edge_config(int tag, int recip);
+      config_t cfg;
+      cfg          = config_with_tag(tag);
+      cfg.recip_x  = 16'(recip);
+      cfg.recip_y  = 16'(recip);
+      cfg.den_min  = 32'h0000_0000;
+      cfg.max_iter = 1;
+      cfg.seed     = 32'(rng.next());
+      return cfg;
+    endfunction
+
+    task automatic run_scorer_edges();
+      config_t       cfg;
+      frame_expect_t want;
+      int            records[$][4];
+      int            shown_tag;
+
+      // Run alone, or after another test of the same run
+      if (!next_hresetn) begin
+        power_up(1'b1);
+        probe();
+      end
+
+      // h31 = 2, so the hypothesis is rejected by saturation. An h31 of 1.0
+      // or more leaves the P format on its exponent alone. Cells of 4096
+      // pixels put every point in one search group.
+      cfg = edge_config('hE1, 16);
+      apply_config(cfg, 1'b1);
+      set_core_tag('hE1);
+      stall_limit = estimate_bound(cfg) + 200;
+      records = '{'{0, 0, 32768, 32768}, '{0, 16384, 32768, 49152}, '{256, 0, 1001, 993}, '{256, 16384, 1001, 1489}};
+      want          = expect_none();
+      want.records  = 4;
+      want.identity = 1'b1;
+      send_records(records, '{3, 3, 3, 3}, '{0, 0, 0, 0}, want);
+
+      // H = [-1 0 2048; 0 -1 2048; -1/1024 0 1] is exact in both formats.
+      // The first record lies behind the horizon (W = -2) but projects
+      // exactly onto its partner, so with a tolerance of 0 only W > 0
+      // makes it an outlier.
+      cfg           = edge_config('hE2, 16);
+      cfg.tolerance = 0;
+      cfg.w_min     = 32'hFF80_0000;
+      apply_config(cfg, 1'b1);
+      set_core_tag('hE2);
+      records = '{'{49152, 49152, 8192, 8192}, '{0, 0, 32768, 32768}, '{8192, 16384, 49152, 32768}, '{0, 16384, 32768, 16384}};
+      want             = expect_none();
+      want.records     = 4;
+      want.min_inliers = 3;
+      want.max_inliers = 3;
+      send_records(records, '{3, 3, 3, 3}, '{0, 0, 0, 0}, want);
+
+      // An exact shift by (3, -2) pixels from the four records of bin 0.
+      // The fifth record, in bin 1, is half a pixel off in y with a
+      // tolerance of half a pixel, so EV equals T.
+      cfg           = edge_config('hE3, 256);
+      cfg.tolerance = 128;
+      apply_config(cfg, 1'b1);
+      set_core_tag('hE3);
+      records = '{'{5120, 5120, 5168, 5088}, '{9216, 5120, 9264, 5088}, '{9216, 9216, 9264, 9184},
+                  '{5120, 9216, 5168, 9184}, '{13312, 5120, 13360, 5080}};
+      want             = expect_none();
+      want.records     = 5;
+      want.min_inliers = 5;
+      send_records(records, '{3, 3, 3, 3, 10}, '{0, 0, 0, 0, 50}, want);
+
+      // The same shift with every record in bin 6 (best 40, second 50)
+      cfg       = edge_config('hE4, 256);
+      cfg.ratio = 230;
+      apply_config(cfg, 1'b1);
+      set_core_tag('hE4);
+      void'(records.pop_back());
+      want             = expect_none();
+      want.records     = 4;
+      want.min_inliers = 4;
+      send_records(records, '{40, 40, 40, 40}, '{10, 10, 10, 10}, want);
+      check_last_status(1'b0, shown_tag);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // long_stop
+    // -------------------------------------------------------------------------
+
+    task automatic run_long_stop();
+      config_t       cfg;
+      frame_expect_t want;
+      int            shown_tag;
+
+      if (!next_hresetn) begin
+        power_up(1'b0);
+        probe();
+      end
+
+      // The second stop_rule scene with C = 823: K reaches 162, and the
+      // stop comes, at hypothesis 262. Draws past the 256th must keep the
+      // whole list as their top set.
+      cfg               = config_with_tag('h93);
+      cfg.max_iter      = 400;
+      cfg.grow_interval = 50;
+      cfg.confidence    = 823;
+      cfg.seed          = 32'(rng.next());
+      apply_config(cfg, 1'b1);
+      set_core_tag('h93);
+      stall_limit      = estimate_bound(cfg) + 200;
+      want             = expect_none();
+      want.records     = 40;
+      want.min_inliers = 16;
+      want.max_inliers = 16;
+      want.iterations  = 262;
+      stop_scene(cfg, 4, 12, 24, add_expect(want));
+      wait_idle(300000);
+      check_last_status(1'b0, shown_tag);
+    endtask
+
+    // -------------------------------------------------------------------------
     // Test names
     // -------------------------------------------------------------------------
 
@@ -3074,6 +3215,8 @@ module fme_tb;
         "cdc_sweep":      run_cdc_sweep();
         "random_configs": run_random_configs();
         "list_drop":      run_list_drop();
+        "scorer_edges":   run_scorer_edges();
+        "long_stop":      run_long_stop();
         default:          abort($sformatf("unknown test %s", name));
       endcase
     endtask
