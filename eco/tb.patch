@@ -111,7 +111,7 @@
        shadow_read(op.addr, value, care);
        if ((ahb_hrdata & care) !== (value & care))
          fail($sformatf("read of %03h gave %08h, expected %08h (mask %08h)", op.addr, ahb_hrdata, value, care));
-@@ -3126,6 +3153,275 @@
+@@ -3267,6 +3294,275 @@
      endtask
  
      // -------------------------------------------------------------------------
@@ -387,9 +387,9 @@
      // Test names
      // -------------------------------------------------------------------------
  
-@@ -3145,6 +3441,7 @@
-         "random_configs": run_random_configs();
-         "list_drop":      run_list_drop();
+@@ -3288,6 +3584,7 @@
+         "scorer_edges":   run_scorer_edges();
+         "long_stop":      run_long_stop();
          "core_reset_hold": run_core_reset_hold();
 +        "list_drop_replaced": run_list_drop_replaced();
          default:          abort($sformatf("unknown test %s", name));
