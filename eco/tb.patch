@@ -111,7 +111,7 @@
        shadow_read(op.addr, value, care);
        if ((ahb_hrdata & care) !== (value & care))
          fail($sformatf("read of %03h gave %08h, expected %08h (mask %08h)", op.addr, ahb_hrdata, value, care));
-@@ -3267,6 +3294,275 @@
+@@ -3353,6 +3380,275 @@
      endtask
  
      // -------------------------------------------------------------------------
@@ -387,9 +387,9 @@
      // Test names
      // -------------------------------------------------------------------------
  
-@@ -3288,6 +3584,7 @@
-         "scorer_edges":   run_scorer_edges();
+@@ -3375,6 +3671,7 @@
          "long_stop":      run_long_stop();
+         "solver_edges":   run_solver_edges();
          "core_reset_hold": run_core_reset_hold();
 +        "list_drop_replaced": run_list_drop_replaced();
          default:          abort($sformatf("unknown test %s", name));

@@ -2089,6 +2089,92 @@ module fme_tb;
     endtask
 
     // ---------------------------------------------------------------------------
+    // solver_edges
+    // ---------------------------------------------------------------------------
+
+    // A frame pair whose records are {X, Y, UP, VP} in raw u12.4
+    task automatic send_quads(input int quad_xy[4][4], input frame_expect_t want, output logic [287:0] beats[$]);
+      logic [287:0] partner_beats[$];
+      logic [255:0] desc;
+      beats.delete();
+      for (int n = 0; n < 4; n++) begin
+        desc = rng.desc();
+        partner_beats.push_back(make_beat(quad_xy[n][2], quad_xy[n][3], desc));
+        beats.push_back(make_beat(quad_xy[n][0], quad_xy[n][1], rng.flip(desc, 3)));
+      end
+      send(partner_beats, 0, 0, 1'b0, -1);
+      send(beats, 0, 0, 1'b0, add_expect(want));
+    endtask
+
+    task automatic run_solver_edges();
+      config_t       cfg;
+      frame_expect_t want;
+      int            quad_xy[4][4];
+      logic [287:0]  beats[$];
+      logic [287:0]  repeated[$];
+
+      // Run alone, or after another test of the same run
+      if (!next_hresetn) begin
+        power_up(1'b1);
+        probe();
+      end
+      cfg          = config_with_tag('h75);
+      cfg.recip_x  = 256;
+      cfg.recip_y  = 256;
+      cfg.max_iter = 4;
+      cfg.seed     = 32'd6;
+      apply_config(cfg, 1'b1);
+      set_core_tag('h75);
+      stall_limit = estimate_bound(cfg) + 200;
+
+      // Sub-pixel coordinates, whose leading one sits below bit 3 of the
+      // converter input
+      quad_xy = '{'{3, 1024, 643, 1504}, '{1280, 1024, 1920, 1504}, '{1280, 1280, 1920, 1760}, '{5, 1280, 645, 1760}};
+      want             = expect_none();
+      want.records     = 4;
+      want.min_inliers = 4;
+      send_quads(quad_xy, want, beats);
+      wait_idle(20000);
+
+      // Seed 6 draws the records in arrival order first, as in degenerate.
+      // Here h31 is zero in exact arithmetic and p31 ends on an exact tie,
+      // its 25 significant bits at bits 37 down to 13 of the FMA window, so
+      // only the trailing zero count keeps it from rounding up.
+      quad_xy = '{'{3664, 2238, 988, 1025}, '{3238, 1137, 881, 474}, '{1160, 4691, 362, 2251}, '{3948, 5684, 1059, 2748}};
+      send_quads(quad_xy, want, beats);
+      wait_idle(20000);
+
+      // Here p12 cancels down to a leading one at bit 12 of the window
+      quad_xy = '{'{2978, 2675, 3112, 2452}, '{4857, 564, 4991, 341}, '{1472, 5119, 1606, 4896}, '{3515, 3698, 3649, 3475}};
+      send_quads(quad_xy, want, beats);
+      wait_idle(20000);
+
+      // A vertical scale of 5 (VP = 5 Y - 3600 pixels) puts h22 in [4, 8),
+      // where the prediction's shift is 7. Only a confirmed result loads the
+      // prediction, so MIN_INLIERS is 4.
+      cfg              = config_with_tag('h76);
+      cfg.max_iter     = 4;
+      cfg.min_inliers  = 4;
+      cfg.seed         = 32'(rng.next());
+      apply_config(cfg, 1'b1);
+      set_core_tag('h76);
+      quad_xy = '{'{3200, 14400, 3200, 14400}, '{3456, 14400, 3456, 14400}, '{3456, 14560, 3456, 15200}, '{3200, 14560, 3200, 15200}};
+      want             = expect_none();
+      want.records     = 4;
+      want.min_inliers = 4;
+      send_quads(quad_xy, want, beats);
+
+      // The next frame repeats the current positions. Rows 6 and 7 hold the
+      // stored records, and only the full h22 predicts them there.
+      foreach (beats[n])
+        repeated.push_back(make_beat(quad_xy[n][0], quad_xy[n][1], rng.flip(beats[n][255:0], 2)));
+      want         = expect_none();
+      want.records = 4;
+      send(repeated, 0, 0, 1'b0, add_expect(want));
+      wait_idle(20000);
+    endtask
+
+    // ---------------------------------------------------------------------------
     // registers
     // ---------------------------------------------------------------------------
 
@@ -3287,6 +3373,7 @@ module fme_tb;
         "list_drop":      run_list_drop();
         "scorer_edges":   run_scorer_edges();
         "long_stop":      run_long_stop();
+        "solver_edges":   run_solver_edges();
         "core_reset_hold": run_core_reset_hold();
         default:          abort($sformatf("unknown test %s", name));
       endcase
