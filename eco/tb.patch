@@ -111,7 +111,7 @@
        shadow_read(op.addr, value, care);
        if ((ahb_hrdata & care) !== (value & care))
          fail($sformatf("read of %03h gave %08h, expected %08h (mask %08h)", op.addr, ahb_hrdata, value, care));
-@@ -3353,6 +3380,275 @@
+@@ -3626,6 +3653,275 @@
      endtask
  
      // -------------------------------------------------------------------------
@@ -387,9 +387,9 @@
      // Test names
      // -------------------------------------------------------------------------
  
-@@ -3375,6 +3671,7 @@
-         "long_stop":      run_long_stop();
+@@ -3649,6 +3945,7 @@
          "solver_edges":   run_solver_edges();
+         "cell_edges":     run_cell_edges();
          "core_reset_hold": run_core_reset_hold();
 +        "list_drop_replaced": run_list_drop_replaced();
          default:          abort($sformatf("unknown test %s", name));

@@ -3353,6 +3353,279 @@ module fme_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // cell_edges
+    // -------------------------------------------------------------------------
+
+    // First position step, in 1/16 pixel, inside a cell of one axis
+    function automatic int first_step(int index, logic [15:0] recip);
+      return int'((longint'(index) * 1048576 + longint'(recip) - 1) / longint'(recip));
+    endfunction
+
+    function automatic int cell_step(int index, real fraction, logic [15:0] recip);
+      return $rtoi((real'(index) + fraction) * 1048576.0 / real'(recip));
+    endfunction
+
+    function automatic tb_point_t point_at(int x16, int y16, logic [255:0] desc);
+      tb_point_t point;
+      point.x    = real'(x16) / 16.0;
+      point.y    = real'(y16) / 16.0;
+      point.desc = desc;
+      return point;
+    endfunction
+
+    function automatic longint floor_div(longint value, longint divisor);
+      longint quotient;
+      quotient = value / divisor;
+      if (value % divisor != 0 && ((value < 0) != (divisor < 0)))
+        quotient--;
+      return quotient;
+    endfunction
+
+    function automatic bit identity_predicted();
+      int a11, a12, a21, a22, b1, b2;
+      model.prediction(a11, a12, a21, a22, b1, b2);
+      return a11 == 16384 && a12 == 0 && a21 == 0 && a22 == 16384 && b1 == 0 && b2 == 0;
+    endfunction
+
+    // Search group of a keypoint under the prediction that the model holds
+    function automatic void predicted_group(int x16, int y16, config_t cfg, output int gcol, output int grow);
+      int     a11, a12, a21, a22, b1, b2;
+      longint xp;
+      longint yp;
+      model.prediction(a11, a12, a21, a22, b1, b2);
+      xp = ((longint'(a11) * x16 + longint'(a12) * y16 + 8192) >>> 14) + b1;
+      yp = ((longint'(a21) * x16 + longint'(a22) * y16 + 8192) >>> 14) + b2;
+      search_group(int'(xp), int'(yp), cfg, gcol, grow);
+    endfunction
+
+    // A query whose prediction on one axis falls on the last position step
+    // before the nearest corner reaches index corner (late = 0), or on the
+    // first step after it (late = 1), as near the rounding point as a scan of
+    // 1025 positions finds, with cell (col, row) in its group
+    function automatic bit edge_query(int axis, bit late, int corner, int col, int row, config_t cfg,
+                                      output int qx16, output int qy16, output int gap);
+      int          a11, a12, a21, a22, b1, b2;
+      int          gcol;
+      int          grow;
+      logic [15:0] recip;
+      longint      own_coef;
+      longint      cross_coef;
+      longint      boundary;
+      longint      start;
+      longint      own;
+      longint      value;
+      longint      distance;
+      real         det;
+      real         px;
+      real         py;
+      real         x0;
+      real         y0;
+      bit          found;
+
+      model.prediction(a11, a12, a21, a22, b1, b2);
+      recip      = (axis == 0) ? cfg.recip_x : cfg.recip_y;
+      own_coef   = (axis == 0) ? a11 : a22;
+      cross_coef = (axis == 0) ? a12 : a21;
+      boundary   = (longint'(corner) * 1048576 - 524288 + longint'(recip) - 1) / longint'(recip);
+
+      // Inverse of the prediction at the boundary and the middle of the other cell
+      px  = (axis == 0) ? real'(boundary) : real'(cell_step(col, 0.5, cfg.recip_x));
+      py  = (axis == 1) ? real'(boundary) : real'(cell_step(row, 0.5, cfg.recip_y));
+      det = real'(a11) * real'(a22) - real'(a12) * real'(a21);
+      x0  = 16384.0 * (real'(a22) * (px - b1) - real'(a12) * (py - b2)) / det;
+      y0  = 16384.0 * (real'(a11) * (py - b2) - real'(a21) * (px - b1)) / det;
+
+      // The sums are compared with the rounding point ahead of the shift
+      boundary = (boundary - longint'((axis == 0) ? b1 : b2)) * 16384 - 8192;
+      start = longint'($rtoi((axis == 0) ? y0 : x0)) - 512;
+      found = 1'b0;
+      gap   = 16384;
+      for (longint position = start; position <= start + 1024; position++) begin
+        if (late)
+          own = -floor_div(cross_coef * position - boundary, own_coef);
+        else
+          own = floor_div(boundary - 1 - cross_coef * position, own_coef);
+        value    = own_coef * own + cross_coef * position;
+        distance = late ? value - boundary : boundary - value;
+        if (position < 0 || position > 65535 || own < 0 || own > 65535 || distance >= longint'(gap))
+          continue;
+        if (axis == 0)
+          predicted_group(int'(own), int'(position), cfg, gcol, grow);
+        else
+          predicted_group(int'(position), int'(own), cfg, gcol, grow);
+        if (col < gcol || col > gcol + 1 || row < grow || row > grow + 1)
+          continue;
+        found = 1'b1;
+        gap   = int'(distance);
+        qx16  = (axis == 0) ? int'(own) : int'(position);
+        qy16  = (axis == 0) ? int'(position) : int'(own);
+      end
+      return found;
+    endfunction
+
+    task automatic run_cell_edges();
+      config_t       cfg;
+      tb_point_t     stored[$];
+      tb_point_t     queries[$];
+      tb_point_t     tracked[$];
+      tb_point_t     point;
+      frame_expect_t want;
+      logic [255:0]  desc;
+      real           angle;
+      int            boundary;
+      int            x16;
+      int            y16;
+      int            bank;
+      int            col;
+      int            row;
+      int            axis[$];
+      bit            late[$];
+      int            corner[$];
+      int            qx16;
+      int            qy16;
+      int            gap;
+      int            gap_max;
+      int            shown_tag;
+
+      // Run alone, or after another test of the same run
+      if (!next_hresetn) begin
+        power_up(1'b1);
+        probe();
+      end
+
+      // The default cell width hides a carry error of the split own-cell
+      // product at every column boundary, so the columns here are 64 pixels
+      // wide.
+      cfg               = config_with_tag('h77);
+      cfg.recip_x       = 1024;
+      cfg.max_iter      = 4;
+      cfg.grow_interval = 1;
+      cfg.min_inliers   = 10;
+      cfg.seed          = 32'(rng.next());
+      apply_config(cfg, 1'b1);
+      set_core_tag('h77);
+      stall_limit = estimate_bound(cfg) + 200;
+
+      // Last and first position step of each cell, queried from a point whose
+      // group holds that cell and not the neighbour across the boundary
+      for (int index = 1; index < 16; index++) begin
+        boundary = first_step(index, cfg.recip_x);
+        y16  = cell_step(1 + index % 6, 0.5, cfg.recip_y);
+        if (index >= 2) begin
+          desc = rng.desc();
+          stored.push_back(point_at(boundary - 1, y16, desc));
+          queries.push_back(point_at(cell_step(index - 1, 0.25, cfg.recip_x), y16, rng.flip(desc, 3)));
+        end
+        if (index <= 14) begin
+          desc = rng.desc();
+          stored.push_back(point_at(boundary, y16, desc));
+          queries.push_back(point_at(cell_step(index, 0.75, cfg.recip_x), y16, rng.flip(desc, 3)));
+        end
+      end
+      for (int index = 1; index < 8; index++) begin
+        boundary = first_step(index, cfg.recip_y);
+        x16  = cell_step(2 * index, 0.5, cfg.recip_x);
+        if (index >= 2) begin
+          desc = rng.desc();
+          stored.push_back(point_at(x16, boundary - 1, desc));
+          queries.push_back(point_at(x16, cell_step(index - 1, 0.25, cfg.recip_y), rng.flip(desc, 3)));
+        end
+        if (index <= 6) begin
+          desc = rng.desc();
+          stored.push_back(point_at(x16, boundary, desc));
+          queries.push_back(point_at(x16, cell_step(index, 0.75, cfg.recip_y), rng.flip(desc, 3)));
+        end
+      end
+      send_points(stored, 0, -1);
+      wait_idle(20000);
+      if (!identity_predicted())
+        fail("bench: the cell boundary queries are not predicted at the identity");
+      want         = expect_none();
+      want.records = queries.size();
+      send_points(queries, 0, add_expect(want));
+      wait_idle(20000);
+      check_last_status(1'b0, shown_tag);
+
+      // Distances of exactly MAX_DIST and one more, in eight cells of each bank
+      stored.delete();
+      queries.delete();
+      for (int n = 0; n < 32; n++) begin
+        bank  = n % 4;
+        col   = 2 * (n / 4) + bank % 2;
+        row   = 2 * ((n / 4) % 4) + bank / 2;
+        desc  = rng.desc();
+        point = cell_point(col, row, cfg, 0.5, 0.5, desc);
+        stored.push_back(point);
+        point.desc = desc ^ rng.mask(int'(cfg.max_dist) + (n / 4) % 2, '0);
+        queries.push_back(point);
+      end
+      send_points(stored, 0, -1);
+      wait_idle(20000);
+      if (!identity_predicted())
+        fail("bench: the distance queries are not predicted at the identity");
+      want         = expect_none();
+      want.records = 16;
+      send_points(queries, 0, add_expect(want));
+      wait_idle(20000);
+      check_last_status(1'b0, shown_tag);
+
+      // A tracked pair of frames sets a rotated prediction. Each query of the
+      // frame after it is predicted next to a change of group, with its
+      // partner in the cell that the group loses one position step further.
+      stored.delete();
+      queries.delete();
+      for (int n = 0; n < 30; n++) begin
+        point.x    = 40.0 + 940.0 * rng.uniform();
+        point.y    = 40.0 + 1000.0 * rng.uniform();
+        point.desc = rng.desc();
+        tracked.push_back(point);
+      end
+      send_points(tracked, 0, -1);
+      angle = 1.5 * 3.14159265358979 / 180.0;
+      foreach (tracked[n]) begin
+        point.x    = 512.0 + $cos(angle) * (tracked[n].x - 512.0) - $sin(angle) * (tracked[n].y - 540.0) + 6.0;
+        point.y    = 540.0 + $sin(angle) * (tracked[n].x - 512.0) + $cos(angle) * (tracked[n].y - 540.0) - 4.0;
+        point.desc = rng.flip(tracked[n].desc, 3);
+        stored.push_back(point);
+      end
+      for (int n = 0; n < 32; n++) begin
+        axis.push_back(n % 2);
+        late.push_back((n / 2) % 2);
+        corner.push_back(rng.range(2, (n % 2 == 0) ? 15 : 7));
+        col   = (axis[n] == 0) ? (late[n] ? corner[n] : corner[n] - 2) : rng.below(16);
+        row   = (axis[n] == 1) ? (late[n] ? corner[n] : corner[n] - 2) : rng.below(8);
+        point = cell_point(col, row, cfg, 0.5, 0.5, rng.desc());
+        queries.push_back(point);
+        stored.push_back(point);
+      end
+      send_points(stored, 0, -1);
+      wait_idle(40000);
+      if (identity_predicted())
+        fail("bench: the tracked frames left the prediction at the identity");
+
+      stored  = queries;
+      queries.delete();
+      gap_max = 0;
+      foreach (stored[n]) begin
+        col = $rtoi(stored[n].x * real'(cfg.recip_x) / 65536.0);
+        row = $rtoi(stored[n].y * real'(cfg.recip_y) / 65536.0);
+        if (!edge_query(axis[n], late[n], corner[n], col, row, cfg, qx16, qy16, gap)) begin
+          fail($sformatf("bench: no query predicted next to group boundary %0d of axis %0d", corner[n], axis[n]));
+          continue;
+        end
+        if (gap > gap_max)
+          gap_max = gap;
+        queries.push_back(point_at(qx16, qy16, rng.flip(stored[n].desc, 3)));
+      end
+      $display("cell_edges: %0d queries predicted at most %0d/16384 of a step from rounding", queries.size(), gap_max);
+      want         = expect_none();
+      want.records = queries.size();
+      send_points(queries, 0, add_expect(want));
+      wait_idle(20000);
+      check_last_status(1'b0, shown_tag);
+    endtask
+
+    // -------------------------------------------------------------------------
     // Test names
     // -------------------------------------------------------------------------
 
@@ -3374,6 +3647,7 @@ module fme_tb;
         "scorer_edges":   run_scorer_edges();
         "long_stop":      run_long_stop();
         "solver_edges":   run_solver_edges();
+        "cell_edges":     run_cell_edges();
         "core_reset_hold": run_core_reset_hold();
         default:          abort($sformatf("unknown test %s", name));
       endcase
