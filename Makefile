@@ -370,6 +370,27 @@ signoff: views handoff route-picture eco-handoff
 	if [ -n "$$failed" ]; then echo -e "whole sign-off: failed steps:$$failed"; exit 1; fi; \
 	echo "whole sign-off: every step passed"
 
+# Draws of mutants beside sign-off's own, on release 1.3's RTL and on
+# release 1.4's patched copy, each in a folder of its own because a run
+# empties its folder. The target fails when a draw misses a bar.
+MUTANT_SEEDS   ?= 2 3 4 5 6
+MUTANT_CONFIGS ?= $(DESIGN) $(DESIGN)_eco
+MUTANT_JOBS    ?= 4
+mutant-draws: eco-src
+	@mkdir -p $(BUILD)/draws
+	@failed=""; \
+	for config in $(MUTANT_CONFIGS); do \
+	    for seed in $(MUTANT_SEEDS); do \
+	        name=$${config}_s$$seed; \
+	        signoff run signoff/$$config.toml --only mutants --seed $$seed -j $(MUTANT_JOBS) \
+	            --out $(BUILD)/draws/$$name > $(BUILD)/draws/$$name.log 2>&1 || failed="$$failed $$name"; \
+	        echo "=== $$name"; \
+	        grep -E "^(PASS|FAIL)  mutants|^ +fail " $(BUILD)/draws/$$name.log; \
+	    done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "draws that missed a bar:$$failed"; exit 1; fi; \
+	echo "every draw met both bars"
+
 # Each of the project's own checks fails once on a bad input
 check-faults: $(STACK)
 	tests/cases/run.sh $(BUILD)/checks/cases
@@ -524,4 +545,4 @@ include tools/tools.mk
 
 .PHONY: all stack synth floorplan place picture cts route gds views check-floorplan early ci clean \
         xcheck scan-shift vt-share check-faults gds-layers clock-tree signoff layout-picture unit check-handoff-sdc \
-        check-spares revision-sim check-pins check-final-floorplan
+        check-spares revision-sim check-pins check-final-floorplan mutant-draws
