@@ -716,3 +716,7 @@ LIST_DROP, bit 2 of the read data and ``irq``, whose flops are in chain 7,
 now reads the new flops. The order of the flops of every other chain is
 unchanged. Software that reads STATUS sees LIST_DROP set in cases where
 release 1.3 left it clear, and the revision byte of the ID reads 0x03.
+
+Release 1.4's folder ``build/fme_eco/handoff/`` holds the views of section
+8 and the mask list ``fme_masks.tsv``, and its ``SHA256SUMS`` names every
+file of the folder, the mask list included.

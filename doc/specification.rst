@@ -1177,3 +1177,65 @@ new flops and grows from 1,334 to 1,336 flops, so the chip's patterns of
 that chain must be generated again. The RTL of release 1.3 stays as it
 is, and the change is a patch (``eco/rtl.patch``) that the build applies
 to a copy.
+
+10 Verification
+===============
+
+The block is verified at its ports by one self-checking testbench
+(``tb/fme_tb.sv``). Every result on the homography port and every status
+snapshot read over AHB-Lite is compared bit for bit with the reference model
+(``model/fme_model_pkg.sv``), which takes the frames in order with the
+configuration that each ran on. Both handshakes, the register file, the
+interrupt and the reset behaviour of sections 2.2, 2.3, 7.3 and 7.4 are
+checked on every edge of their clocks. The record latency (section 4.8) and
+the keypoint interval (section 4.9) are measured in every run.
+
+Sign-off runs the testbench in twelve runs, because it takes twelve at most.
+A run starts with one test and may chain further tests behind it
+(``+then=name+name``). The runs and their tests are listed below.
+
+====================================================== ==========================================================
+Run                                                    Tests
+====================================================== ==========================================================
+``workload``                                           eight frames of a moving scene on the power-up defaults
+``backpressure``                                       random gaps on both streams, a result held across a whole
+                                                       estimation, one transfer per short frame
+``core_reset``, then ``core_reset_hold``               a core reset at each slot of the sequence, during
+                                                       estimation and with a result waiting; core resets of 9 to
+                                                       64 cycles with beats waiting
+``fabric_reset``                                       fabric resets in mid-traffic and idle, defaults after a
+                                                       core reset, APPLY afterwards
+``overflow``                                           a full list and dropped records, four slots per cell,
+                                                       position writes on the read edge
+``short_frames``                                       one-keypoint frames, an unmatched tlast keypoint, the ratio
+                                                       test's tie, exactly four matches, coordinate limits
+``degenerate``, then ``scorer_edges``,                 rejected draws, h33 = 0, h11 = -8, a sticky-bit tie;
+``solver_edges``, ``cell_edges``                       scorer formats at their limits, a record behind the
+                                                       horizon or exactly at the tolerance, bin 6 alone; FMA ties
+                                                       and cancellations, sub-pixel points, a prediction with
+                                                       h22 in [4, 8); keypoints on cell and search-group edges
+``registers``, then ``list_drop``                      every register, transfers that must not start, APPLY while
+                                                       busy, FRAME_DONE and ``irq``; LIST_DROP and DROP_IRQ_EN
+``stop_rule``, then ``long_stop``                      the stop rule's bound and its count K; a stop at
+                                                       hypothesis 262
+``recovery``                                           a failed frame returns the prediction to the identity
+``cdc_sweep``                                          each reset across each transfer at six delays
+``random_configs``                                     eight random configurations over three image sizes
+====================================================== ==========================================================
+
+The same runs pass on the synthesized and the final netlists, reach 90% of
+the RTL's lines and branches, and catch at least 26 of 30 mutants drawn over
+the RTL and 14 of 20 drawn in its control logic. Release 1.4's testbench is
+this one with ``eco/tb.patch``, which chains ``list_drop_replaced`` behind
+``cdc_sweep``.
+
+Sign-off's own draw and the draws with seeds 2 to 6 meet both bars on
+release 1.3's RTL and on release 1.4's patched copy (26 to 30 of 30 and 19
+to 20 of 20). The survivors that remain change no output within this
+specification, and run record 15 (``runs/14_bench_mutants.rst``) gives the
+cause of each.
+
+After core resets of 9 to 64 cycles, ``kp_tready`` must stay low for at
+least two ``ahb_hclk`` periods and three ``core_clk`` cycles after the
+release (8.3 ns), because the core asks for its configuration only once it
+has left the reset (section 7.3). The design gives 12.2 to 14.4 ns.

@@ -10,16 +10,18 @@ Every flow run that decided something is listed below, newest last. Setup
 slack is at SS with 5% OCV and 35 ps uncertainty in the functional mode. Hold
 is at SS and FF. Area is standard-cell area without taps and fill. A dash
 means the stage was not reached; n/r means the figure was not recorded.
-Runs 3 to 7 and 10 to 14 give sign-off's figures (setup at SS, hold at the
+Runs 3 to 7 and 10 to 15 give sign-off's figures (setup at SS, hold at the
 worst of SS, TT and FF, DRC beyond the stock markers); runs 8 and 9 give the
 flow's own. Run 3 failed four sign-off checks; runs 4, 5, 7, 11, 12,
-13 and 14 gave SIGNOFF PASS, and run 6 failed one item. Runs 3 to 7 were signed off on the
+13, 14 and 15 gave SIGNOFF PASS, and run 6 failed one item. Runs 3 to 7 were signed off on the
 kit's extraction rules read on the seven-metal technology, which read 4.1%
-less capacitance than the layout has, and runs 10 to 14 on the stack's own
+less capacitance than the layout has, and runs 10 to 15 on the stack's own
 rules. Run 7 is release 1.0, run 11 release 1.1, run 12, an ECO on run
 11's routed database, release 1.2, run 13, a new base with ECO islands,
 release 1.3, and run 14, a metal-only ECO on run 13's routed database,
-release 1.4. The cells of runs 13 and 14 include their 1,864 spare, tie
+release 1.4. Run 15 signs off the layouts of runs 13 and 14 again with
+the testbench that answers further mutant draws, and its row gives release
+1.4's layout. The cells of runs 13 to 15 include their 1,864 spare, tie
 and revision cells.
 
 === ==================== ========== ======== ======== ======== ======== ====== ======== ========= ==============================================================
@@ -39,4 +41,5 @@ Run Commit               Stage      WNS (ps) TNS (ps) Hold     Overflow DRC    C
 12  28d16f5 (ECO)        sign-off   +21.0    0        +5.1     0        0      52,895   8,354     ``11_release_1_2.rst`` (ECO on run 11)
 13  e32b40c (1 lane)     sign-off   +22.3    0        +5.2     0        0      55,356   8,578     ``12_release_1_3.rst`` (new base, ECO islands)
 14  c841299 (ECO)        sign-off   +22.3    0        +5.2     0        0      55,356   8,578     ``13_release_1_4.rst`` (metal-only ECO on run 13)
+15  8ec3dd9 (testbench)  sign-off   +22.3    0        +5.2     0        0      55,356   8,578     ``14_bench_mutants.rst`` (runs 13 and 14 again, new testbench)
 === ==================== ========== ======== ======== ======== ======== ====== ======== ========= ==============================================================

@@ -72,6 +72,42 @@ that holds this paragraph, whose build inputs are those of `743547d`.
 Only SIGNOFF PASS from the installed `signoff` command counts as signed
 off.
 
+### Testbench after release 1.4
+
+The testbench gained five tests after release 1.4, chained behind existing
+runs (`core_reset_hold`, `scorer_edges`, `solver_edges`, `cell_edges`,
+`long_stop`; section 10 of `doc/specification.rst`), because further draws
+of mutants left survivors that no run reached, and the draws with seeds 3
+and 5 caught only 24 of 30. Only `tb/`, `design.json`'s runs and
+`eco/tb.patch` changed; the RTL, the scripts and both layouts did not, and
+the layout figures above are unchanged. Sign-off's own draw and the draws
+with seeds 2 to 6 now catch 26 to 30 of 30 and 19 to 20 of 20 on both
+configurations (`runs/14_bench_mutants.rst`, which lists each survivor
+with the test that catches it or the reason it changes no output).
+
+`make signoff SIGNOFF_FLAGS=--record` on commit `8ec3dd9`, on the
+unchanged layouts of releases 1.3 and 1.4 (run 15), gave
+
+    SIGNOFF PASS fme: 30 passed; not applicable: frozen, antenna, levels, record
+    SIGNOFF PASS fme_eco: 31 passed; not applicable: antenna, levels, record
+
+with the new runs on both final netlists, coverage of 99.7% of lines and
+99.3% of branches and sign-off's own draw at 30 of 30 and 20 of 20 on both
+configurations, every own check of both releases passing, and every
+recorded figure unchanged (`runs/signoff.csv` was written again with the
+same values).
+
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of `8ec3dd9` with
+an empty build folder and an empty home folder rebuilt both final DEFs
+byte for byte (SHA-256 `f7c8ed1646e0...` and `5e31d936f44a...`) and gave
+
+    SIGNOFF PASS fme: 30 passed; not applicable: lock, frozen, antenna, levels
+    SIGNOFF PASS fme_eco: 31 passed; not applicable: lock, antenna, levels
+
+with every own check of both releases passing, in 3,897 s. The commits
+after `8ec3dd9` add `make mutant-draws` and documents only. The design of
+releases 1.3 and 1.4 did not change, so no release or tag was made.
+
 ### Releases
 
 | Release | Layout | Tag and commit | Setup, SS | Hold, FF | Placed cells | Record | Rebuilt by |
@@ -112,7 +148,10 @@ The block is **signed off** as release 1.4, a metal-only ECO on release
 release 1.4's change stays a patch in `eco/`.
 
 The table gives the targets against the measured results of release 1.4's
-final layout (run 14); the source column names the report.
+final layout (run 14); the source column names the report. Run 15 (commit
+`8ec3dd9`, the testbench of section 10 of the specification) signed off
+the same two layouts again with every layout figure unchanged, and the
+rows of the testbench, coverage and mutants name it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -122,7 +161,7 @@ final layout (run 14); the source column names the report.
 | Scan shift mode, setup and hold | 0 ps | +645 ps setup, +5.2 ps hold | sign-off slack |
 | Sustained keypoint interval | at most 5.0 cycles | 4.998 cycles | sign-off bench, workload |
 | Beat to match record, uncontended | at most 20 cycles | 17 cycles | sign-off bench, all runs |
-| Release 1.4's function with its testbench | bench passes, planted faults fail | 16 of 16 runs; 7 of 7 faults of the mark and the revision fail the bench; the new test fails on release 1.3's RTL | sign-off bench, faults; `tests/cases/eco_bench_on_release_1_3.sh` |
+| Release 1.4's function with its testbench | bench passes, planted faults fail | 16 of 16 items with the testbench of run 15; 7 of 7 faults of the mark and the revision fail the bench; the new test fails on release 1.3's RTL | sign-off bench, faults; `tests/cases/eco_bench_on_release_1_3.sh` |
 | Metal-only change | no cell added, removed, moved or resized; M5 to M7 and V4 to V6 unchanged | 0 cells added, removed, moved or resized; 0 changes on the held layers; 38 nets rerouted (goal at most 39) | sign-off frozen, goals |
 | Masks changed | M1 to M4 and V1 to V3 at most | M2, V1, V2, M3, V3, M4 | `make eco-masks` |
 | Spare cells | 1% to 3% of placed cells, every logic cell within 30 um of an island | 1,584 (2.86% of the final layout) in 44 islands, 13 used; worst logic cell 26.6 um | `make check-spares` |
@@ -136,8 +175,9 @@ final layout (run 14); the source column names the report.
 | Static IR drop | at most 3% per rail | 0.22% VDD, 0.22% VSS (fed over the M7 straps) | sign-off ir |
 | Power, workload at TT | reported | 59.6 mW (46.5 mW in the macros) | sign-off power |
 | DRC, LVS, routing | clean | 0 violations beyond the stock markers, LVS clean, 0 router violations | sign-off drc, lvs, routing |
-| Line and branch coverage | at least 90% | 99.7% lines, 99.3% branches | sign-off coverage |
-| Mutants caught | at least 85%, 70% in control | 30 of 30, 20 of 20 | sign-off mutants |
+| Line and branch coverage | at least 90% | 99.7% lines, 99.3% branches (run 15, unchanged) | sign-off coverage |
+| Mutants caught | at least 85%, 70% in control | 30 of 30, 20 of 20 (run 15, unchanged) | sign-off mutants |
+| Further mutant draws, seeds 2 to 6, release 1.3 and 1.4 | 26 of 30, 14 of 20 in control | 26 to 29 of 30, 19 to 20 of 20 (before: 24 to 27 of 30, 18 to 20 of 20) | `make mutant-draws` (commit `a72f23c`), `runs/14_bench_mutants.rst` |
 | Equivalence | equivalent | to the patched RTL's synthesis proved by sign-off (9,955 of 9,955 next states) and by the equivalence checker; to the patched RTL, outputs, clocks, resets and macro inputs proved, 8,932 of 9,955 next states proved and the rest compared in 64 random runs | sign-off equiv, rtl; `make eco-equivalence` |
 | Scan chains | 8, by location, of the recorded lengths | 8 of 8 shift correctly (chain 2 at 1,336 flops with the two new flops; 1,334 to 1,335 `core_clk` flops in the others, 611 `ahb_hclk` flops); 86 spare flops off the chains | `make scan-shift` |
 | Shapes above M7 | none | none | `make gds-layers` |
@@ -158,9 +198,15 @@ are estimates.
   mark, and the test that makes the cases of section 7.4 holds a fabric
   reset while frames end. The fault that leaves out the copy-load term is
   caught at one step of its sweep only.
-- The default mutant draw lands on none of release 1.4's lines. Two other
-  draws, not part of sign-off, left survivors in release 1.3's logic, and
-  one of them missed the 85% bar (24 of 30).
+- The default mutant draw lands on none of release 1.4's lines. The draws
+  with seeds 2 to 6 keep 14 survivors that change no output within the
+  specification: two need a core reset of one cycle, two lie in solver
+  ranges that 12-bit coordinates never reach, one only moves the
+  estimator's latency, one only shows in test mode, and the rest cannot
+  reach an output (`runs/14_bench_mutants.rst`). Their reasons were
+  followed through the RTL and are not proved, except for one that the
+  check proved equivalent in one draw. The draw with seed 3 meets the bar
+  of 26 of 30 with nothing to spare.
 - The equivalence checker pairs the two used spare flops with the patched
   RTL's registers only when its copy of the netlist gives them the names
   that synthesis gives those registers.
@@ -211,6 +257,7 @@ sign-off command `signoff`, and the tools listed in `tools/README.rst`.
 | `make place` | synthesis, stack derivation, floorplan, grid, scan, placement and ECO islands into `build/fme/` |
 | `make equivalence` | equivalence of the placed scan netlist with the RTL |
 | `make check-floorplan check-spares scan-shift vt-share xcheck unit` | the project's own checks and the unit testbenches |
+| `make mutant-draws` | sign-off's mutants check with seeds 2 to 6 on both configurations, each in `build/fme/draws/` (about 50 minutes) |
 | `make revision-sim` | the final netlist read at gate level as is (0x464D4502) and with revision bit 0 moved to its other cell (0x464D4503); the ECO's make sets the other values |
 | `make check-faults` | each own check on its bad input, which it must fail |
 | `make cts route hold final gds views` | clock tree, routing, hold repair on the routed layout, final layout, GDS and hand-off views |
