@@ -77,7 +77,7 @@
       "+test=registers +seed=8 +then=list_drop",
       "+test=stop_rule +seed=9 +then=long_stop",
       "+test=recovery +seed=10",
-      "+test=cdc_sweep +seed=11",
+      "+test=cdc_sweep +seed=11 +then=list_drop_replaced",
       "+test=random_configs +seed=12"
     ]
   },

@@ -354,6 +354,7 @@ module fme
   logic               apply_pending_next;
   logic               status_load;
   status_t            status_copy;
+  logic               status_copy_mark;
 
   // The frame count is kept by the crossing unit
   assign status_now.frame_count = '0;
@@ -380,7 +381,8 @@ module fme
     .apply_pending (apply_pending),
     .apply_pending_next (apply_pending_next),
     .status_load   (status_load),
-    .status_copy   (status_copy)
+    .status_copy   (status_copy),
+    .status_mark   (status_copy_mark)
   );
 
   fme_regs u_regs (
@@ -403,7 +405,8 @@ module fme
     .apply_pending (apply_pending),
     .apply_pending_next (apply_pending_next),
     .status_load   (status_load),
-    .status_copy   (status_copy)
+    .status_copy   (status_copy),
+    .status_mark   (status_copy_mark)
   );
 
   // Scan outputs until the chains are stitched

@@ -26,7 +26,8 @@ module fme_cdc
   output logic    apply_pending,
   output logic    apply_pending_next,
   output logic    status_load,
-  output status_t status_copy
+  output status_t status_copy,
+  output logic    status_mark
 );
 
   // ---------------------------------------------------------------------------
@@ -184,6 +185,8 @@ module fme_cdc
   logic        stat_ack;
   logic        core_stat_ack;
   logic        stat_copy_load;
+  logic        snapshot_dropped;
+  logic        snapshot_mark;
 
   fme_sync u_stat_ack_sync (
     .clk   (core_clk),
@@ -229,10 +232,26 @@ module fme_cdc
     end
   end
 
+  // A snapshot that a newer one replaces before its copy load is never sent.
+  // The mark keeps whether any replaced snapshot dropped records, so that
+  // the snapshot that is sent sets LIST_DROP for it. It clears at every copy
+  // load, also one at the same edge as a frame end, since that copy takes
+  // the older snapshot with its mark. The mark has no reset of its own: it
+  // is held only while a snapshot waits, and a core reset clears
+  // snapshot_new, which clears the mark one edge later. A copy load on the
+  // first edge of the reset can still take the mark, but that copy is never
+  // sent, because the reset clears stat_start.
+  assign snapshot_dropped = snapshot.dropped != '0;
+
+  always_ff @(posedge core_clk) begin
+    snapshot_mark <= snapshot_new & ~stat_copy_load & (snapshot_mark | (frame_release & snapshot_dropped));
+  end
+
   // Holding copy, never reset
   always_ff @(posedge core_clk) begin
     if (stat_copy_load) begin
       status_copy <= snapshot;
+      status_mark <= snapshot_mark;
     end
   end
 

@@ -59,7 +59,7 @@ package fme_pkg;
   localparam logic [11:0] REG_STAT_LIST   = 12'h044;
   localparam logic [11:0] REG_STAT_EST    = 12'h048;
 
-  localparam logic [31:0] ID_VALUE        = 32'h464D_4502;
+  localparam logic [31:0] ID_VALUE        = 32'h464D_4503;
 
   // ---------------------------------------------------------------------------
   // Configuration as the core uses it

@@ -28,7 +28,8 @@ module fme_regs
   input  logic        apply_pending,
   input  logic        apply_pending_next,
   input  logic        status_load,
-  input  status_t     status_copy
+  input  status_t     status_copy,
+  input  logic        status_mark
 );
 
   // ---------------------------------------------------------------------------
@@ -241,9 +242,10 @@ module fme_regs
   assign drop_irq_en_next = write_ctrl ? hwdata[2] : drop_irq_en;
   assign frame_done_next  = status_load | (frame_done & ~(write_status & hwdata[1]));
 
-  // A snapshot that arrives with dropped records wins over a clear on the
-  // same edge, as FRAME_DONE does
-  assign list_drop_set  = status_load & (status_copy.dropped != '0);
+  // A snapshot that arrives with dropped records, its own or those of the
+  // snapshots it replaced, wins over a clear on the same edge, as FRAME_DONE
+  // does
+  assign list_drop_set  = status_load & ((status_copy.dropped != '0) | status_mark);
   assign list_drop_next = list_drop_set | (list_drop & ~(write_status & hwdata[2]));
 
   always_ff @(posedge clk) begin

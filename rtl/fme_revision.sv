@@ -10,15 +10,16 @@
 // keep all sixteen cells and the eight nets (dont-touch), so that the
 // constant is never folded into the read logic.
 //
-// Revision 0x02 (release 1.2's ID, 0x464D4502): bit 1 is high, the rest low.
+// Revision 0x03 (release 1.4's ID, 0x464D4503): bits 0 and 1 are high, the
+// rest low.
 
 module fme_revision (
   output logic [7:0] rev
 );
 
-  // Bit 0: low
-  TIEHIx1_ASAP7_75t_R u_rev_hi_0 (.H ());
-  TIELOx1_ASAP7_75t_R u_rev_lo_0 (.L (rev[0]));
+  // Bit 0: high
+  TIEHIx1_ASAP7_75t_R u_rev_hi_0 (.H (rev[0]));
+  TIELOx1_ASAP7_75t_R u_rev_lo_0 (.L ());
 
   // Bit 1: high
   TIEHIx1_ASAP7_75t_R u_rev_hi_1 (.H (rev[1]));

@@ -126,3 +126,12 @@ max    = 20.0
 figure = "die_area_um2"
 min    = 44250
 max    = 44300
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# workload at TT, with the fixed macro power above
+[[goal]]
+figure = "power_mw"
+max    = 48.0
