@@ -138,8 +138,9 @@ CORE_AREA_UM2 ?= 42726
 # Floorplan, pins, taps, power grid and scan flops
 # ------------------------------------------------------------------------------
 
-# Every signal pin stands where release 1.2's abstract has it
-PINS_REFERENCE := handoff/release_1_2/$(DESIGN).lef
+# Every signal pin stands where release 1.4's abstract has it (the same pins,
+# shapes and order as release 1.2's)
+PINS_REFERENCE := handoff/release_1_4/$(DESIGN).lef
 
 LAYOUT_ENV = NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) BUILD_DIR=$(BUILD) \
              REPORTS_DIR=$(REPORTS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) PINS_REFERENCE=$(PINS_REFERENCE) \
@@ -248,11 +249,11 @@ vt-share: $(VT_DEF)
 # (section 8.8). The same check then runs on copies with a spare input on a
 # logic net, one island removed and a revision bit moved to its other cell,
 # and on a used list that names a free spare, and must fail on each.
-# An ECO build names the spares it joined to the logic (SPARES_USED) and
-# the revision its cells give (SPARES_REVISION).
+# SPARES_USED names spares joined to the logic by a metal-only ECO, and
+# SPARES_REVISION is the revision the cells give (0x03 in release 1.5).
 SPARES_DEF      ?= $(PLACED_DEF)
 SPARES_USED     ?=
-SPARES_REVISION ?= 0x02
+SPARES_REVISION ?= 0x03
 SPARES_LEFS      = $(STACK) $(CELL_LEFS) $(MACRO_LEFS)
 SPARES_OPTIONS   = --lef $(SPARES_LEFS) --revision $(SPARES_REVISION)
 SPARES_LISTED    = $(if $(SPARES_USED),--used $(SPARES_USED))
@@ -283,11 +284,10 @@ $(HANDOFF_DIR)/$(DESIGN)_spares.tsv: $(SPARES_USED)
 
 # ID read of the final netlist as it is and of a copy with revision bit 0
 # moved to its other tie cell, each against its own ID. The netlist as it
-# is must then fail the check for the moved ID. An ECO build that moved the
-# bit swaps the two IDs.
+# is must then fail the check for the moved ID.
 REVISION_NETLIST  ?= $(FINAL_DIR)/$(DESIGN).v
-REVISION_ID_AS_IS ?= 464D4502
-REVISION_ID_MOVED ?= 464D4503
+REVISION_ID_AS_IS ?= 464D4503
+REVISION_ID_MOVED ?= 464D4502
 REVISION_WORK     := $(BUILD)/checks/revision
 revision-sim: $(REVISION_NETLIST)
 	@mkdir -p $(REVISION_WORK) $(REPORTS)
@@ -304,7 +304,7 @@ revision-sim: $(REVISION_NETLIST)
 	@echo "revision sim: the unchanged netlist fails the check for $(REVISION_ID_MOVED), as it must" \
 	    | tee -a $(REPORTS)/revision_sim.txt
 
-# The abstract keeps release 1.2's pins, shapes, order and outline. The
+# The abstract keeps release 1.4's pins, shapes, order and outline. The
 # comparison then runs on a copy with one pin moved and must fail.
 check-pins: $(HANDOFF_DIR)/$(DESIGN).lef
 	@mkdir -p $(REPORTS) $(BUILD)/checks
@@ -340,15 +340,14 @@ clock-tree: $(FINAL_DIR)/$(DESIGN).def
 	    openroad -no_init -no_splash -exit -threads 1 scripts/report_clock_tree.tcl
 
 # The whole sign-off: every stage to the GDS and the hand-off views, the
-# sign-off command, and the project's own checks on the final layout, for
-# release 1.3 and then for the ECO layout of release 1.4. Every
+# sign-off command, and the project's own checks on the final layout. Every
 # step runs; the target fails at the end if any of them failed. The sign-off
 # compares its main figures with runs/signoff.csv; after a change that moves
 # them, SIGNOFF_FLAGS=--record writes them anew, to be committed.
 SIGNOFF_JOBS  ?= 12
 SIGNOFF_OUT   ?= $(BUILD)/signoff/whole
 SIGNOFF_FLAGS ?=
-signoff: views handoff route-picture eco-handoff
+signoff: views handoff route-picture
 	@failed=""; \
 	for step in "signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" \
 	            "$(MAKE) -s xcheck" \
@@ -362,21 +361,19 @@ signoff: views handoff route-picture eco-handoff
 	            "$(MAKE) -s check-pins" \
 	            "$(MAKE) -s timing-compare" \
 	            "$(MAKE) -s check-views" \
-	            "$(MAKE) -s check-handoff-sdc" \
-	            "$(MAKE) -s eco-signoff"; do \
+	            "$(MAKE) -s check-handoff-sdc"; do \
 	    echo "=== $$step"; \
 	    $$step || failed="$$failed\n  $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo -e "whole sign-off: failed steps:$$failed"; exit 1; fi; \
 	echo "whole sign-off: every step passed"
 
-# Draws of mutants beside sign-off's own, on release 1.3's RTL and on
-# release 1.4's patched copy, each in a folder of its own because a run
-# empties its folder. The target fails when a draw misses a bar.
+# Draws of mutants beside sign-off's own, each in a folder of its own
+# because a run empties its folder. The target fails when a draw misses a bar.
 MUTANT_SEEDS   ?= 2 3 4 5 6
-MUTANT_CONFIGS ?= $(DESIGN) $(DESIGN)_eco
+MUTANT_CONFIGS ?= $(DESIGN)
 MUTANT_JOBS    ?= 4
-mutant-draws: eco-src
+mutant-draws:
 	@mkdir -p $(BUILD)/draws
 	@failed=""; \
 	for config in $(MUTANT_CONFIGS); do \
@@ -533,12 +530,6 @@ clean:
 # ------------------------------------------------------------------------------
 # Tools
 # ------------------------------------------------------------------------------
-
-# ------------------------------------------------------------------------------
-# Release 1.4, an ECO on the final layout
-# ------------------------------------------------------------------------------
-
-include eco/eco.mk
 
 # Commands of the synthesis, layout and check tools, and their own rules
 include tools/tools.mk
