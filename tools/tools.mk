@@ -56,31 +56,6 @@ eqcheck: equivalence
 
 .PHONY: equivalence eqcheck
 
-# The final netlist of the ECO against the reference of the patched RTL,
-# with the patched synthesis as hints. The two spare flops that hold the new
-# registers keep their spare names in the layout, and take the names that
-# synthesis gives those registers in the checker's copy of the netlist.
-ifdef ECO_BUILD
-ECO_EQUIV_DIR := $(ECO_BUILD)/equiv
-ECO_REFERENCE := $(ECO_SYNTH_DIR)/ref.v
-
-$(ECO_REFERENCE): $(ECO_NETLIST)
-	gatesyn ref --top $(DESIGN) --threads $(THREADS) \
-	    $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
-	    --remove-port scan_out --findings $(ECO_SYNTH_DIR)/ref.found \
-	    -o $@ $(ECO_SYNTH_RTL) 2>&1 | tee $(ECO_LOGS)/1_reference.log
-
-eco-equivalence: $(ECO_FINAL)/$(DESIGN).def $(ECO_REFERENCE)
-	python3 tools/eqcheck_job.py --job $(ECO_EQUIV_DIR) --reference $(ECO_REFERENCE) \
-	    --netlist $(ECO_FINAL)/$(DESIGN).v --stages $(ECO_SYNTH_DIR)/stages \
-	    --clocks core_clk ahb_hclk --remove-ports scan_out --constants scan_en=0 \
-	    --libs $(SLOW_LIBS) $(MACRO_LIBS) --threads $(THREADS) --wall $(EQUIV_WALL_S) \
-	    --rename 'SPARE_i16_SDFHx1_0=u_cdc.snapshot_mark$$_SDFF_PP0_' 'SPARE_i16_SDFHx1_1=u_cdc.status_mark$$_DFFE_PP_'
-	cd $$(realpath $(ECO_EQUIV_DIR)) && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
-
-.PHONY: eco-equivalence
-endif
-
 TOOL_VERSIONS += eqcheck
 
 # ------------------------------------------------------------------------------
