@@ -55,7 +55,7 @@ LATE_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R
 HOLD_MARGIN_PS ?= 5
 
 # Every tool run is held to this many threads
-THREADS ?= 4
+THREADS ?= 8
 
 export DESIGN PLATFORM_DIR SLOW_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS DONT_USE_CELLS HOLD_CELLS LATE_HOLD_CELLS \
        HOLD_MARGIN_PS THREADS
@@ -226,7 +226,7 @@ unit:
 # the lengths that the chip's test patterns are built for. The trace alone
 # then runs with one length wrong and must fail.
 SCAN_NETLIST ?= $(BUILD)/3_3_place.v
-SCAN_LENGTHS ?= 1334 1335 1334 1335 1334 1335 1335 611
+SCAN_LENGTHS ?= 1334 1335 1335 1335 1335 1335 1335 611
 SCAN_SHIFT    = python3 scripts/scan_shift/scan_shift.py --netlist $(SCAN_NETLIST) \
                 --cell-models $(PLATFORM_DIR)/verilog/stdcell \
                 --macro-models tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv \

@@ -16,14 +16,25 @@ set block [ord::get_db_block]
 # Macro clock pins
 # ------------------------------------------------------------------------------
 
-# The macros leave the tree while it is built, so the builder does not give
-# them a tree of their own, and join the register tree afterwards.
+# Each macro is clocked through its own clock gate, whose output drives the
+# macro's clock pin alone. The gates leave the tree while it is built, so
+# the builder does not give the macros a tree of their own, and join the
+# register tree afterwards.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set clock_pin [$inst findITerm clk]
-        lappend macros [list $inst [[$clock_pin getNet] getName]]
-        $clock_pin disconnect
+        set gate ""
+        foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "the clock pin of [$inst getName] is not driven by a clock gate"
+        }
+        set gate_clock [$gate findITerm CLK]
+        lappend macros [list $inst [[$gate_clock getNet] getName] $gate]
+        $gate_clock disconnect
     }
 }
 
@@ -60,57 +71,7 @@ foreach inst $spare_flops {
 # Macros on the register tree
 # ------------------------------------------------------------------------------
 
-proc is_flop {inst} {
-    regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return ""
-}
-
-# Flops whose outputs reach a macro's inputs through at most three gates
-proc source_flops {macro} {
-    set flops {}
-    set front {}
-    foreach iterm [$macro getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
-            lappend front [$iterm getNet]
-        }
-    }
-    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
-        set next {}
-        foreach net [lsort -unique $front] {
-            set driver [driver_of $net]
-            if {$driver eq ""} {
-                continue
-            } elseif {[is_flop $driver]} {
-                dict set flops [$driver getName] $driver
-            } else {
-                foreach iterm [$driver getITerms] {
-                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                        lappend next [$iterm getNet]
-                    }
-                }
-            }
-        }
-        set front $next
-    }
-    return [dict values $flops]
-}
+source flow/macro_clocks.tcl
 
 proc clock_arrival {pin_name} {
     get_property [get_pins $pin_name] arrival_max_rise
@@ -137,10 +98,11 @@ proc pin_centre {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# A macro input needs 50 ps of hold at every corner. Each macro gets a clock
-# buffer of its own beside its clock pin, whose input joins a free tree net.
-# A buffer there gets about the arrival of the net's nearest pin plus the
-# wire to it. The five nets that promise an arrival nearest to 50 ps before
+# A macro input needs 50 ps of hold at every corner. Each macro's clock gate
+# moves beside its clock pin, and its clock input joins a free tree net. A
+# gate there gets about the arrival of the net's nearest pin plus the wire to
+# it. The gate's drive matches the four-strength buffer of earlier releases
+# into the pin, so the ranking prices it as it priced the buffer. The five nets that promise an arrival nearest to 50 ps before
 # the macro's source flops are tried on all macros at once, and each macro
 # keeps the net whose arrival the timer then reads nearest its target. The
 # wire is priced at 0.5 ps/um and the buffer at 15 ps for the ranking only.
@@ -186,8 +148,7 @@ proc promises {root_net pin_x pin_y reach_um target} {
     return $promise
 }
 
-set macro_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-proc macro_clock_buffer {macro} {
+proc place_macro_clock_gate {macro gate} {
     set clock_pin [$macro findITerm clk]
     lassign [pin_centre $clock_pin] pin_x pin_y
     set box [$macro getBBox]
@@ -195,36 +156,31 @@ proc macro_clock_buffer {macro} {
     if {$pin_x - [$box xMin] > [$box xMax] - $pin_x} {
         set x [expr {[$box xMax] + $gap}]
     } else {
-        set x [expr {[$box xMin] - $gap - [$::macro_buffer_master getWidth]}]
+        set x [expr {[$box xMin] - $gap - [[$gate getMaster] getWidth]}]
     }
-    set name [string map {. _} [$macro getName]]
-    set buffer [odb::dbInst_create $::block $::macro_buffer_master ${name}_clock_buffer]
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block ${name}_clock]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
-    return [$buffer findITerm A]
+    $gate setLocation $x $pin_y
+    $gate setPlacementStatus PLACED
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    return [$gate findITerm CLK]
 }
 
 set choices {}
 foreach entry $macros {
-    lassign $entry macro root_net
+    lassign $entry macro root_net gate
     set flops [source_flops $macro]
     set arrivals [lmap flop $flops { clock_arrival [$flop getName]/CLK }]
     set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set target [expr {$flop_mean - $macro_lead}]
 
     lassign [pin_centre [$macro findITerm clk]] pin_x pin_y
-    set feed [macro_clock_buffer $macro]
+    set feed [place_macro_clock_gate $macro $gate]
     set promise [promises $root_net $pin_x $pin_y $reach_um [expr {$target - $buffer_ps}]]
     if {![dict size $promise]} {
         error "no free $root_net tree pin within $reach_um um of [$macro getName]"
     }
     set nets [lrange [dict keys [lsort -stride 2 -index 1 -real $promise]] 0 [expr {$tries - 1}]]
     dict set choices [$macro getName] [dict create feed $feed target $target \
-        flops [llength $flops] flop_mean $flop_mean nets $nets best "" gap inf]
+        flops [llength $flops] flop_list $flops flop_mean $flop_mean nets $nets best "" gap inf]
 }
 
 for {set try 0} {$try < $tries} {incr try} {
@@ -287,12 +243,6 @@ dict for {name choice} $choices {
     $feed connect [dict get $choices $name best]
 }
 
-set macro_report {}
-dict for {name choice} $choices {
-    lappend macro_report [list $name [dict get $choice flops] [dict get $choice flop_mean] \
-        [[dict get $choice best] getName]]
-}
-
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -304,15 +254,7 @@ read_modes
 run_hook after_constraints
 estimate_parasitics -placement
 
-set tree_report [open $reports/4_cts_tree.txt w]
-puts $tree_report [format "%-24s %6s %10s %10s %8s  %s" macro flops flops_ps macro_ps lead_ps tree_net]
-foreach row $macro_report {
-    lassign $row name count flop_mean net
-    set arrival [clock_arrival $name/clk]
-    puts $tree_report [format "%-24s %6d %10.1f %10.1f %8.1f  %s" \
-        $name $count $flop_mean $arrival [expr {$flop_mean - $arrival}] $net]
-}
-close $tree_report
+report_macro_clocks $reports/4_cts_tree.txt
 report_clock_latency > $reports/4_cts_latency.txt
 report_clock_skew >> $reports/4_cts_latency.txt
 
