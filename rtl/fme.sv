@@ -109,6 +109,7 @@ module fme
   fme_ingest u_ingest (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .kp_tvalid     (kp_tvalid),
     .kp_tready     (kp_tready),
     .kp_tdata      (kp_tdata),
@@ -268,6 +269,7 @@ module fme
   fme_sampler u_sampler (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .cfg           (cfg),
     .records       (list_records),
     .bin_count     (bin_count),
@@ -326,6 +328,7 @@ module fme
   fme_output u_output (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .cfg           (cfg),
     .load          (frame_release),
     .result_coef   (result_coef),

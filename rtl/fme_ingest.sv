@@ -7,6 +7,7 @@ module fme_ingest
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
 
   // Keypoint stream
   input  logic            kp_tvalid,
@@ -102,10 +103,19 @@ module fme_ingest
     end
   end
 
+  // Each entry is clocked only on its pushes
+  logic [1:0] entry_clk;
+
   for (genvar i = 0; i < 2; i++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (push && write_ptr_q == 1'(i))
-        entry_q[i] <= {kp_tlast, kp_tdata};
+    fme_clock_gate u_gate (
+      .clk     (clk),
+      .en      (push & (write_ptr_q == 1'(i))),
+      .test_en (test_mode),
+      .gclk    (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry_q[i] <= {kp_tlast, kp_tdata};
     end
   end
 

@@ -7,6 +7,7 @@ module fme_output
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   input  config_t          cfg,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -91,11 +92,19 @@ module fme_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      coef_q    <= result_coef;
-      inliers_q <= result_inliers;
-    end
+  // The result is clocked only on its loads
+  logic result_clk;
+
+  fme_clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (test_mode),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    coef_q    <= result_coef;
+    inliers_q <= result_inliers;
   end
 
   assign out_ready   = empty_q;

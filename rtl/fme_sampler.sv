@@ -7,6 +7,7 @@ module fme_sampler
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   input  config_t          cfg,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -288,9 +289,19 @@ module fme_sampler
     fetch2_macro <= fetch1_macro;
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch2_valid) begin
-      sample[fetch2_slot] <= rd_data[fetch2_macro];
+  // Each slot of the sample is clocked only on its own fetch
+  logic [3:0] sample_clk;
+
+  for (genvar s = 0; s < 4; s++) begin : g_sample
+    fme_clock_gate u_gate (
+      .clk     (clk),
+      .en      (fetch2_valid & (fetch2_slot == 2'(s))),
+      .test_en (test_mode),
+      .gclk    (sample_clk[s])
+    );
+
+    always_ff @(posedge sample_clk[s]) begin
+      sample[s] <= rd_data[fetch2_macro];
     end
   end
 
