@@ -32,7 +32,7 @@ cts: $(BUILD)/4_cts.odb
 # Routing
 # ------------------------------------------------------------------------------
 
-ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
+ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl flow/spares.tcl
 
 $(STAMPS)/route.sha: FORCE $(BUILD)/4_cts.odb
 	$(call stamp,$(BUILD)/4_cts.odb $(ROUTE_SCRIPTS) $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT),$(FAST_LIBS) $(HOLD_CELLS) $(HOLD_MARGIN_PS))
@@ -52,7 +52,7 @@ route: $(BUILD)/5_route.odb
 # those parasitics and routes the new cells. The second round also makes the
 # delay cells of the keypoint inputs smaller where routed wires allow, and
 # the third takes what the new wires of the second left under the margin.
-HOLD_SCRIPTS := flow/setup.tcl flow/hold_eco.tcl
+HOLD_SCRIPTS := flow/setup.tcl flow/hold_eco.tcl flow/tie_nets.tcl
 
 %.spef: %.odb flow/extract_def.tcl
 	EXTRACT_TECH_LEF=$(STACK) EXTRACT_RULES=$(STACK_DIR)/rcx_patterns.rules EXTRACT_LAYER_RC=$(STACK_DIR)/setRC.tcl \

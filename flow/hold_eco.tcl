@@ -163,6 +163,8 @@ report_hold $reports/5_4_hold_${round}_after.txt
 
 global_route -end_incremental
 detailed_route -output_drc $reports/5_4_hold_${round}_drc.rpt -verbose 1
+source flow/tie_nets.tcl
+route_tie_nets_low $reports/5_4_hold_${round}_tie_drc.rpt
 check_antennas -report_file $reports/5_4_hold_${round}_antennas.txt
 save_step $::env(HOLD_RESULT)
 

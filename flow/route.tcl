@@ -145,6 +145,12 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) {*}[run_hook hold_repair
 late_hold_ends include
 buffer_ports
 detailed_placement
+
+# A port buffer at its pin can stand beyond every island's reach
+source flow/spares.tcl
+count_islands
+cover_islands
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
 
 estimate_parasitics -global_routing

@@ -390,6 +390,18 @@ proc add_island {x y} {
     }
 }
 
+# Islands already in the design, when this file is read again at a later
+# stage, so that new islands take the next names
+proc count_islands {} {
+    set names {}
+    foreach inst [$::block getInsts] {
+        if {[regexp "^$::spare_prefix\(i\\d+\)_" [$inst getName] -> island]} {
+            dict set names $island 1
+        }
+    }
+    set ::island_count [dict size $names]
+}
+
 # Adds an island at the farthest logic cell that no island reaches, until
 # every one is reached
 proc cover_islands {} {
