@@ -83,6 +83,7 @@ proc tree_root {net} {
     for {set level 0} {$level < 16} {incr level} {
         set driver [driver_of $net]
         if {$driver eq ""} {
+            set ::tree_depth $level
             return [$net getName]
         }
         if {![string match BUF* [[$driver getMaster] getName]]} {
@@ -114,11 +115,16 @@ set tries          5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The port net and the nets of the tree's first three buffer levels are
+# left out: a gate's wire on such a trunk slows every flop below it, and on
+# a layout of the new base a macro gate on a second-level net moved the
+# flops' mean arrival by 25 ps and doubled the hold cells.
+set min_tree_depth 4
 set tree_pins {}
 foreach net [$block getNets] {
     if {[string match clknet_* [$net getName]]} {
         set root [tree_root $net]
-        if {$root eq ""} {
+        if {$root eq "" || $::tree_depth < $min_tree_depth} {
             continue
         }
         foreach iterm [$net getITerms] {
@@ -180,7 +186,36 @@ foreach entry $macros {
     }
     set nets [lrange [dict keys [lsort -stride 2 -index 1 -real $promise]] 0 [expr {$tries - 1}]]
     dict set choices [$macro getName] [dict create feed $feed target $target \
-        flops [llength $flops] flop_list $flops flop_mean $flop_mean nets $nets best "" gap inf]
+        flops [llength $flops] flop_list $flops flop_mean $flop_mean nets $nets best "" gap inf hold -inf]
+}
+
+# Hold at the macro inputs binds at FF, where the lead is about 0.6 of that
+# at SS. A net serves a macro better when it brings the worst hold slack of
+# the macro's inputs at FF to the goal, and among such nets when its arrival
+# lies nearer the target. With no net at the goal, the best hold wins.
+set hold_goal_ps 15.0
+proc serves_better {name gap hold} {
+    set best_gap  [dict get $::choices $name gap]
+    set best_hold [dict get $::choices $name hold]
+    set meets      [expr {$hold >= $::hold_goal_ps}]
+    set best_meets [expr {$best_hold >= $::hold_goal_ps}]
+    if {$meets != $best_meets} {
+        return $meets
+    }
+    if {$meets} {
+        return [expr {$gap < $best_gap}]
+    }
+    return [expr {$hold > $best_hold}]
+}
+
+proc keep_if_better {name net} {
+    set gap [expr {abs([clock_arrival $name/clk] - [dict get $::choices $name target])}]
+    set hold [lindex [input_hold_slack $name func_ff] 0]
+    if {[serves_better $name $gap $hold]} {
+        dict set ::choices $name gap $gap
+        dict set ::choices $name hold $hold
+        dict set ::choices $name best $net
+    }
 }
 
 for {set try 0} {$try < $tries} {incr try} {
@@ -200,17 +235,13 @@ for {set try 0} {$try < $tries} {incr try} {
         if {$net eq ""} {
             continue
         }
-        set gap [expr {abs([clock_arrival $name/clk] - [dict get $choice target])}]
-        if {$gap < [dict get $choice gap]} {
-            dict set choices $name gap $gap
-            dict set choices $name best $net
-        }
+        keep_if_better $name $net
     }
 }
 
 # Macros that share a net move each other's arrival, so the macros still
-# over 10 ps from their target try their nets once more, one at a time,
-# with every other macro on its chosen net.
+# short of the hold goal or over 10 ps from their target try their nets once
+# more, one at a time, with every other macro on its chosen net.
 proc hang_chosen {} {
     dict for {name choice} $::choices {
         set feed [dict get $choice feed]
@@ -223,9 +254,10 @@ hang_chosen
 estimate_parasitics -placement
 dict for {name choice} $choices {
     dict set choices $name gap [expr {abs([clock_arrival $name/clk] - [dict get $choice target])}]
+    dict set choices $name hold [lindex [input_hold_slack $name func_ff] 0]
 }
 dict for {name choice} $choices {
-    if {[dict get $choice gap] <= 10.0} {
+    if {[dict get $choices $name gap] <= 10.0 && [dict get $choices $name hold] >= $hold_goal_ps} {
         continue
     }
     set feed [dict get $choice feed]
@@ -233,11 +265,7 @@ dict for {name choice} $choices {
         $feed disconnect
         $feed connect $net
         estimate_parasitics -placement
-        set gap [expr {abs([clock_arrival $name/clk] - [dict get $choice target])}]
-        if {$gap < [dict get $choices $name gap]} {
-            dict set choices $name gap $gap
-            dict set choices $name best $net
-        }
+        keep_if_better $name $net
     }
     $feed disconnect
     $feed connect [dict get $choices $name best]
