@@ -118,9 +118,9 @@ reason = "configuration holding copy, loaded one fabric cycle before the request
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cdc.status_copy*"]
+from   = ["u_cdc.status_copy*", "u_cdc.status_mark*"]
 to     = ["u_regs.stat[*", "u_regs.list_drop*", "u_regs.hrdata[2]*", "u_regs.irq$*"]
-reason = "status holding copy, loaded one core cycle before the request rises and held until the acknowledge; the fabric loads it with an enable from the synchronized request, and the same enable qualifies the dropped count where it sets LIST_DROP, which STATUS[2] and irq read as its next state"
+reason = "status holding copy and its mark, loaded one core cycle before the request rises and held until the acknowledge; the fabric loads it with an enable from the synchronized request, and the same enable qualifies the dropped count and the mark where they set LIST_DROP, which STATUS[2] and irq read as its next state"
 
 # -----------------------------------------------------------------------------
 # Structure
