@@ -142,7 +142,30 @@ names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_h
 reason = "every access is a word access and HSIZE is not decoded; a transfer starts on HTRANS[1], so NONSEQ and SEQ are alike (specification 7.1)"
 
 # -----------------------------------------------------------------------------
-# Faults planted in the lines of release 1.2 and in the revision cells
+# Macro clock gates
+# -----------------------------------------------------------------------------
+
+# The testbench again, with a checker bound into each macro model that fails
+# on a macro clock edge while ce_in is low. No port shows an extra edge, and
+# a bind is not allowed in the bench itself, so this bench stands beside it.
+[[extra_bench]]
+top       = "fme_tb"
+files     = [
+  "model/fme_model_pkg.sv",
+  "tb/models/fakeram7_256x256.sv",
+  "tb/models/fakeram_256x64.sv",
+  "tb/fme_tb_pkg.sv",
+  "tb/fme_tb.sv",
+  "tb/fme_tb_gating.sv",
+]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=workload +period_ns=1.111",
+  "+test=core_reset +seed=3 +then=core_reset_hold +period_ns=1.111",
+]
+
+# -----------------------------------------------------------------------------
+# Faults planted in the lines of release 1.2, the revision cells and the clock gates
 # -----------------------------------------------------------------------------
 
 # Sign-off applies each patch with patch -p1 in its own copy of the project,
@@ -179,6 +202,18 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/revision_bit_flipped.patch"
 fails = "bench"
+
+# The gate enables show only in the gating simulation, which runs every
+# run of the testbench with the checker above
+[[fault]]
+patch   = "tests/cases/faults/macro_gate_enable_stuck.patch"
+command = "tools/gating_sim.sh build/gating"
+says    = "while ce_in is"
+
+[[fault]]
+patch   = "tests/cases/faults/macro_gate_enable_stuck_256x64.patch"
+command = "tools/gating_sim.sh build/gating"
+says    = "while ce_in is"
 
 # -----------------------------------------------------------------------------
 # Hand-off views
