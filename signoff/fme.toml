@@ -165,7 +165,7 @@ plusargs  = [
 ]
 
 # -----------------------------------------------------------------------------
-# Faults planted in the lines of release 1.2, the revision cells and the clock gates
+# Faults planted in the lines of releases 1.2 and 1.4 and in the clock gates
 # -----------------------------------------------------------------------------
 
 # Sign-off applies each patch with patch -p1 in its own copy of the project,
@@ -201,6 +201,34 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/revision_bit_flipped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/mark_stuck_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/mark_never_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/mark_not_copied.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/fabric_term_without_mark.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/copy_load_term_missing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/snapshot_new_term_missing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/revision_bit_unmoved.patch"
 fails = "bench"
 
 # The gate enables show only in the gating simulation, which runs every

@@ -188,37 +188,37 @@ max    = 39
 
 [[fault]]
 name  = "mark_stuck_low"
-build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/eco_faults/mark_stuck_low.patch"
+build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/faults/mark_stuck_low.patch"
 fails = "bench"
 
 [[fault]]
 name  = "mark_never_cleared"
-build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/eco_faults/mark_never_cleared.patch"
+build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/faults/mark_never_cleared.patch"
 fails = "bench"
 
 [[fault]]
 name  = "mark_not_copied"
-build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/eco_faults/mark_not_copied.patch"
+build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/faults/mark_not_copied.patch"
 fails = "bench"
 
 [[fault]]
 name  = "fabric_term_without_mark"
-build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/eco_faults/fabric_term_without_mark.patch"
+build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/faults/fabric_term_without_mark.patch"
 fails = "bench"
 
 [[fault]]
 name  = "copy_load_term_missing"
-build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/eco_faults/copy_load_term_missing.patch"
+build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/faults/copy_load_term_missing.patch"
 fails = "bench"
 
 [[fault]]
 name  = "snapshot_new_term_missing"
-build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/eco_faults/snapshot_new_term_missing.patch"
+build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/faults/snapshot_new_term_missing.patch"
 fails = "bench"
 
 [[fault]]
 name  = "revision_bit_unmoved"
-build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/eco_faults/revision_bit_unmoved.patch"
+build = "make -s eco-src && patch -p1 -d build/fme_eco/src < tests/cases/faults/revision_bit_unmoved.patch"
 fails = "bench"
 
 # -----------------------------------------------------------------------------
