@@ -146,8 +146,9 @@ reason = "every access is a word access and HSIZE is not decoded; a transfer sta
 # -----------------------------------------------------------------------------
 
 # The testbench again, with a checker bound into each macro model that fails
-# on a macro clock edge while ce_in is low. No port shows an extra edge, and
-# a bind is not allowed in the bench itself, so this bench stands beside it.
+# on a macro clock edge while ce_in is low, or after the first edge of a core
+# reset. No port shows an extra edge or an extra read, and a bind is not
+# allowed in the bench itself, so this bench stands beside it.
 [[extra_bench]]
 top       = "fme_tb"
 files     = [

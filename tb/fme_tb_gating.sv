@@ -4,7 +4,9 @@
 
 module fme_tb_gating_check (
   input logic clk,
-  input logic ce_in
+  input logic ce_in,
+  input logic core_clk,
+  input logic core_rst_n
 );
 
   timeunit 1ns;
@@ -12,12 +14,19 @@ module fme_tb_gating_check (
 
   bit          armed = 1'b0;
   int unsigned idle_edges = 0;
+  int unsigned reset_edges = 0;
+  int unsigned reset_accesses = 0;
 
-  // The check starts at the first fall of ce_in. Before a reset has acted,
-  // a netlist's random start can leave the gate's latch and the access
-  // flops disagreeing, and a four-state start leaves both unknown.
+  // The idle check starts at the first fall of ce_in. Before a reset has
+  // acted, a netlist's random start can leave the gate's latch and the
+  // access flops disagreeing, and a four-state start leaves both unknown.
   always @(negedge ce_in) begin
     armed = 1'b1;
+  end
+
+  // Core clock edges into the present reset
+  always @(posedge core_clk) begin
+    reset_edges = core_rst_n ? 0 : reset_edges + 1;
   end
 
   // ce_in is read on the macro's own edge, as the macro reads it, so the
@@ -29,11 +38,24 @@ module fme_tb_gating_check (
         $error("%m: macro clock edge at %0.3f ns while ce_in is %b", $realtime, ce_in);
       end
     end
+
+    // The first edge of a reset clears the access flops, so the macro may
+    // finish an access there and never later in the reset. The count may be
+    // taken before or after this edge's increment.
+    if (reset_edges >= 2) begin
+      reset_accesses++;
+      if (reset_accesses == 1) begin
+        $error("%m: macro clock edge at %0.3f ns in a core reset", $realtime);
+      end
+    end
   end
 
   final begin
     if (idle_edges > 1) begin
       $error("%m: %0d macro clock edges while ce_in was low", idle_edges);
+    end
+    if (reset_accesses > 1) begin
+      $error("%m: %0d macro clock edges in a core reset", reset_accesses);
     end
   end
 
@@ -41,11 +63,15 @@ endmodule
 
 // Macros
 bind fakeram7_256x256 fme_tb_gating_check u_gating_check (
-  .clk   (clk),
-  .ce_in (ce_in)
+  .clk        (clk),
+  .ce_in      (ce_in),
+  .core_clk   (fme_tb.core_clk),
+  .core_rst_n (fme_tb.core_rst_n)
 );
 
 bind fakeram_256x64 fme_tb_gating_check u_gating_check (
-  .clk   (clk),
-  .ce_in (ce_in)
+  .clk        (clk),
+  .ce_in      (ce_in),
+  .core_clk   (fme_tb.core_clk),
+  .core_rst_n (fme_tb.core_rst_n)
 );
