@@ -1235,6 +1235,18 @@ to 20 of 20). The survivors that remain change no output within this
 specification, and run record 15 (``runs/14_bench_mutants.rst``) gives the
 cause of each.
 
+Each macro is clocked only on its own accesses, which no port shows. A
+checker bound into every macro model (``tb/fme_tb_gating.sv``) fails on a
+macro clock edge while the macro's ``ce_in`` is low, from the first fall of
+``ce_in`` on, and on any macro clock edge from the second ``core_clk`` edge
+of a core reset on. A second bench (``tb/fme_tb_test_mode.sv``) sends 256
+keypoints with ``test_mode`` high, in which no macro may see a clock edge.
+Sign-off's mutants and coverage checks take the checker with the
+``workload`` and ``core_reset`` runs and with that bench, and
+``tools/gating_sim.sh`` runs it with all twelve runs and that bench in the
+simulator. A bind is not allowed in the testbench itself, so the netlist
+runs do not carry the checker.
+
 After core resets of 9 to 64 cycles, ``kp_tready`` must stay low for at
 least two ``ahb_hclk`` periods and three ``core_clk`` cycles after the
 release (8.3 ns), because the core asks for its configuration only once it

@@ -165,6 +165,19 @@ plusargs  = [
   "+test=core_reset +seed=3 +then=core_reset_hold +period_ns=1.111",
 ]
 
+# Keypoint traffic with test_mode high, under the same checker. The access
+# flops still toggle, and the macro clocks must stay off.
+[[extra_bench]]
+top       = "fme_tb_test_mode"
+files     = [
+  "tb/models/fakeram7_256x256.sv",
+  "tb/models/fakeram_256x64.sv",
+  "tb/fme_tb_gating.sv",
+  "tb/fme_tb_test_mode.sv",
+]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1 +period_ns=1.111"]
+
 # -----------------------------------------------------------------------------
 # Faults planted in the lines of releases 1.2 and 1.4 and in the clock gates
 # -----------------------------------------------------------------------------

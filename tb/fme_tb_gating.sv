@@ -12,21 +12,23 @@ module fme_tb_gating_check (
   timeunit 1ns;
   timeprecision 1ps;
 
+  bit          reset_seen = 1'b0;
   bit          armed = 1'b0;
   int unsigned idle_edges = 0;
   int unsigned reset_edges = 0;
   int unsigned reset_accesses = 0;
 
-  // The idle check starts at the first fall of ce_in. Before a reset has
-  // acted, a netlist's random start can leave the gate's latch and the
+  // The idle check starts once the first core reset has been released.
+  // Before that, a netlist's random start can leave the gate's latch and the
   // access flops disagreeing, and a four-state start leaves both unknown.
-  always @(negedge ce_in) begin
-    armed = 1'b1;
-  end
-
-  // Core clock edges into the present reset
+  // The reset check counts core clock edges into the present reset.
   always @(posedge core_clk) begin
     reset_edges = core_rst_n ? 0 : reset_edges + 1;
+    if (!core_rst_n) begin
+      reset_seen = 1'b1;
+    end else if (reset_seen) begin
+      armed = 1'b1;
+    end
   end
 
   // ce_in is read on the macro's own edge, as the macro reads it, so the
@@ -61,17 +63,17 @@ module fme_tb_gating_check (
 
 endmodule
 
-// Macros
+// Macros, with the core clock and reset at the design's own ports
 bind fakeram7_256x256 fme_tb_gating_check u_gating_check (
   .clk        (clk),
   .ce_in      (ce_in),
-  .core_clk   (fme_tb.core_clk),
-  .core_rst_n (fme_tb.core_rst_n)
+  .core_clk   (dut.core_clk),
+  .core_rst_n (dut.core_rst_n)
 );
 
 bind fakeram_256x64 fme_tb_gating_check u_gating_check (
   .clk        (clk),
   .ce_in      (ce_in),
-  .core_clk   (fme_tb.core_clk),
-  .core_rst_n (fme_tb.core_rst_n)
+  .core_clk   (dut.core_clk),
+  .core_rst_n (dut.core_rst_n)
 );
