@@ -250,12 +250,12 @@ fails = "bench"
 [[fault]]
 patch   = "tests/cases/faults/macro_gate_enable_stuck.patch"
 command = "tools/gating_sim.sh build/gating"
-says    = "while ce_in is"
+says    = "macro clock edge"
 
 [[fault]]
 patch   = "tests/cases/faults/macro_gate_enable_stuck_256x64.patch"
 command = "tools/gating_sim.sh build/gating"
-says    = "while ce_in is"
+says    = "macro clock edge"
 
 # -----------------------------------------------------------------------------
 # Hand-off views
