@@ -245,6 +245,20 @@ fails = "bench"
 patch = "tests/cases/faults/revision_bit_unmoved.patch"
 fails = "bench"
 
+# Each register group gate's enable is the group's whole load condition,
+# so an enable held high shows at the ports
+[[fault]]
+patch = "tests/cases/faults/entry_gate_always_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/result_gate_always_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/sample_gate_always_open.patch"
+fails = "bench"
+
 # The gate enables show only in the gating simulation, which runs every
 # run of the testbench with the checker above
 [[fault]]
