@@ -78,20 +78,17 @@ module fme_tb_test_mode;
     $finish;
   end
 
-  // Resets, then 256 copies of one keypoint with tlast low. test_mode opens
-  // the register clock gates, so the skid buffer's entries load the bus on
-  // every edge, not only on a push. A beat that changed while one waits
-  // would overwrite it, which no functional run allows, so every beat is
-  // the same.
+  // Resets, then 256 keypoints at random places with tlast low. test_mode
+  // opens the register clock gates, so the skid buffer's entries load the
+  // bus on every edge, not only on a push. Each beat therefore stays on the
+  // bus, with tvalid low, for 12 cycles after its transfer, until the
+  // keypoint has left the buffer, and only then does the next one come.
   int unsigned beats = 0;
   int unsigned seed = 1;
 
   initial begin
-    logic [287:0] beat;
-
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    beat = {$urandom_range(16'h1DFF, 16'h0100), $urandom_range(16'h27FF, 16'h0100), {8{$urandom()}}};
 
     repeat (16) @(posedge ahb_hclk);
     @(negedge core_clk);
@@ -101,12 +98,16 @@ module fme_tb_test_mode;
     while (beats < 256) begin
       @(negedge core_clk);
       kp_tvalid = 1'b1;
-      kp_tdata  = beat;
+      kp_tdata  = {$urandom_range(16'h1DFF, 16'h0100), $urandom_range(16'h27FF, 16'h0100),
+                   {8{$urandom()}}};
       kp_tlast  = 1'b0;
       do begin
         @(posedge core_clk);
       end while (!kp_tready);
       beats++;
+      @(negedge core_clk);
+      kp_tvalid = 1'b0;
+      repeat (12) @(posedge core_clk);
     end
     @(negedge core_clk);
     kp_tvalid = 1'b0;
