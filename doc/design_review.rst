@@ -190,9 +190,8 @@ R13  low      The gate-level read shows the revision is not folded,   The metal 
 ====================
 
 The change of release 1.4 (specification sections 7.4 and 8.9, and the RTL
-patch) was reviewed against the requirements by a reviewer who had no part
-in it, with release 1.3's final netlist and DEF and a first ECO layout at
-hand. The review worked frames ending back to back, a frame end on and
+patch) was reviewed against the requirements, with release 1.3's final
+netlist and DEF and a first ECO layout at hand. The review worked frames ending back to back, a frame end on and
 around the copy-load edge, three replaced snapshots, each reset alone with a
 mark pending or in the holding copy, the crossing, the stub routing, scan
 capture with the new flops, the clock leaf, the spare checks and the
@@ -242,3 +241,52 @@ only while a fabric reset holds a transfer open: frames end at least 19
 core cycles apart and a status transfer takes 21 to 24. The random runs
 therefore never set the mark, and ``list_drop_replaced`` makes every case
 with a fabric reset held while frames end.
+
+7 Release 1.5 review
+====================
+
+The plan of release 1.5 (a new base with release 1.4's function folded in,
+each SRAM macro clocked through a clock gate enabled by its access, and the
+same outline, pins and abstract, for workload power of at most 48.0 mW at
+TT against release 1.4's 59.6 mW) was reviewed against the requirements,
+the locked testbench, the macro and cell Liberty views, and release 1.3's
+RTL, flow and sign-off configuration. The review found the power
+derivation sound (1.345 pJ an edge, 2.42 mW a free-running macro at
+900 MHz, 26.0 mW of fixed macro power, about 44 mW expected), as it found
+the setup of the gate enables, the four-state start, scan shift, the
+unchanged ID, outline, abstract and spare reach. It also found that the
+hand-off Liberty comes from the timing model, which writes no power tables,
+and that ``ce_in`` keeps its own setup and hold arcs beside the gate's
+check. Severities are rated as in section 3.
+
+==== ======== ======================================================= ========================================================== ==========================
+Item Severity Failing case                                            Fix                                                        Covered by
+==== ======== ======================================================= ========================================================== ==========================
+P1   high     A two-strength clock gate in the place of the macro     The wrapper takes the four-strength gate, whose delay and  ``4_cts_tree.txt`` (lead
+              clock buffer arrives about 29 ps later at SS and 13 ps  slew into the pin match the buffer's (SS 56 against 53 ps, and input hold of each
+              later at FF, the flow can't size it, and hold repair    FF 29 against 28 ps). The tree step chooses each gate's    macro at SS and FF); hold
+              would return to the 256-bit write buses.                tree net by the hold of the macro's inputs at FF and by    cells on macro input nets:
+                                                                      the arrival at the macro pin, below the tree's third       none, as in release 1.3
+                                                                      level.                                                     (run 19)
+P2   medium   The power judged at placement could not fail, because   The placed figure of the new base is compared with that of ``make placed-power`` on
+              it has neither the fixed macro power nor the tree's, so release 1.3's placed database, same script and workload,   both placed databases:
+              an ungated placement reads about 30 mW.                 and must fall by at least 11.6 mW.                         30.67 to 13.10 mW
+P3   medium   Four planted faults of release 1.3 use lines that       The faults are made again on the folded lines, release     sign-off ``faults`` (20 of
+              release 1.4's patch rewrote, release 1.4's seven faults 1.4's seven join ``signoff/fme.toml``, and the revision    20), ``make revision-sim``
+              go with the ECO level, and the revision read expects    read expects 0x464D4503 as is and 0x464D4502 with bit 0
+              0x464D4502.                                             moved.
+P4   medium   A power goal kept only in the project's configuration   The goal ``power_mw`` at most 48.0 is in the locked        sign-off ``lock``,
+              can be loosened without any check noticing.             limits.                                                    ``goals``
+P5   medium   An enable added only for power has a stuck-at-1 mutant  A checker bound into every macro model fails on a macro    sign-off ``faults`` (gate
+              that no port shows, and the locked testbench can't      clock edge while ``ce_in`` is low, and a test-mode bench   enables held high), ``make
+              change.                                                 on any macro clock edge. Each register group gate's enable mutant-draws``
+                                                                      is the group's whole load condition, so held high it shows
+                                                                      at the ports.
+==== ======== ======================================================= ========================================================== ==========================
+
+The register groups were gated only where the gate's enable is the whole
+load condition. A gate on the cell counts of the ingest (768 flops, 0.80
+mW on the workload) would save power alone. The testbench may not reach
+inside the design (sign-off's design check refuses a bind), so only an
+extra bench, which a release does not count, could show its stuck-at-1
+enable. Those counts stay on the free clock.

@@ -14,10 +14,12 @@ feature detector (north) and the warp engine (south) of one camera pipeline.
 It is laid out flat on ASAP7 with the seven-layer stack (M1 to M7) and is
 supplied over its M7 straps. Its function, ports and registers are given in
 the Shyok-FME specification and the fme interface specification. The figures
-in these notes come from the final layout of run 13 of the run table
-(release 1.3), unless a row says otherwise. Release 1.3 is a new
-base-layer build with release 1.2's function, and section 9 gives what it
-changed for the chip against release 1.2.
+in these notes come from the final layout of run 19 of the run table
+(release 1.5), unless a row says otherwise. Release 1.5 is a new
+base-layer build with release 1.4's function, in which each SRAM macro is
+clocked only on its accesses, and section 11 gives what it changed for the
+chip against release 1.4. Sections 9 and 10 keep what releases 1.3 and 1.4
+changed.
 
 The main figures of the block are listed below.
 
@@ -30,8 +32,8 @@ Metal               M1 to M7, no shape above M7
 Timing corners      SS 0.63 V 100 C, FF 0.77 V 0 C
 Clocks              ``core_clk`` 900 MHz, ``ahb_hclk`` 400 MHz, asynchronous
 Signal pins         700
-Cells               55,356 placed standard cells, among them 1,584 spare, 264 tie
-                    and 16 revision cells, and eight SRAM macros (run 13)
+Cells               54,106 placed standard cells, among them 1,620 spare, 272 tie
+                    and 16 revision cells, and eight SRAM macros (run 19)
 =================== =================================================================
 
 2 Abstract
@@ -224,20 +226,21 @@ found no net routed above M7.
 ----------
 
 Each clock enters on one pin and drives one tree over the whole block. The
-core clock's tree also clocks the eight macros, one level above the flops,
-so the macros are clocked 20 to 60 ps ahead of the flops that drive their
-inputs (Shyok-FME specification, section 8.6). The clocks are listed below
-with sign-off's insertion delays on the final layout of run 13, taken with
-extracted parasitics and 5% OCV. Each delay is the mean over the clock's
-flops, followed by the earliest and the latest flop. Macros and clock gates
-are not counted, and neither are the 88 spare flops, whose clocks are
-tied.
+core clock's tree also clocks the eight macros, each through a clock gate
+beside its clock pin that passes only the macro's access edges, hung on a
+tree net above the flops, so the macros are clocked 19 to 63 ps ahead of
+the flops that drive their inputs at SS and 13 to 37 ps at FF (Shyok-FME
+specification, section 8.6). The clocks are listed below with sign-off's
+insertion delays on the final layout of run 19, taken with extracted
+parasitics and 5% OCV, each the mean over the registers that face the
+ports. Macros and clock gates are not counted, and neither are the 90
+spare flops, whose clocks are tied.
 
 ============ ============================ ======== ===== ======================== ========================
 Clock        Pin                          Period   Flops Insertion delay, SS (ps) Insertion delay, FF (ps)
 ============ ============================ ======== ===== ======================== ========================
-``core_clk`` north edge, M3, x 139.545 um 1.111 ns 9,342 290.1 (282.0 to 297.3)   182.5 (176.5 to 187.8)
-``ahb_hclk`` east edge, M4, y 15.948 um   2.5 ns   611   196.4 (194.4 to 198.7)   117.5 (114.8 to 118.7)
+``core_clk`` north edge, M3, x 139.545 um 1.111 ns 9,344 263.7                    162.6
+``ahb_hclk`` east edge, M4, y 15.948 um   2.5 ns   611   161.2                    97.9
 ============ ============================ ======== ===== ======================== ========================
 
 The registers that face the ports are held close to that mean, as listed
@@ -246,8 +249,8 @@ below for SS. Sign-off's limit is 5% of the period.
 ============ ============== ====================== =======
 Clock        Port registers Farthest from the mean Limit
 ============ ============== ====================== =======
-``core_clk`` 1,975          7.2 ps                 55.6 ps
-``ahb_hclk`` 375            2.3 ps                 125 ps
+``core_clk`` 1,975          17.0 ps                55.6 ps
+``ahb_hclk`` 375            3.3 ps                 125 ps
 ============ ============== ====================== =======
 
 Both clocks run at 100 MHz in scan shift. Setup uncertainty is 35 ps and
@@ -452,12 +455,13 @@ and is an estimate.
 ========================================= ==================================================
 Figure                                    Value
 ========================================= ==================================================
-Power at TT, workload (sign-off, run 13)  59.6 mW, of which 46.5 mW in the macros
-Standard cells alone                      13.1 mW, of which 0.05 mW leakage (spare and tie
-                                          cells 0.2 uW of it, no switching)
-Macros by their Liberty alone             20.5 mW, of which 1.03 mW leakage
-Static drop at TT 0.70 V, at the power    0.22 % on VDD (1.51 mV), 0.22 % on VSS (1.52 mV)
-above (sign-off, run 13)
+Power at TT, workload (sign-off, run 19)  40.9 mW, of which 29.8 mW in the macros (26.0 mW
+                                          fixed)
+Standard cells alone                      11.1 mW, of which 0.04 mW leakage and 2.3 mW in
+                                          the clock network
+Macros by their Liberty alone             3.8 mW, of which 1.03 mW leakage
+Static drop at TT 0.70 V, at the power    0.16 % on VDD (1.09 mV), 0.14 % on VSS (0.97 mV)
+above (sign-off, run 19)
 Static drop at SS 0.63 V, 108 mW, cells   1.63 % on VDD (10.30 mV), 1.56 % on VSS (9.82 mV)
 at a toggle rate of 0.1, macros by their
 Liberty (``make ir-drop``, run 13)
@@ -469,22 +473,35 @@ supply to the straps adds to the block's. The block's limit of 3% per rail
 (18.9 mV at 0.63 V) is its own share of the chip's budget, and the chip's
 grid must hold the straps within the remainder. The drop at the workload's
 power is the block's share; the sizing condition, with about six times the
-workload's cell power, bounds it.
+workload's cell power, bounds it. The sizing condition was not analysed
+again for release 1.5, whose cells draw less than release 1.3's.
+
+The timing views carry no power tables, so the chip takes the block's power
+from this section. Against release 1.4 it is made up as below (sign-off,
+workload at TT, runs 15 and 19).
+
+=============================== ============= =============
+Part (mW)                       Release 1.4   Release 1.5
+=============================== ============= =============
+Fixed macro power (limits)      26.0          26.0
+Macros by their Liberty         20.5          3.8
+Standard cells                  13.1          11.1
+of which the clock network      3.1           2.3
+Total                           59.6          40.9
+=============================== ============= =============
 
 7 Test
 ======
 
 Every flop of the block is a scan flop, stitched by location after global
-placement into eight chains, except the spare flops of the ECO islands,
-which stay off the chains until an ECO uses them (section 9). Release 1.4
-uses two of the 88 and enters them into chain 2, so 86 stay off
-(section 10). Seven
+placement into eight chains, except the 90 spare flops of the ECO islands,
+which stay off the chains until an ECO uses them (section 9). Seven
 chains hold the ``core_clk`` flops and one the ``ahb_hclk`` flops. No chain crosses a domain or ends on the first
 stage of a synchronizer. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, and the scan ports stand on the west edge.
 
-The chains of the final netlist of run 14 (release 1.4) are listed below.
-Only chain 2 differs from run 13, by the two flops of release 1.4. The kit's scan
+The chains of the final netlist of run 19 (release 1.5) are listed below.
+The kit's scan
 flops have an inverted output only. Data therefore invert at each stage,
 and repair has added inverter pairs on some chains. The last column gives the
 parity of all inversions from ``scan_in`` to ``scan_out``. A chain with odd
@@ -494,24 +511,24 @@ flops.
 ===== ================ ================= ============ ===== ========== ======
 Chain Input            Output            Clock        Flops Inversions Parity
 ===== ================ ================= ============ ===== ========== ======
-0     ``scan_in[0]``   ``scan_out[0]``   ``core_clk`` 1,334 1,350      even
-1     ``scan_in[1]``   ``scan_out[1]``   ``core_clk`` 1,335 1,359      odd
-2     ``scan_in[2]``   ``scan_out[2]``   ``core_clk`` 1,336 1,432      even
-3     ``scan_in[3]``   ``scan_out[3]``   ``core_clk`` 1,335 1,389      odd
-4     ``scan_in[4]``   ``scan_out[4]``   ``core_clk`` 1,334 1,370      even
-5     ``scan_in[5]``   ``scan_out[5]``   ``core_clk`` 1,335 1,381      odd
-6     ``scan_in[6]``   ``scan_out[6]``   ``core_clk`` 1,335 1,339      odd
-7     ``scan_in[7]``   ``scan_out[7]``   ``ahb_hclk`` 611   621        odd
+0     ``scan_in[0]``   ``scan_out[0]``   ``core_clk`` 1,334 1,342      even
+1     ``scan_in[1]``   ``scan_out[1]``   ``core_clk`` 1,335 1,481      odd
+2     ``scan_in[2]``   ``scan_out[2]``   ``core_clk`` 1,335 1,419      odd
+3     ``scan_in[3]``   ``scan_out[3]``   ``core_clk`` 1,335 1,343      odd
+4     ``scan_in[4]``   ``scan_out[4]``   ``core_clk`` 1,335 1,341      odd
+5     ``scan_in[5]``   ``scan_out[5]``   ``core_clk`` 1,335 1,339      odd
+6     ``scan_in[6]``   ``scan_out[6]``   ``core_clk`` 1,335 1,351      odd
+7     ``scan_in[7]``   ``scan_out[7]``   ``ahb_hclk`` 611   615        odd
 ===== ================ ================= ============ ===== ========== ======
 
 ``scan_en`` high selects the scan input of every flop. ``test_mode`` high
-enables all clock gates and holds the macros' chip enables low. The macros
-are then idle, and the chains do not test them. Both are held at 1 in
+enables all register clock gates and holds the macros' chip enables low,
+which also holds the macros' clock gates closed. The macros are then idle
+and unclocked, and the chains do not test them. Both are held at 1 in
 shift, at 100 MHz on both clocks, and at 0 in the functional mode. Only
-scan shift is a timed test mode, with a setup slack of +734 ps at SS in
-run 13 and +645 ps in run 14, where the worst path passes the new term of
-LIST_DROP. ``make scan-shift`` simulates a 96-bit pattern through each
-chain of the final netlist, and all eight passed on runs 13 and 14. The order of the flops
+scan shift is a timed test mode, with a setup slack of +692 ps at SS in
+run 19. ``make scan-shift`` simulates a 96-bit pattern through each chain
+of the final netlist, and all eight passed on run 19. The order of the flops
 in each chain is written by the flow to
 ``build/fme/reports/scan_chains.tsv``.
 
@@ -523,20 +540,20 @@ view, and the chip must hold both steady while it shifts. ``make
 check-views`` reads each shift view as a chip-level check does, with the
 budgets, loads and reference registers of sign-off's shift mode, and
 compares every scan input and output alone with sign-off's slack. The worst
-difference of each scan port group on the final layout of run 13 is listed
+difference of each scan port group on the final layout of run 19 is listed
 below. Every other port group of the shift views agreed within 1.0 ps.
 
 ===== ====== ============ =============== ========= ============== ==========
 Check Corner Ports        Worst port      View (ps) Sign-off (ps)  Delta (ps)
 ===== ====== ============ =============== ========= ============== ==========
-setup SS     ``scan_in``  ``scan_in[2]``  6746.7    6747.0         -0.2
-setup SS     ``scan_out`` ``scan_out[7]`` 6598.8    6599.6         -0.8
-hold  SS     ``scan_in``  ``scan_in[6]``  50.7      50.5           0.2
-hold  SS     ``scan_out`` ``scan_out[1]`` 134.5     135.1          -0.6
-setup FF     ``scan_in``  ``scan_in[7]``  6801.5    6801.3         0.2
-setup FF     ``scan_out`` ``scan_out[7]`` 6785.8    6786.4         -0.5
-hold  FF     ``scan_in``  ``scan_in[7]``  85.2      85.4           -0.3
-hold  FF     ``scan_out`` ``scan_out[3]`` 65.7      65.9           -0.3
+setup SS     ``scan_in``  ``scan_in[7]``  6648.5    6648.4         0.1
+setup SS     ``scan_out`` ``scan_out[1]`` 6753.4    6753.9         -0.4
+hold  SS     ``scan_in``  ``scan_in[7]``  185.9     186.0          -0.2
+hold  SS     ``scan_out`` ``scan_out[2]`` 143.7     143.5          0.2
+setup FF     ``scan_in``  ``scan_in[3]``  6864.6    6864.5         0.1
+setup FF     ``scan_out`` ``scan_out[7]`` 6718.5    6719.0         -0.5
+hold  FF     ``scan_in``  ``scan_in[3]``  11.1      11.3           -0.2
+hold  FF     ``scan_out`` ``scan_out[2]`` 67.2      67.0           0.2
 ===== ====== ============ =============== ========= ============== ==========
 
 8 Hand-off views
@@ -611,11 +628,12 @@ The views carry the following caveats:
 - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the pins of the cells and extracted no devices.
 - Sign-off's DRC ran the kit's deck on 97 of the 481 windows of the die in
-  run 13, and did not judge 77,746 markers in the 13 rules that stock blocks
+  run 19, and did not judge 76,457 markers in the 13 rules that stock blocks
   also break.
 - The netlist was proved equal to the synthesized netlist. Against the RTL,
-  8,928 of 9,953 next states were proved and the rest were compared in 64
+  8,934 of 9,963 next states were proved and the rest were compared in 64
   random runs of 20,000 cycles, with ``scan_en`` at 0.
+- The timing views carry no power tables (section 6 gives the power).
 
 9 Release 1.3
 =============
@@ -720,3 +738,49 @@ release 1.3 left it clear, and the revision byte of the ID reads 0x03.
 Release 1.4's folder ``build/fme_eco/handoff/`` holds the views of section
 8 and the mask list ``fme_masks.tsv``, and its ``SHA256SUMS`` names every
 file of the folder, the mask list included.
+
+11 Release 1.5
+==============
+
+Release 1.5 is a new base-layer build with release 1.4's function and
+register map, in which each SRAM macro is clocked only on its accesses and
+three register groups only on their loads, so that the workload's power at
+TT falls from 59.6 to 40.9 mW (Shyok-FME specification, sections 8.6, 8.10
+and 9). Software sees release 1.4 exactly, and the ID stays 0x464D4503,
+because the register map and the behaviour at every port are release
+1.4's: an ID marks what software can see, and nothing of that changed. The
+items that changed for the chip, and those that did not, are listed below.
+
+================================ ================================================ ================================================
+Item                             Release 1.4                                      Release 1.5
+================================ ================================================ ================================================
+Function, registers, ID          section 7 of the specification, ID 0x464D4503    unchanged
+LEF abstract: outline, pins,     as section 2                                     unchanged: 702 pins and 898 shapes equal, same
+pin order, supply pins                                                            order and outline as release 1.4's (``make
+                                                                                  check-pins``)
+Floorplan, grid, macro places    as section 2                                     unchanged
+Ports and port budgets           as section 4.2                                   unchanged constraints
+Liberty views                    functional mode and scan shift at SS and FF      new, from the new layout; the chip times with
+                                                                                  these
+Netlist and SPEF                 ECO netlist of release 1.3's layout              new
+Clock insertion delay, SS        ``core_clk`` 290.1 ps, ``ahb_hclk`` 196.4 ps     ``core_clk`` 263.7 ps, ``ahb_hclk`` 161.2 ps
+Clock insertion delay, FF        ``core_clk`` 182.5 ps, ``ahb_hclk`` 117.5 ps     ``core_clk`` 162.6 ps, ``ahb_hclk`` 97.9 ps
+Port registers from the mean, SS ``core_clk`` 7.2 ps, ``ahb_hclk`` 2.3 ps         ``core_clk`` 17.0 ps, ``ahb_hclk`` 3.3 ps
+Scan chains                      8 chains: 1,334, 1,335, 1,336, 1,335, 1,334,     8 chains: 1,334 and six of 1,335, then 611,
+                                 1,335, 1,335 and 611 flops                       stitched again: every chain's contents are new
+Spare cells                      1,584 in 44 islands, 13 used                     1,620 in 45 islands, all free, 272 tie cells
+                                                                                  (``handoff/fme_spares.tsv``)
+Placed cells                     55,356                                           54,106
+Power, workload at TT            59.6 mW                                          40.9 mW (section 6)
+================================ ================================================ ================================================
+
+The chip must time the block with release 1.5's Liberty views and netlist,
+balance its tree against the new insertion delays, and generate its test
+patterns again for all eight chains. ``core_clk`` arrives 26.4 ps earlier
+on average at SS and ``ahb_hclk`` 35.2 ps earlier, within the chip's port
+skew limits of section 4.1 once its tree balances to them. The floorplan,
+the supply connection and the routing of the chip around the block stay as
+they were. The hand-off folder ``build/fme/handoff/`` holds the views of
+section 8, and its ``SHA256SUMS`` names every file of the folder.
+Release 1.4's views stay in ``handoff/release_1_4/``, and its layout is
+rebuilt from its own commit.

@@ -119,8 +119,8 @@ LIST_DROP when its dropped-record count is not zero or its mark is set
 
 There are two modes. ``func`` is the functional mode. ``shift`` is scan
 shift, with ``scan_en`` and ``test_mode`` held at 1 and both clocks at
-100 MHz. ``test_mode`` enables every clock gate and holds the macros' chip
-enables low.
+100 MHz. ``test_mode`` enables every register clock gate and holds the
+macros' chip enables low, which also holds their clock gates closed.
 
 3 Ports
 =======
@@ -874,19 +874,53 @@ drawn at a cut pitch the kit's spacing rule accepts.
 --------------
 
 ``core_clk`` enters at the centre of the north edge and is built as one tree
-over the whole outline. ``ahb_hclk`` enters on the east edge. The macros'
-clock pins are hung on the register tree one level above the flops, not on a
-separate macro tree, so they are clocked about 50 ps ahead of the flops that
-drive their inputs. The macros' inputs need 50 ps of hold at every corner
-with their typical-only Liberty, and the early clock pays for it from the
-setup slack of those paths instead of some 1,360 hold buffers. Timed as
-sign-off times it, every macro input then meets hold without a hold cell,
-with at least 5.2 ps to spare at FF (run 11, ``u_pos0`` ``wd_in[7]``).
+over the whole outline. ``ahb_hclk`` enters on the east edge.
 
-Clock gates stand on the query registers and candidate registers of the
-slices, the scorer's lanes and coefficient registers, the solver's register
-file and sample latch, and the configuration registers. ``test_mode``
-enables every clock gate.
+From release 1.5 on, each macro is clocked through a clock gate of its own
+(``u_clock_gate`` of its wrapper), enabled by exactly its access (``ce``
+and not ``test_mode``, the term that also drives ``ce_in``). The macro
+therefore sees the same access edges as with a free clock and no others,
+and an idle macro draws no clock pin power (section 8.10). The gate's test
+enable is tied low, because the macros are not scanned and stay idle in
+test mode. The gate is the kit's four-strength ``ICGx4_ASAP7_75t_L``, whose
+delay and slew into the macro clock pin (about 26 fF) match those of the
+``BUFx4f_ASAP7_75t_L`` that clocked the macros up to release 1.4, listed
+below for an input slew of 20 ps. The two-strength gate of the register
+groups would arrive about 29 ps later at SS and 13 ps at FF.
+
+================ ====================== ======================
+Cell             SS delay / slew (ps)   FF delay / slew (ps)
+================ ====================== ======================
+``ICGx2``        83 / 154               40 / 71
+``ICGx4``        56 / 80                29 / 38
+``BUFx4f``       53 / 80                28 / 38
+================ ====================== ======================
+
+The gates stand beside their macros' clock pins and are hung on the
+register tree, not on a separate macro tree, so the macros are clocked
+ahead of the flops that drive their inputs. The macros' inputs need 50 ps
+of hold at every corner with their typical-only Liberty, and the early
+clock pays for it from the setup slack of those paths instead of some 1,360
+hold buffers. The tree step leaves the gates out while it builds the tree,
+then hangs each one on the tree net below the tree's third buffer level
+that brings the worst hold slack of the macro's inputs at FF to 15 ps, and
+among such nets on the one whose arrival at the macro pin lies nearest
+50 ps before the mean of the macro's source flops. A net higher in the tree
+is left out, because the gate's wire on a trunk slows every flop below it.
+The tree step reports each macro's lead over its source flops and the hold
+slack of its inputs at SS and FF before routing. In run 19 the leads are 19
+to 63 ps at SS and 13 to 37 ps at FF, and no hold cell stands on a macro
+input net, as in release 1.3. Each gate adds a clock-gating check on its
+enable, whose clock arrives earlier than the macro's by the gate's delay,
+and ``ce_in`` keeps its own setup and hold checks at the macro.
+
+Clock gates also stand on the query registers and candidate registers of
+the slices, the scorer's lanes and coefficient registers, the solver's
+register file and sample latch, and the configuration registers, and from
+release 1.5 on the two keypoint entries of the skid buffer, the result
+register and the four sample slots. Each of the last three groups had a
+flop enable as its only load control, which became its gate's enable.
+``test_mode`` enables every register clock gate.
 
 8.7 Scan
 --------
@@ -902,7 +936,9 @@ spare flops into the chain of ``scan_in[2]`` between
 ``u_sampler.grow_count[2]`` and ``u_sampler.grow_count[4]``, which then
 holds 1,336 flops with its parity kept. The number of inversions
 grows by two, so the chain's parity is kept, and ``make scan-shift`` holds
-every chain to its length.
+every chain to its length. Release 1.5 is stitched anew: its two status
+mark flops are ordinary RTL registers, and the chains hold 1,334, six times
+1,335 and 611 flops.
 
 8.8 ECO readiness
 -----------------
@@ -1024,10 +1060,26 @@ cell to its neighbour moves the end of one routed wire by 0.16 um and
 changes no cell, so it is a change of the routing layers alone: bit 0 moved
 gives the ID 0x464D4503.
 
+Release 1.5 keeps the plan on its new base, with the revision cells at 0x03
+(bit 0 moved gives 0x464D4502). Run 19 got 27 islands from the lattice, 17
+from the second pass and one more at global route, 45 in all: the route
+step puts a buffer at an input pin whose loads lie far from it, and the
+first layout of the new base left such buffers up to 36.7 um from an
+island, so the route step adds islands for them as placement does. The 45
+islands hold 1,620 spare cells, 2.99% of the 54,106 placed cells, because
+the clock gates of release 1.5 removed about 1,000 enable multiplexers. On
+that layout two AND4 spares of island ``i16`` stood 6 um from the rest of
+their tie net's loads, and the router took the net up to M5. After each
+hold round's route, a tie net with wire above M4 is split by the groups of
+its loads, each group beyond the first gets a tie cell of its own beside
+it, and the nets are routed again on M2 to M4 (``flow/tie_nets.tcl``). Run
+19 has 272 tie cells and every tie net on M1 to M4.
+
 8.9 Release 1.4 ECO
 -------------------
 
-Release 1.4 makes the change of section 7.4 and the ID 0x464D4503 in the
+This section describes the ECO of release 1.4, which release 1.5 folds
+into its RTL. Release 1.4 makes the change of section 7.4 and the ID 0x464D4503 in the
 metal layers of release 1.3 alone. No cell is added, removed, moved,
 resized or renamed, fill included, and the wires and vias of M5, M6, M7,
 V4, V5 and V6 stay as they are, so at most the masks of M1 to M4 and V1 to
@@ -1101,6 +1153,49 @@ block's functional setup and hold are those of release 1.3, and the setup
 slack of scan shift fell from +734 to +645 ps on the path through the new
 term of LIST_DROP.
 
+8.10 Power
+----------
+
+Sign-off's power is that of the ``workload`` run (eight frames of a moving
+scene, 101.7 us at 900 MHz) at TT on the final netlist with its
+parasitics, plus a fixed 3.25 mW for each macro that the sign-off limits
+add (26.0 mW in all). The macros' Liberty gives 1.345 pJ for each clock
+edge at the clock pin and little else, so a macro clocked on every cycle
+draws 2.42 mW at 900 MHz whether ``ce_in`` is high or not. From release 1.5
+on each macro is clocked on its accesses alone, so its clock pin power
+follows its duty on the workload, listed below from the placed
+netlist's run of the workload (edges per core cycle).
+
+============================= ============ =====================================================
+Macros                        Duty         Access
+============================= ============ =====================================================
+``u_bank0`` to ``u_bank3``    0.064-0.068  a keypoint's descriptor write and the reads of filled
+                                           slots of its search group
+``u_pos0``, ``u_pos1``        0.034-0.037  a position write and read per matched keypoint
+``u_list0``, ``u_list1``      0.40         record writes, and the sampler's and the one-lane
+                                           scorer's reads, which alternate between the two
+============================= ============ =====================================================
+
+Power is then made up as listed below (runs 14 and 19, sign-off's figures
+at TT on the workload). The clock network is the tree and the clock gates.
+
+=============================== ============= =============
+Part (mW)                       Release 1.4   Release 1.5
+=============================== ============= =============
+Fixed macro power (limits)      26.0          26.0
+Macros by their Liberty         20.5          3.8
+Standard cells                  13.1          11.1
+of which the clock network      3.1           2.3
+Total                           59.6          40.9
+=============================== ============= =============
+
+The register groups of section 8.6 saved 1.1 mW in their flops and 0.8 mW
+in the clock network. The flops that still run on the free clock draw about
+1 uW each; the largest group, the cell counts of the ingest (768 flops,
+0.80 mW), takes a load in about one cycle of five on the workload, but its
+flops keep their own enables, so a gate there would save power alone and
+stays out (design review, section 7).
+
 9 Revision history
 ==================
 
@@ -1119,6 +1214,8 @@ Release Layout                       ID         Change
                                                 the ID's revision byte from metal-programmable revision cells
 1.4     metal-only ECO on run 13     0x464D4503 LIST_DROP for replaced snapshots, from 13 spare cells of island ``i16``
                                                 and revision bit 0 moved, in M1 to M4 and V1 to V3 alone
+1.5     run 19                       0x464D4503 release 1.4's function on a new base: each SRAM macro clocked only on
+                                                its accesses, three register groups clocked on their loads
 ======= ============================ ========== ==================================================================
 
 Release 1.2 adds STATUS[2] LIST_DROP and CTRL[2] DROP_IRQ_EN, adds
@@ -1178,6 +1275,27 @@ that chain must be generated again. The RTL of release 1.3 stays as it
 is, and the change is a patch (``eco/rtl.patch``) that the build applies
 to a copy.
 
+Release 1.5 is a new base-layer build with release 1.4's function and
+register map, made to bring the workload's power at TT from 59.6 to at
+most 48.0 mW (section 8.10; run 19 gives 40.9 mW). Software sees exactly
+release 1.4, and the ID stays 0x464D4503, because the register map and the
+behaviour at every port are release 1.4's. The outline, pins, pin order,
+power grid, macro placement and abstract are release 1.4's. The RTL changes
+against release 1.3's in three ways:
+
+- Release 1.4's patch is folded into ``rtl/``: the status mark registers
+  are ordinary scan flops, and the revision cells give 0x03.
+- Each SRAM wrapper clocks its macro through a clock gate enabled by its
+  access (section 8.6).
+- The keypoint entries of the skid buffer, the result register and the
+  sample slots are clocked through a clock gate enabled by their load
+  condition, in place of a flop enable.
+
+The layout is new from the synthesized netlist on, so the Liberty views,
+netlist, parasitics, clock latencies and the contents of every scan chain
+are new, while the abstract is unchanged. The ECO stage of release 1.4 is
+not part of this base; release 1.4 is rebuilt from its own commit.
+
 10 Verification
 ===============
 
@@ -1225,27 +1343,33 @@ Run                                                    Tests
 
 The same runs pass on the synthesized and the final netlists, reach 90% of
 the RTL's lines and branches, and catch at least 26 of 30 mutants drawn over
-the RTL and 14 of 20 drawn in its control logic. Release 1.4's testbench is
-this one with ``eco/tb.patch``, which chains ``list_drop_replaced`` behind
+the RTL and 14 of 20 drawn in its control logic. From release 1.5 on the
+testbench is release 1.4's, which chains ``list_drop_replaced`` (a status
+snapshot replaced while a fabric reset holds a transfer open) behind
 ``cdc_sweep``.
 
-Sign-off's own draw and the draws with seeds 2 to 6 meet both bars on
+Sign-off's own draw and the draws with seeds 2 to 6 met both bars on
 release 1.3's RTL and on release 1.4's patched copy (26 to 30 of 30 and 19
-to 20 of 20). The survivors that remain change no output within this
-specification, and run record 15 (``runs/14_bench_mutants.rst``) gives the
-cause of each.
+to 20 of 20), and run record 15 (``runs/14_bench_mutants.rst``) gives the
+cause of each survivor. Run record 16 (``runs/15_release_1_5.rst``) gives
+the draws on release 1.5's RTL.
 
 Each macro is clocked only on its own accesses, which no port shows. A
 checker bound into every macro model (``tb/fme_tb_gating.sv``) fails on a
-macro clock edge while the macro's ``ce_in`` is low, from the first fall of
-``ce_in`` on, and on any macro clock edge from the second ``core_clk`` edge
-of a core reset on. A second bench (``tb/fme_tb_test_mode.sv``) sends 256
-keypoints with ``test_mode`` high, in which no macro may see a clock edge.
+macro clock edge while the macro's ``ce_in`` is low, from the end of the
+first core reset on, and on any macro clock edge from the second
+``core_clk`` edge of a core reset on. A second bench
+(``tb/fme_tb_test_mode.sv``) sends 256 copies of one keypoint with
+``test_mode`` high, in which no macro may see a clock edge. The beats are
+all the same because test mode opens the register clock gates, so the skid
+buffer's entries load the bus on every edge.
 Sign-off's mutants and coverage checks take the checker with the
 ``workload`` and ``core_reset`` runs and with that bench, and
 ``tools/gating_sim.sh`` runs it with all twelve runs and that bench in the
 simulator. A bind is not allowed in the testbench itself, so the netlist
-runs do not carry the checker.
+runs do not carry the checker. Each macro gate's enable held high fails
+the checker, and each register group gate's enable held high fails the
+testbench at its ports, as planted faults of sign-off.
 
 After core resets of 9 to 64 cycles, ``kp_tready`` must stay low for at
 least two ``ahb_hclk`` periods and three ``core_clk`` cycles after the

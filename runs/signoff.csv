@@ -1,19 +1,19 @@
 name,figure,value
 fme,bench_keypoint_interval_cycles,4.998
 fme,bench_match_latency_cycles,17
-fme,cell_area_um2,8577.59
+fme,cell_area_um2,8429.08
 fme,core_area_um2,42726.1
 fme,die_area_um2,44286.8
 fme,excepted_endpoints,1276
 fme,exceptions,12
-fme,hold_slack_ns,0.005159
+fme,hold_slack_ns,0.005069
 fme,max_delays_ns,1.111
 fme,period_ns,1.111
-fme,power_mw,59.5935
-fme,setup_slack_ns,0.022254
-fme,synth_cells,48655
-fme,timed_endpoints,43232
-fme,wire_length_um,456956
+fme,power_mw,40.9171
+fme,setup_slack_ns,0.012395
+fme,synth_cells,46960
+fme,timed_endpoints,40630
+fme,wire_length_um,457031
 fme_eco,bench_keypoint_interval_cycles,4.998
 fme_eco,bench_match_latency_cycles,17
 fme_eco,cell_area_um2,8577.59
