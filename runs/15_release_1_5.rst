@@ -269,6 +269,23 @@ timing with sign-off's, the timing views and the hand-off SDCs against
 sign-off. Each of them also failed on its bad input. ``make check-pins``
 compares with release 1.4's abstract now, whose pins equal release 1.2's.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of ``95ce395``
+(empty build folder and home folder) rebuilt the final DEF byte for byte
+(SHA-256 ``f240e36e9b9e...``) and gave::
+
+    SIGNOFF PASS fme: 30 passed; not applicable: lock, frozen, antenna, levels
+
+with ``record`` passing (every recorded figure equal), faults 20 of 20,
+mutants 29 of 30 and 20 of 20 (the extra benches do not count at a release,
+so 0:21, a list macro read stuck on, survives there), and every own check
+passing, in 1,981 s. A first release run on ``683040b`` rebuilt the same
+DEF but its faults check stopped with no space left on the device; the
+disk was cleared and the run repeated. CI in a clean clone of ``95ce395``
+passed 14 steps in 7 minutes.
+
 Mutant draws
 ------------
 

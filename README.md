@@ -48,9 +48,24 @@ planted fault failing as it must (20 of 20), sign-off's own draw of
 mutants at 29 of 30 and 20 of 20, and every own check passing (`whole
 sign-off: every step passed`).
 
-The release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
-with an empty build folder and an empty home folder, has not been run on
-this commit yet.
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of `95ce395` with
+an empty build folder and an empty home folder rebuilt the final DEF byte
+for byte (SHA-256 `f240e36e9b9e...`) and gave
+
+    SIGNOFF PASS fme: 30 passed; not applicable: lock, frozen, antenna, levels
+
+with every recorded figure equal (`record` passed), sign-off's draw at 29
+of 30 and 20 of 20 without the extra benches, and every own check passing
+(`whole sign-off: every step passed`), in 1,981 s. `lock` is not
+applicable there because the clone lies outside the workspace; in the
+working checkout it passed. A first release run, on `683040b`, rebuilt the
+same final DEF byte for byte and passed 29 checks, but its faults check
+could not copy the project because the disk was full; the run above
+followed on a cleared disk. CI in a clean clone of `95ce395` with an empty
+home folder passed (14 passed, 0 failed, 7 minutes). Release 1.5 is
+tagged `v1.5` at the commit that holds this paragraph, whose build inputs
+are those of `95ce395`; the hand-off folder `build/fme/handoff/` holds
+every view with its `SHA256SUMS`.
 
 Only SIGNOFF PASS from the installed `signoff` command counts as signed
 off.
@@ -64,7 +79,7 @@ off.
 | 1.2 | run 12, ECO on run 11 | `v1.2`, `822994f` | +21.0 ps | +5.1 ps | 52,895 | 59.6 mW | `runs/11_release_1_2.rst` | `git checkout v1.2`, then `make eco-layout` |
 | 1.3 | run 13 | `v1.3`, `9dd4967` | +22.3 ps | +5.2 ps | 55,356 | 59.6 mW | `runs/12_release_1_3.rst` | `git checkout v1.4`, then `make` |
 | 1.4 | run 14, metal-only ECO on run 13 | `v1.4` (release run on `743547d`) | +22.3 ps | +5.2 ps | 55,356 | 59.6 mW | `runs/13_release_1_4.rst` | `git checkout v1.4`, then `make eco-layout` (or `make signoff` for both 1.3 and 1.4) |
-| 1.5 | run 19 | not tagged yet | +12.4 ps | +5.1 ps | 54,106 | 40.9 mW | `runs/15_release_1_5.rst` | `make signoff` on this checkout |
+| 1.5 | run 19 | `v1.5` (release run on `95ce395`) | +12.4 ps | +5.1 ps | 54,106 | 40.9 mW | `runs/15_release_1_5.rst` | `make signoff` on this checkout |
 
 Release 1.0 was signed off with the kit's extraction rules read on the
 seven-metal technology, which read 4.1% less capacitance than the layout
