@@ -71,9 +71,10 @@ bank write against bank reads                  A keypoint's reads of the previou
                                                keypoint is written before the next one is processed.
 two keypoints for one full cell                The first four keypoints of a frame in a cell are stored in arrival
                                                order. Later ones are matched but not stored.
-position read-modify-write                     The word is read and written back with the new half within the
-                                               keypoint's five slots. Two keypoints that share a word are five
-                                               cycles apart, so the second reads the first one's write.
+position write                                 An odd slot's word is read and written back with the new half
+                                               within the keypoint's five slots, and an even slot's word is written
+                                               without a read. Two keypoints that share a word are five cycles
+                                               apart, so the second reads the first one's write.
 record into a full bin                         The record goes to the next worse bin with room, else it is dropped
                                                and counted in STAT_LIST.
 match list between frames                      The matcher owns the list until its tlast keypoint's record stage.

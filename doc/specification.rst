@@ -288,9 +288,14 @@ Two 256x64 position macros hold the positions of the two frame parities.
 Position index ``{r, c, slot}`` (nine bits) of a keypoint stored in cell
 (c, r) selects word ``index[8:1]`` and half ``index[0]`` (bits 31:0 for 0,
 63:32 for 1). A position is ``{Y, X}`` with X in the low 16 bits. A keypoint
-whose descriptor is stored also stores its position, by read-modify-write of
-the current frame's macro within its five slots. The position of the best
-candidate is read from the previous frame's macro.
+whose descriptor is stored also stores its position in the current frame's
+macro within its five slots. A keypoint stored in an odd slot reads the
+word and writes it back with its own half. A keypoint stored in an even
+slot writes the word without reading it and leaves the odd half undefined,
+because the odd slot of that word holds no position of the current frame
+until a later keypoint of the cell is stored there. The position of the best
+candidate is read from the previous frame's macro for a keypoint that
+matches (section 4.5), and for no other keypoint.
 
 A match record is 64 bits, as given below.
 
@@ -1163,18 +1168,62 @@ add (26.0 mW in all). The macros' Liberty gives 1.345 pJ for each clock
 edge at the clock pin and little else, so a macro clocked on every cycle
 draws 2.42 mW at 900 MHz whether ``ce_in`` is high or not. From release 1.5
 on each macro is clocked on its accesses alone, so its clock pin power
-follows its duty on the workload, listed below from the placed
-netlist's run of the workload (edges per core cycle).
+follows the number of its accesses. Each macro takes the accesses listed
+below and no others. A list under four records takes no hypothesis.
 
-============================= ============ =====================================================
-Macros                        Duty         Access
-============================= ============ =====================================================
-``u_bank0`` to ``u_bank3``    0.064-0.068  a keypoint's descriptor write and the reads of filled
-                                           slots of its search group
-``u_pos0``, ``u_pos1``        0.034-0.037  a position write and read per matched keypoint
-``u_list0``, ``u_list1``      0.40         record writes, and the sampler's and the one-lane
-                                           scorer's reads, which alternate between the two
-============================= ============ =====================================================
+=================== ============================== ============================== ==============================
+Macros              Per keypoint                   Per hypothesis                 Per frame end
+=================== ============================== ============================== ==============================
+``u_bank0`` to      a read of each filled slot of  none                           none
+``u_bank3``         the group cell in the bank
+                    (0 to 4), and a write in the
+                    own cell's bank when the
+                    descriptor is stored
+``u_pos0``,         current frame's macro: a write none                           none
+``u_pos1``          when the descriptor is stored,
+                    and a read before it for an
+                    odd slot; previous frame's
+                    macro: a read when the
+                    keypoint matches
+``u_list0``,        a write of the record, into    four reads of the drawn        after a stop at hypothesis i
+``u_list1``         entry e mod 2 of its bin, when records; for a hypothesis      below MAX_ITER: the reads of
+                    the keypoint matches and the   that is scored, a read of      up to min(4, MAX_ITER - i)
+                    record is not dropped          every record, ceil(c / 2) in   further draws and of an
+                                                   ``u_list0`` and floor(c / 2)   abandoned pass, at most
+                                                   in ``u_list1`` for a bin of c  4 * min(4, MAX_ITER - i) + 26
+                                                   records                        in each macro
+=================== ============================== ============================== ==============================
+
+The accesses at a frame end come from the overlap of section 5.1. The
+estimator draws and solves ahead of the hypothesis that it scores, and it
+starts the pass of hypothesis i + 1 while the stop rule of hypothesis i is
+evaluated, so that the scorer never waits for the stop test. When the rule
+stops at i, the hypotheses drawn ahead are discarded. At most four are
+drawn ahead (one each in the reject slot, the solver and the sampler's
+output, and one drawn while the stop test runs), and the abandoned pass
+reads at most one record per cycle for the 26 cycles that the stop test
+takes at most (four radix-4 products of up to ten bits in six cycles each,
+and the comparison). After a stop at MAX_ITER nothing is drawn ahead.
+
+The duty of each macro on the workload is listed below, from the run of
+the access check (section 10) on release 1.5.1's RTL, in clock edges per
+core cycle over the run's 101.7 us.
+
+============================= ================ ================ =========================================
+Macros                        Release 1.5      Release 1.5.1    Accesses on the workload, release 1.5.1
+============================= ================ ================ =========================================
+``u_bank0`` to ``u_bank3``    0.064-0.068      0.064-0.068      5,884 to 6,185 each
+``u_pos0``, ``u_pos1``        0.034-0.037      0.026-0.029      2,394 and 2,670
+``u_list0``, ``u_list1``      0.40             0.40             36,765 and 36,406, of which 61 and 53
+                                                                at frame ends
+============================= ================ ================ =========================================
+
+Release 1.5 read the previous frame's position macro for every keypoint
+whose best distance was within MAX_DIST, matched or not, and read the
+current frame's word before every position write, so the position macros
+took 6,435 accesses on the workload where 5,064 are needed. Release 1.5.1
+reads them only as listed above, which saves about 0.02 mW of macro clock
+pin power on the workload.
 
 Power is then made up as listed below (runs 14 and 19, sign-off's figures
 at TT on the workload). The clock network is the tree and the clock gates.
@@ -1216,6 +1265,8 @@ Release Layout                       ID         Change
                                                 and revision bit 0 moved, in M1 to M4 and V1 to V3 alone
 1.5     run 19                       0x464D4503 release 1.4's function on a new base: each SRAM macro clocked only on
                                                 its accesses, three register groups clocked on their loads
+1.5.1   run 20                       0x464D4503 release 1.5's function, the position macros read only where a stage
+                                                uses the data
 ======= ============================ ========== ==================================================================
 
 Release 1.2 adds STATUS[2] LIST_DROP and CTRL[2] DROP_IRQ_EN, adds
@@ -1234,7 +1285,7 @@ LIST_DROP, which it never clears, so such software must write 0 to CTRL[2].
 
 The change was made as an ECO on the routed layout of release 1.1. The RTL
 of release 1.1 was kept as it was, and the change was a patch
-(``eco/rtl.patch``, kept at the tag ``v1.2``) that the build applied to a
+(``eco/rtl.patch``, kept at commit ``822994fab81d``) that the build applied to a
 copy. The ECO added 34
 cells (two scan flops and 32 gates) beside the configuration registers and
 moved none, so release 1.2 has 52,895 placed cells (run 12).
@@ -1294,7 +1345,20 @@ against release 1.3's in three ways:
 The layout is new from the synthesized netlist on, so the Liberty views,
 netlist, parasitics, clock latencies and the contents of every scan chain
 are new, while the abstract is unchanged. The ECO stage of release 1.4 is
-not part of this base; release 1.4 is rebuilt from its own commit.
+not part of this base. Release 1.4 is rebuilt by ``make eco-layout`` at
+commit ``6e9c2b83b5ce``.
+
+Release 1.5.1 removes position macro accesses that no stage used (section
+8.10). Release 1.5 read the previous frame's position for every keypoint
+whose best distance was within MAX_DIST, although only a keypoint that
+passes the ratio test writes a record, and read the current frame's word
+before a position write into an even slot, whose other half holds nothing
+of the current frame. The ratio test now runs on the merged result one
+cycle earlier, and enables the read, and an even slot's word is written
+without a read (section 4.6). Every port, register and result is release
+1.5's, with the same cycle timing, and the ID stays 0x464D4503. The layout
+is new from the synthesized netlist on, with release 1.5's outline, pins,
+abstract, power grid and macro placement.
 
 10 Verification
 ===============
@@ -1370,6 +1434,21 @@ simulator. A bind is not allowed in the testbench itself, so the netlist
 runs do not carry the checker. Each macro gate's enable held high fails
 the checker, and each register group gate's enable held high fails the
 testbench at its ports, as planted faults of sign-off.
+
+A third bench counts each macro's clock edges over a run and compares them
+with the accesses that the reference model schedules for the frames it was
+given (section 8.10), exactly for the banks and the position macros, and
+within the frame-end allowance for the list macros
+(``tb/fme_tb_access.sv``). The same bench counts the gated clock edges of
+each skid buffer entry, the result register and each sample slot, and
+compares them with the number of cycles in which the group's load
+condition held (``tb/fme_tb_loads.sv``). The model holds no frame that a
+core reset cuts, so the bench takes the ten runs other than
+``core_reset`` and ``registers``. Sign-off's mutants and coverage checks
+take this bench, and ``tools/access_sim.sh`` runs it in the simulator. A
+position macro read on every cycle, the position reads of release 1.5 and
+a sample slot clocked on every fetch fail it, as planted faults of
+sign-off.
 
 After core resets of 9 to 64 cycles, ``kp_tready`` must stay low for at
 least two ``ahb_hclk`` periods and three ``core_clk`` cycles after the

@@ -314,14 +314,16 @@ module fme_ingest
   assign own_position = {hold_y_q, hold_x_q};
   assign pos_cur_addr = {slot_row_q, slot_col_q, slot_q[1]};
 
-  // The word is read three cycles after the issue and written back with
-  // this keypoint's half three cycles later.
+  // An odd slot's word is read three cycles after the issue and written
+  // back with this keypoint's half three cycles later. An even slot's word
+  // is written without a read, because its odd half holds no position of
+  // the current frame until the next keypoint of the cell stores one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pos_cur_ce <= 1'b0;
       pos_cur_we <= 1'b0;
     end else begin
-      pos_cur_ce <= (stage_q[2] & own_store) | (stage_q[5] & store_q);
+      pos_cur_ce <= (stage_q[2] & own_store & own_count[0]) | (stage_q[5] & store_q);
       pos_cur_we <= stage_q[5] & store_q;
     end
   end

@@ -147,29 +147,34 @@ module fme_match_select
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pair_valid_q  <= 1'b0;
-      match_valid_q <= 1'b0;
-      pos_prev_ce   <= 1'b0;
-    end else begin
-      pair_valid_q  <= slice_done[0];
-      match_valid_q <= pair_valid_q;
-      pos_prev_ce   <= pair_valid_q & (final_result.best <= cfg.max_dist);
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Ratio test and bin
   // ---------------------------------------------------------------------------
 
+  // The test runs on the merged result, so the previous position is read
+  // for an accepted keypoint alone.
   logic [16:0] ratio_limit;
   logic        accept;
+  logic        match_accept_q;
   logic [6:0]  below;
   logic [2:0]  bin;
 
-  assign ratio_limit = cfg.ratio * match_second_q;
-  assign accept      = ({match_best_q, 8'd0} < ratio_limit) & (match_best_q <= cfg.max_dist);
+  assign ratio_limit = cfg.ratio * final_result.second;
+  assign accept      = ({final_result.best, 8'd0} < ratio_limit) & (final_result.best <= cfg.max_dist);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid_q   <= 1'b0;
+      match_valid_q  <= 1'b0;
+      match_accept_q <= 1'b0;
+      pos_prev_ce    <= 1'b0;
+    end else begin
+      pair_valid_q   <= slice_done[0];
+      match_valid_q  <= pair_valid_q;
+      match_accept_q <= pair_valid_q & accept;
+      pos_prev_ce    <= pair_valid_q & accept;
+    end
+  end
 
   // The bin is the lowest k with best * 8 < (k + 1) * second, else 7.
   for (genvar k = 0; k < 7; k++) begin : g_bin
@@ -195,7 +200,7 @@ module fme_match_select
       test_accept_q <= 1'b0;
     end else begin
       test_valid_q  <= match_valid_q;
-      test_accept_q <= match_valid_q & accept;
+      test_accept_q <= match_accept_q;
     end
   end
 
