@@ -533,6 +533,54 @@ package fme_model_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Macro accesses
+  // ---------------------------------------------------------------------------
+
+  // Accesses that section 8.10 of the specification schedules for each
+  // macro, counted over the whole run, and the further accesses that it
+  // allows at the end of a frame's estimation
+  localparam int MACRO_BANK0 = 0;
+  localparam int MACRO_POS0  = 4;
+  localparam int MACRO_LIST0 = 6;
+  localparam int MACROS      = 8;
+
+  localparam int END_DRAWS       = 4;
+  localparam int END_PASS_CYCLES = 26;
+
+  longint macro_accesses  [MACROS];
+  longint macro_allowance [MACROS];
+
+  function automatic void count_accesses(int index, int count);
+    macro_accesses[index] += longint'(count);
+  endfunction
+
+  // A record of the flat list, by its index in bin order
+  function automatic void count_record_read(int prefix [LIST_BINS], int index);
+    int bin;
+    int base;
+    bin  = 0;
+    base = 0;
+    while (prefix[bin] <= index) begin
+      base = prefix[bin];
+      bin++;
+    end
+    count_accesses(MACRO_LIST0 + (index - base) % 2, 1);
+  endfunction
+
+  // One scoring pass over every record
+  function automatic void count_pass(int bin_fill [LIST_BINS]);
+    for (int b = 0; b < LIST_BINS; b++) begin
+      count_accesses(MACRO_LIST0, (bin_fill[b] + 1) / 2);
+      count_accesses(MACRO_LIST0 + 1, bin_fill[b] / 2);
+    end
+  endfunction
+
+  function automatic void allow_frame_end(int draws);
+    for (int m = MACRO_LIST0; m < MACROS; m++)
+      macro_allowance[m] += longint'(4 * draws + END_PASS_CYCLES);
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Block model
   // ---------------------------------------------------------------------------
 
@@ -693,6 +741,10 @@ package fme_model_pkg;
         end
       end
 
+      // Reads of the filled slots of the group
+      for (int bank = 0; bank < 4; bank++)
+        count_accesses(MACRO_BANK0 + bank, fill[previous][cell_col[bank]][cell_row[bank]]);
+
       // Best and second of each slice
       for (int bank = 0; bank < 4; bank++) begin
         best[bank]   = int'(DIST_NONE);
@@ -730,11 +782,14 @@ package fme_model_pkg;
             bin = k;
         slot  = match_index % 4;
         found = position[previous][cell_col[match_index / 4]][cell_row[match_index / 4]][slot];
+        count_accesses(MACRO_POS0 + previous, 1);
         add_record({found, beat[287:272], beat[271:256]}, bin);
       end
 
-      // Write into the own cell
+      // Write into the own cell, with a read of the word for an odd slot
       if (fill[parity][col][row] < CELL_SLOTS) begin
+        count_accesses(MACRO_BANK0 + 2 * (row % 2) + col % 2, 1);
+        count_accesses(MACRO_POS0 + parity, 1 + fill[parity][col][row] % 2);
         descriptor[parity][col][row][fill[parity][col][row]] = query;
         position[parity][col][row][fill[parity][col][row]]   = {beat[287:272], beat[271:256]};
         fill[parity][col][row]++;
@@ -749,6 +804,7 @@ package fme_model_pkg;
       while (target < LIST_BINS && bin_fill[target] == BIN_ENTRIES)
         target++;
       if (target < LIST_BINS) begin
+        count_accesses(MACRO_LIST0 + bin_fill[target] % 2, 1);
         list_entry[target][bin_fill[target]] = record;
         bin_fill[target]++;
       end else if (dropped < 1023) begin
@@ -820,12 +876,14 @@ package fme_model_pkg;
           end while (repeated);
           drawn[k]  = j;
           sample[k] = flat[j];
+          count_record_read(prefix, j);
         end
         if (size == total)
           full_draws++;
 
         // Solve, convert and score
         if (model_solve(sample, cfg_frame, coef) && model_convert(coef, fixed)) begin
+          count_pass(bin_fill);
           count = 0;
           for (int e = 0; e < total; e++)
             if (record_inlier(fixed, flat[e], cfg_frame.tolerance))
@@ -843,6 +901,10 @@ package fme_model_pkg;
 
       result.inliers    = best_count;
       result.iterations = iteration;
+
+      // Look-ahead draws and an abandoned pass after an early stop
+      if (iteration < max_iter)
+        allow_frame_end((max_iter - iteration < END_DRAWS) ? max_iter - iteration : END_DRAWS);
     endfunction
 
     function void update_prediction(model_result_t result);

@@ -178,6 +178,36 @@ files     = [
 timescale = "1ns/1ps"
 plusargs  = ["+seed=1 +period_ns=1.111"]
 
+# The testbench again, with each macro's clock edges counted against the
+# accesses that the model schedules (specification 8.10), and each register
+# group's gated clock against its load condition. The model holds no frame
+# that a core reset cuts, so the two runs that reset the core within a
+# frame stay out of this bench.
+[[extra_bench]]
+top       = "fme_tb"
+files     = [
+  "model/fme_model_pkg.sv",
+  "tb/models/fakeram7_256x256.sv",
+  "tb/models/fakeram_256x64.sv",
+  "tb/fme_tb_pkg.sv",
+  "tb/fme_tb.sv",
+  "tb/fme_tb_access.sv",
+  "tb/fme_tb_loads.sv",
+]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=workload +period_ns=1.111",
+  "+test=backpressure +seed=2 +period_ns=1.111",
+  "+test=fabric_reset +seed=4 +period_ns=1.111",
+  "+test=overflow +seed=5 +period_ns=1.111",
+  "+test=short_frames +seed=6 +period_ns=1.111",
+  "+test=degenerate +seed=7 +then=scorer_edges+solver_edges+cell_edges +period_ns=1.111",
+  "+test=stop_rule +seed=9 +then=long_stop +period_ns=1.111",
+  "+test=recovery +seed=10 +period_ns=1.111",
+  "+test=cdc_sweep +seed=11 +then=list_drop_replaced +period_ns=1.111",
+  "+test=random_configs +seed=12 +period_ns=1.111",
+]
+
 # -----------------------------------------------------------------------------
 # Faults planted in the lines of releases 1.2 and 1.4 and in the clock gates
 # -----------------------------------------------------------------------------
@@ -270,6 +300,28 @@ says    = "macro clock edge"
 patch   = "tests/cases/faults/macro_gate_enable_stuck_256x64.patch"
 command = "tools/gating_sim.sh build/gating"
 says    = "macro clock edge"
+
+# Accesses that no stage uses, and a sample slot clocked on the other
+# slots' fetches, show only in the access and load checks
+[[fault]]
+patch   = "tests/cases/faults/pos1_read_every_cycle.patch"
+command = "tools/access_sim.sh build/access"
+says    = "macro clock edges against"
+
+[[fault]]
+patch   = "tests/cases/faults/pos_read_unmatched.patch"
+command = "tools/access_sim.sh build/access"
+says    = "macro clock edges against"
+
+[[fault]]
+patch   = "tests/cases/faults/pos_read_even_slot.patch"
+command = "tools/access_sim.sh build/access"
+says    = "macro clock edges against"
+
+[[fault]]
+patch   = "tests/cases/faults/sample_slot3_on_every_fetch.patch"
+command = "tools/access_sim.sh build/access"
+says    = "gated clock edges against"
 
 # -----------------------------------------------------------------------------
 # Hand-off views
