@@ -90,9 +90,9 @@ below are its findings and those met while the specification was written.
 Severities are rated as in section 3. The run ``list_drop`` follows
 ``registers`` in one testbench run. The ECO's configuration, stage and views
 named in the rows (``signoff/fme_eco.toml``, ``eco/``, ``handoff/eco/``)
-are kept at the tag ``v1.2``, where those checks run; release 1.3 carries
-the change in ``rtl/`` and ``tb/``, and its own configuration keeps the
-planted faults (section 5).
+are kept at release 1.2's commit ``822994fab81d``, where those checks run.
+Release 1.3 carries the change in ``rtl/`` and ``tb/``, and its own
+configuration keeps the planted faults (section 5).
 
 ==== ======== ======================================================= ========================================================== ==========================
 Item Severity Failing case                                            Fix                                                        Covered by
@@ -197,7 +197,10 @@ mark pending or in the holding copy, the crossing, the stub routing, scan
 capture with the new flops, the clock leaf, the spare checks and the
 revision read of release 1.3, and wrong fixes of the mark. Every gate of
 the plan was checked against the nets it names. The mark logic held in
-every case. Severities are rated as in section 3.
+every case. Severities are rated as in section 3. The ECO's stage,
+configuration and checks named in the rows (``eco/``,
+``signoff/fme_eco.toml``, ``make eco-masks``) are kept at release 1.4's
+commit ``6e9c2b83b5ce``.
 
 ==== ======== ======================================================= ========================================================== ==========================
 Item Severity Failing case                                            Fix                                                        Covered by

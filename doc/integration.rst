@@ -564,8 +564,14 @@ hold  FF     ``scan_out`` ``scan_out[2]`` 67.2      67.0           0.2
 ``SHA256SUMS``. The LEF views and the SPEF are on the seven-layer stack,
 and one SPEF serves both corners. The LEF abstract, the four Liberty
 views and the list of spare and revision cells are also committed in
-``handoff/``. The views, what each is built
-from and what checked it are listed below.
+``handoff/`` by ``make update-handoff``, and sign-off's ``rebuilt`` check
+holds those copies equal to the views of the layout that it checks. The
+GDS, netlist and SPEF are not committed because of their size.
+``handoff/release_1_4/`` keeps release 1.4's views and its list of changed
+masks, and the pins of later releases are placed from that abstract and
+checked against it (``make check-pins``). ``handoff/release_1_2/fme.lef``
+is release 1.2's abstract. The views, what each is built from and what
+checked it are listed below.
 
 ======================= ================================================ ======================================================
 View                    Built from                                       Checked by
@@ -638,8 +644,8 @@ The views carry the following caveats:
 9 Release 1.3
 =============
 
-Release 1.3 is a new base-layer build of release 1.2's function, with
-islands of spare cells for a later metal-only ECO and a revision byte of
+Release 1.3 (commit ``9dd496735c94``) is a new base-layer build of release
+1.2's function, with islands of spare cells for a later metal-only ECO and a revision byte of
 the ID that a metal change can move (Shyok-FME specification, sections 8.8
 and 9). Software sees release 1.2 exactly: the same registers, the same ID
 0x464D4502 and the same function. Release 1.2 was an ECO on the layout of
@@ -689,10 +695,10 @@ changes that chain's length for the chip's patterns.
 10 Release 1.4
 ==============
 
-Release 1.4 makes LIST_DROP report the dropped records of a frame whose
-status snapshot was replaced before it was sent, and changes the ID to
-0x464D4503 (Shyok-FME specification, sections 7.4, 8.9 and 9). It is a
-metal-only ECO on the final layout of release 1.3: two spare flops and 11
+Release 1.4 (commit ``6e9c2b83b5ce``) makes LIST_DROP report the dropped
+records of a frame whose status snapshot was replaced before it was sent,
+and changes the ID to 0x464D4503 (Shyok-FME specification, sections 7.4,
+8.9 and 9). It is a metal-only ECO on the final layout of release 1.3: two spare flops and 11
 spare gates of island ``i16`` are joined to the logic, and revision bit 0
 moves to its tie-high cell. No cell was added, removed, moved or resized,
 and the wires and vias of M5 to M7 and V4 to V6 are those of release 1.3.
@@ -735,15 +741,17 @@ now reads the new flops. The order of the flops of every other chain is
 unchanged. Software that reads STATUS sees LIST_DROP set in cases where
 release 1.3 left it clear, and the revision byte of the ID reads 0x03.
 
-Release 1.4's folder ``build/fme_eco/handoff/`` holds the views of section
-8 and the mask list ``fme_masks.tsv``, and its ``SHA256SUMS`` names every
-file of the folder, the mask list included.
+Built at commit ``6e9c2b83b5ce``, release 1.4's folder
+``build/fme_eco/handoff/`` holds the views of section 8 and the mask list
+``fme_masks.tsv``, and its ``SHA256SUMS`` names every file of the folder,
+the mask list included. The ECO stage, its sign-off configuration and the
+``eco-*`` targets named in this section exist at that commit only.
 
 11 Release 1.5
 ==============
 
-Release 1.5 is a new base-layer build with release 1.4's function and
-register map, in which each SRAM macro is clocked only on its accesses and
+Release 1.5 (commit ``78aa8848dcf4``) is a new base-layer build with
+release 1.4's function and register map, in which each SRAM macro is clocked only on its accesses and
 three register groups only on their loads, so that the workload's power at
 TT falls from 59.6 to 40.9 mW (Shyok-FME specification, sections 8.6, 8.10
 and 9). Software sees release 1.4 exactly, and the ID stays 0x464D4503,
@@ -783,4 +791,4 @@ the supply connection and the routing of the chip around the block stay as
 they were. The hand-off folder ``build/fme/handoff/`` holds the views of
 section 8, and its ``SHA256SUMS`` names every file of the folder.
 Release 1.4's views stay in ``handoff/release_1_4/``, and its layout is
-rebuilt from its own commit.
+rebuilt by ``make eco-layout`` at commit ``6e9c2b83b5ce``.

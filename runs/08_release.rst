@@ -8,7 +8,7 @@ Release 1.0: layout of run 7
 
 Release 1.0 is the layout of run 7. Its figures were recorded by a whole
 sign-off with ``--record`` at commit ``9716ecb`` (``runs/signoff.csv``,
-committed in ``5c71e78``), which gave::
+committed in ``5c71e782b893``), which gave::
 
     SIGNOFF PASS fme: 29 passed; not applicable: frozen, antenna, levels,
     faults, record
@@ -16,8 +16,9 @@ committed in ``5c71e78``), which gave::
 Release run
 -----------
 
-A fresh clone of commit ``5c71e78``, with an empty build folder, an empty
-home folder and only the tool paths in its environment, ran::
+A fresh clone of commit ``5c71e782b893`` (release 1.0), with an empty build
+folder, an empty home folder and only the tool paths in its environment,
+ran::
 
     make views handoff route-picture
     make signoff SIGNOFF_FLAGS=--release

@@ -17,8 +17,9 @@ whole sign-off with ``--record`` (``runs/signoff.csv``, committed in
 Release run
 -----------
 
-A fresh clone of commit ``8b310cf``, with an empty build folder, an empty
-home folder and only the tool paths in its environment, ran::
+A fresh clone of commit ``8b310cfb1199`` (release 1.1), with an empty build
+folder, an empty home folder and only the tool paths in its environment,
+ran::
 
     make signoff SIGNOFF_FLAGS=--release
 

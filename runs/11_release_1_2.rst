@@ -201,8 +201,9 @@ runs, as for release 1.1).
 Release run
 -----------
 
-A fresh clone of commit ``822994f``, with an empty build folder, an empty
-home folder and only the tool paths in its environment, ran::
+A fresh clone of commit ``822994fab81d`` (release 1.2), with an empty build
+folder, an empty home folder and only the tool paths in its environment,
+ran::
 
     make signoff SIGNOFF_FLAGS=--release
 

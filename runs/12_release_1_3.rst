@@ -68,9 +68,9 @@ Release 1.1's settings stand: the target density, the repair margins (setup
 5 ps at global route, hold 5 ps), the hold cells, the tree and the global
 route adjustments are unchanged. One setting was added, with its reason
 below. The timing of the new base at the tree and at global route against
-release 1.2's base (release 1.1's flow at tag ``v1.2``, rebuilt to global
-route beside this run) is listed below; both are the flow's own figures at
-SS for setup and FF for hold.
+release 1.2's base (release 1.1's flow at release 1.2's commit
+``822994fab81d``, rebuilt to global route beside this run) is listed below.
+Both are the flow's own figures at SS for setup and FF for hold.
 
 ================================ ==================== ====================
 Stage figure                     Release 1.2 base     Release 1.3 (run 13)
@@ -219,7 +219,7 @@ found the stack's rules within 0.04% of the kit's on the kit's technology
 Release run
 -----------
 
-A fresh clone of commit ``9dd4967`` (tag ``v1.3``), with an empty build
+A fresh clone of commit ``9dd496735c94`` (release 1.3), with an empty build
 folder, an empty home folder and only the tool paths in its environment,
 ran::
 
@@ -249,5 +249,5 @@ byte for byte as that of the recorded run. It gave::
 release bars found ``signoff/pending`` empty. In that clone sign-off found
 no locked files to compare, so ``lock`` was not applicable there; in the
 working checkout it passed (3 of 3). The continuous integration run
-(``.ci/run``) in another clean clone of ``v1.3`` with an empty home folder
-passed its 14 steps in 873 s.
+(``.ci/run``) in another clean clone of ``9dd496735c94`` with an empty home
+folder passed its 14 steps in 873 s.

@@ -194,8 +194,11 @@ and 898 shapes equal to release 1.3's), masks, timing against sign-off
 Release run
 -----------
 
+Release 1.4 is commit ``6e9c2b83b5ce``, which adds only this record of the
+release run, the README and the figures of section 8.9 of the specification
+to ``743547de39c8``, so the build inputs of the two are equal.
 ``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of
-``743547d`` with an empty build folder and an empty home folder. It built
+``743547de39c8`` with an empty build folder and an empty home folder. It built
 release 1.3 from synthesis, signed it off, ran the ECO stage on its final
 database and signed that off, in 4,062 s::
 
@@ -208,5 +211,5 @@ Release 1.3's final DEF (SHA-256 ``f7c8ed1646e0...``) and the ECO's final
 DEF (SHA-256 ``5e31d936f44a...``) were byte for byte those of the working
 checkout. ``lock`` found no locked files in that clone and was not
 applicable; it passed in the working checkout. CI (``.ci/run``) in a clean
-clone of ``743547d`` with an empty home folder gave 15 passed, 0 failed,
+clone of ``743547de39c8`` with an empty home folder gave 15 passed, 0 failed,
 in 414 s.

@@ -20,10 +20,10 @@ Draws
 
 Each draw ran as ``signoff run signoff/CONFIG.toml --only mutants --seed N
 -j 4 --out DIR``, with its own folder. Seed 0 below is sign-off's own draw,
-run without ``--seed``. "Before" is the testbench of commit ``6e9c2b8``
-(release 1.4), "after" that of commit ``8ec3dd9``. Both configurations drew
-the same mutants, and the table gives caught of all and caught in control
-logic.
+run without ``--seed``. "Before" is the testbench of commit
+``6e9c2b83b5ce`` (release 1.4), "after" that of commit ``8ec3dd9``. Both
+configurations drew the same mutants, and the table gives caught of all and
+caught in control logic.
 
 ==== ============================ ============================ ============================ ============================
 Seed ``fme`` before               ``fme`` after                ``fme_eco`` before           ``fme_eco`` after

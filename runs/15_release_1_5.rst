@@ -193,7 +193,7 @@ Sign-off
 --------
 
 The whole sign-off of the final layout with ``--record`` (layout of commit
-``3e7e544``, final DEF SHA-256 ``f240e36e9b9e...``) gave::
+``3e7e544173d7``, final DEF SHA-256 ``f240e36e9b9e...``) gave::
 
     SIGNOFF PASS fme: 30 passed; not applicable: frozen, antenna, levels, record
 
@@ -214,6 +214,10 @@ report (``report.json``)::
     coverage lines                99.734 % (1497 of 1501); branches 99.299 % (708 of 713)
     faults  (20 of 20)            revision_bit_flipped: read of 000 gave 464d4507, expected 464d4503
     rtl     registers             8934 of 9963 registers' next states proved equal to the RTL
+
+Sign-off also proved the final netlist equal to the synthesized netlist
+(9,963 of 9,963 next states). Against the RTL the remaining next states
+were compared in 64 random runs.
 
 The figures of release 1.4 and release 1.5 are listed below, both from
 whole sign-off runs (run 15 for release 1.4's layout, run 19). Power is at
@@ -272,19 +276,44 @@ compares with release 1.4's abstract now, whose pins equal release 1.2's.
 Release run
 -----------
 
-``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of ``95ce395``
-(empty build folder and home folder) rebuilt the final DEF byte for byte
-(SHA-256 ``f240e36e9b9e...``) and gave::
+Release 1.5 is commit ``78aa8848dcf4``, which adds only this record of the
+release run and the README to ``95ce39598b95``, so the build inputs of the
+two are equal. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+``95ce39598b95`` (empty build folder and home folder) rebuilt the final DEF
+byte for byte (SHA-256 ``f240e36e9b9e...``) and gave::
 
     SIGNOFF PASS fme: 30 passed; not applicable: lock, frozen, antenna, levels
+    whole sign-off: every step passed
 
 with ``record`` passing (every recorded figure equal), faults 20 of 20,
 mutants 29 of 30 and 20 of 20 (the extra benches do not count at a release,
 so 0:21, a list macro read stuck on, survives there), and every own check
-passing, in 1,981 s. A first release run on ``683040b`` rebuilt the same
-DEF but its faults check stopped with no space left on the device; the
-disk was cleared and the run repeated. CI in a clean clone of ``95ce395``
-passed 14 steps in 7 minutes.
+passing, in 1,981 s. ``lock`` is not applicable in the clone because the
+clone lies outside the working folder, so sign-off finds no locked files
+there. It passed in the working checkout.
+
+A first release run on ``683040b1f39c`` rebuilt the same DEF byte for byte
+and passed 29 checks, but its faults check could not copy the project and
+stopped with no space left on the device. The disk was cleared and the run
+repeated on ``95ce39598b95``. CI in a clean clone of ``95ce39598b95`` with an
+empty home folder passed (14 passed, 0 failed) in 7 minutes. The hand-off
+folder ``build/fme/handoff/`` of the release run holds every view with its
+``SHA256SUMS`` (integration notes, section 8).
+
+The checks that sign-off reported as not applicable are listed below.
+
+============ ===============================================================
+Check        Reason
+============ ===============================================================
+``antenna``  The ASAP7 kit has no antenna rules.
+``levels``   No macro is a hardened block with a GDS and no netlist, so the
+             block has one level.
+``frozen``   ``signoff/fme.toml`` freezes no file, because release 1.5 is a
+             new base and not an ECO.
+``record``   In the recording run only, which writes ``runs/signoff.csv``
+             instead of comparing with it.
+``lock``     In the release clone only (above).
+============ ===============================================================
 
 Mutant draws
 ------------

@@ -50,3 +50,22 @@ Run Commit               Stage      WNS (ps) TNS (ps) Hold     Overflow DRC    C
 18  337ec58 + tree step  final      -27.0    n/r      +5.1     0        n/r    54,254   8,443     ``15_release_1_5.rst`` (macro nets on the trunk, flow's figures)
 19  3e7e544 (1.5)        sign-off   +12.4    0        +5.1     0        0      54,106   8,429     ``15_release_1_5.rst`` (release 1.5, 40.9 mW)
 === ==================== ========== ======== ======== ======== ======== ====== ======== ========= ==============================================================
+
+Releases are named by commit, as listed below. The release run of each was
+made in a fresh clone of the commit named.
+
+======= ================ ================ ===========================
+Release Commit           Release run on   Record
+======= ================ ================ ===========================
+1.0     ``5c71e782b893`` ``5c71e782b893`` ``08_release.rst``
+1.1     ``8b310cfb1199`` ``8b310cfb1199`` ``10_release.rst``
+1.2     ``822994fab81d`` ``822994fab81d`` ``11_release_1_2.rst``
+1.3     ``9dd496735c94`` ``9dd496735c94`` ``12_release_1_3.rst``
+1.4     ``6e9c2b83b5ce`` ``743547de39c8`` ``13_release_1_4.rst``
+1.5     ``78aa8848dcf4`` ``95ce39598b95`` ``15_release_1_5.rst``
+======= ================ ================ ===========================
+
+``signoff.csv`` holds the figures of the last recording run of each
+sign-off configuration. Its ``fme_eco`` rows are those of release 1.4's ECO
+configuration from its last recording run, and that configuration is kept
+at release 1.4's commit.
