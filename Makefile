@@ -227,7 +227,7 @@ unit:
 # the lengths that the chip's test patterns are built for. The trace alone
 # then runs with one length wrong and must fail.
 SCAN_NETLIST ?= $(BUILD)/3_3_place.v
-SCAN_LENGTHS ?= 1334 1335 1335 1335 1335 1335 1335 611
+SCAN_LENGTHS ?= 1335 1335 1335 1335 1335 1335 1335 611
 SCAN_SHIFT    = python3 scripts/scan_shift/scan_shift.py --netlist $(SCAN_NETLIST) \
                 --cell-models $(PLATFORM_DIR)/verilog/stdcell \
                 --macro-models tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv \
