@@ -14,12 +14,12 @@ feature detector (north) and the warp engine (south) of one camera pipeline.
 It is laid out flat on ASAP7 with the seven-layer stack (M1 to M7) and is
 supplied over its M7 straps. Its function, ports and registers are given in
 the Shyok-FME specification and the fme interface specification. The figures
-in these notes come from the final layout of run 19 of the run table
-(release 1.5), unless a row says otherwise. Release 1.5 is a new
-base-layer build with release 1.4's function, in which each SRAM macro is
-clocked only on its accesses, and section 11 gives what it changed for the
-chip against release 1.4. Sections 9 and 10 keep what releases 1.3 and 1.4
-changed.
+in these notes come from the final layout of run 20 of the run table
+(release 1.5.1), unless a row or sentence names another run. Release 1.5.1
+is a new base-layer build with release 1.5's function, in which the
+position macros are read only where a stage uses the data, and section 12
+gives what it changed for the chip against release 1.5. Sections 9 to 11
+keep what releases 1.3, 1.4 and 1.5 changed.
 
 The main figures of the block are listed below.
 
@@ -32,8 +32,10 @@ Metal               M1 to M7, no shape above M7
 Timing corners      SS 0.63 V 100 C, FF 0.77 V 0 C
 Clocks              ``core_clk`` 900 MHz, ``ahb_hclk`` 400 MHz, asynchronous
 Signal pins         700
-Cells               54,106 placed standard cells, among them 1,620 spare, 272 tie
-                    and 16 revision cells, and eight SRAM macros (run 19)
+Cells               54,242 placed standard cells, among them 1,620 spare, 270 tie
+                    and 16 revision cells, and eight SRAM macros (run 20)
+Cell area           8,475.7 um2 of standard cells and 13,981.0 um2 of macros,
+                    52.9% of the core with taps (run 20)
 =================== =================================================================
 
 2 Abstract
@@ -201,9 +203,10 @@ kit's                             seven-metal            69.97 pF         --
                                                          (-4.14%)
 ================================= ====================== ================ ===============
 
-The resistance of every net is equal in the first two rows (run 13). The
-capacitance of 1,889 nets differs, by at most 5.6% (``net2839``, 4.17 fF
-against 4.42 fF), and all of them have wires on M7: the extractor reads
+The table gives release 1.3's layout (run 13), the last on which this
+check was recorded. The resistance of every net is equal in the first two
+rows. The capacitance of 1,889 nets differs, by at most 5.6% (``net2839``,
+4.17 fF against 4.42 fF), and all of them have wires on M7: the extractor reads
 an M7 wire as the top metal of the seven-metal technology and as a metal
 under an empty M8 on the kit's. No rules file that the seven-metal
 technology can read removes that difference. Sign-off extracts with the
@@ -215,7 +218,7 @@ layout.
 Nothing is drawn above M7. Signals are routed on M2 to M7 and clocks on M4
 to M7, and the grid ends on the M7 straps. ``make gds-layers`` counts the
 shapes of the final GDS by layer and fails on any layer above M7 or on any
-layer that it cannot name. On run 13 it found none above M7 (14,604 M7
+layer that it cannot name. On run 20 it found none above M7 (14,133 M7
 shapes and 198 M7 pin shapes on the 66 straps of section 2.2), and sign-off
 found no net routed above M7.
 
@@ -228,29 +231,30 @@ found no net routed above M7.
 Each clock enters on one pin and drives one tree over the whole block. The
 core clock's tree also clocks the eight macros, each through a clock gate
 beside its clock pin that passes only the macro's access edges, hung on a
-tree net above the flops, so the macros are clocked 19 to 63 ps ahead of
-the flops that drive their inputs at SS and 13 to 37 ps at FF (Shyok-FME
-specification, section 8.6). The clocks are listed below with sign-off's
-insertion delays on the final layout of run 19, taken with extracted
-parasitics and 5% OCV, each the mean over the registers that face the
-ports. Macros and clock gates are not counted, and neither are the 90
-spare flops, whose clocks are tied.
+tree net above the flops, so the macros are clocked ahead of the flops
+that drive their inputs (Shyok-FME specification, section 8.6). In run 20
+the tree step gave leads of 37.6 to 70.0 ps at SS and 26.4 to 46.1 ps at
+FF. The clocks are listed below with sign-off's insertion delays on the
+final layout of run 20, taken with extracted parasitics and 5% OCV, each
+the mean over the registers that face the ports. Macros and clock gates
+are not counted, and neither are the 90 spare flops, whose clocks are
+tied.
 
 ============ ============================ ======== ===== ======================== ========================
 Clock        Pin                          Period   Flops Insertion delay, SS (ps) Insertion delay, FF (ps)
 ============ ============================ ======== ===== ======================== ========================
-``core_clk`` north edge, M3, x 139.545 um 1.111 ns 9,344 263.7                    162.6
-``ahb_hclk`` east edge, M4, y 15.948 um   2.5 ns   611   161.2                    97.9
+``core_clk`` north edge, M3, x 139.545 um 1.111 ns 9,345 305.9                    189.9
+``ahb_hclk`` east edge, M4, y 15.948 um   2.5 ns   611   173.9                    105.7
 ============ ============================ ======== ===== ======================== ========================
 
 The registers that face the ports are held close to that mean, as listed
-below for SS. Sign-off's limit is 5% of the period.
+below for SS (run 20). Sign-off's limit is 5% of the period.
 
 ============ ============== ====================== =======
 Clock        Port registers Farthest from the mean Limit
 ============ ============== ====================== =======
-``core_clk`` 1,975          17.0 ps                55.6 ps
-``ahb_hclk`` 375            3.3 ps                 125 ps
+``core_clk`` 1,976          11.5 ps                55.6 ps
+``ahb_hclk`` 375            2.2 ps                 125 ps
 ============ ============== ====================== =======
 
 Both clocks run at 100 MHz in scan shift. Setup uncertainty is 35 ps and
@@ -264,9 +268,9 @@ tree to balance against.
 
 Every port budget counts from the mean arrival of its clock at the block's
 registers, because both neighbours abut. Each budget is referenced to the
-register whose clock arrival is nearest that mean (at SS in run 13, for
-``core_clk`` ``u_solver.g_reg[7].entry[18]`` at 290.1 ps), and the hand-off
-SDCs name such a register as a fixed reference pin. A budget holds
+register whose clock arrival is nearest that mean (at SS in run 20, for
+``core_clk`` ``u_scorer.g_lane[0].u_lane.up1[5]`` at 305.9 ps), and the
+hand-off SDCs name such a register as a fixed reference pin. A budget holds
 at the chip level when the neighbour's register is clocked at that same
 mean arrival. The chip's tree must therefore balance the neighbours' port
 registers against the insertion delay of section 4.1.
@@ -300,53 +304,53 @@ mean arrival of its own domain's clock, with a load of 5 fF.
 the reset pin has a path to both outputs within one cycle. That path has
 1111 - 450 - 450 - 35 = 176 ps to ``kp_tready`` and 126 ps to
 ``hom_valid`` inside the block. Both budgets count from the same reference
-register, so its clock cancels, and sign-off gives the two paths +72.9 ps
-and +22.3 ps of setup at SS in run 13 (+122.8 ps and +66.9 ps at FF).
+register, so its clock cancels, and sign-off gives the two paths +58.7 ps
+and +25.9 ps of setup at SS in run 20 (+116.9 ps and +68.9 ps at FF).
 
 Sign-off times every budget from its reference register's clock at the late
 arrival for setup and at the early arrival for hold, at both ends of a
-path. The reference registers of run 13 are listed below with their
+path. The reference registers of run 20 are listed below with their
 arrival, from the clock's source through the driving cell of the clock
 pin, and the spread between their early and late arrival.
 
 ============ ====== ========================================== ============ ===========
 Clock        Corner Reference register                         Arrival (ps) Spread (ps)
 ============ ====== ========================================== ============ ===========
-``core_clk`` SS     ``u_solver.g_reg[7].entry[18]``            290.1        45.9
-``ahb_hclk`` SS     ``u_cdc.cfg_copy[228]``                    196.4        32.4
-``core_clk`` FF     ``u_solver.coordinate[113]``               182.5        27.3
-``ahb_hclk`` FF     ``u_regs.hrdata[1]``                       117.5        16.5
+``core_clk`` SS     ``u_scorer.g_lane[0].u_lane.up1[5]``       305.9        49.0
+``ahb_hclk`` SS     ``u_regs.hrdata[18]``                      173.9        28.9
+``core_clk`` FF     ``g_slice[1].u_slice.best[3]``             189.9        26.8
+``ahb_hclk`` FF     ``u_regs.max_dist[8]``                     105.7        17.4
 ============ ====== ========================================== ============ ===========
 
 A chip check that clocks the neighbour's register at the mean arrival reads
 every input's setup and hold slack half the spread better than sign-off
-(23.0 ps for ``core_clk`` at SS), and every output's half the spread worse.
+(24.5 ps for ``core_clk`` at SS), and every output's half the spread worse.
 Port-to-port paths do not move. The Liberty views count every arc from the
 block's clock pin. Their setup and hold checks carry the block's 5%
 derates, but their clock-to-output and port-to-port delays carry none, so
 the chip's check must derate them as it derates its cells. An output's
 tables count the load from the pin's own capacitance, the net inside the
-block (12.1 fF at ``irq``). ``make check-views`` reads the views in this way
-and compares every port group with sign-off's slack. On run 13 every group
-agreed within 1.0 ps at SS and FF, the ``core_rst_n`` arcs within 0.3 ps,
-as listed below for the reset paths.
+block (10.3 fF at ``irq`` in run 20). ``make check-views`` reads the views
+in this way and compares every port group with sign-off's slack. On run 20
+every group agreed within 0.5 ps at SS and FF, the ``core_rst_n`` arcs
+within 0.2 ps, as listed below for the reset paths.
 
 ===== ====== ================================== ========= ========= ======
 Check Corner Path                               View (ps) Sign-off  Delta
 ===== ====== ================================== ========= ========= ======
-setup SS     ``core_rst_n`` to ``hom_valid``    22.0      22.3      -0.2
-setup SS     ``core_rst_n`` to ``kp_tready``    72.7      72.9      -0.3
-hold  SS     ``core_rst_n`` to ``hom_valid``    75.2      75.1      0.1
-hold  SS     ``core_rst_n`` to ``kp_tready``    73.8      73.8      0.0
-setup FF     ``core_rst_n`` to ``hom_valid``    66.6      66.9      -0.3
-setup FF     ``core_rst_n`` to ``kp_tready``    122.5     122.8     -0.3
-hold  FF     ``core_rst_n`` to ``hom_valid``    39.6      39.5      0.1
-hold  FF     ``core_rst_n`` to ``kp_tready``    33.9      33.8      0.1
+setup SS     ``core_rst_n`` to ``hom_valid``    25.8      25.9      -0.0
+setup SS     ``core_rst_n`` to ``kp_tready``    58.5      58.7      -0.2
+hold  SS     ``core_rst_n`` to ``hom_valid``    75.6      75.6      -0.1
+hold  SS     ``core_rst_n`` to ``kp_tready``    87.2      87.2      0.0
+setup FF     ``core_rst_n`` to ``hom_valid``    68.8      68.9      -0.1
+setup FF     ``core_rst_n`` to ``kp_tready``    116.7     116.9     -0.1
+hold  FF     ``core_rst_n`` to ``hom_valid``    39.4      39.4      0.0
+hold  FF     ``core_rst_n`` to ``kp_tready``    40.5      40.5      0.1
 ===== ====== ================================== ========= ========= ======
 
 The layout tool's own timer charges the spread at the reference register on
-port paths, which sign-off's timer does not, so the flow's reports read
-``hom_valid`` at -24.2 ps where sign-off reads +22.3 ps.
+port paths, which sign-off's timer does not, so the flow's reports of run
+20 read ``hom_valid`` at -18.4 ps where sign-off reads +25.9 ps.
 
 4.3 Clock-domain crossings
 --------------------------
@@ -374,7 +378,7 @@ status holding copy ``status_copy``               core to fabric  STAT registers
                                                                   from the synchronized request
 ================================================= =============== ===========================================
 
-Sign-off found 346 crossings in run 13, all of them in these groups. Paths
+Sign-off found 349 crossings in run 20, all of them in these groups. Paths
 between the clocks are bounded to 1.111 ns without clock latency, for the
 data to settle before the synchronized level arrives, and hold is not
 checked between them. No scan chain crosses between the domains.
@@ -455,16 +459,17 @@ and is an estimate.
 ========================================= ==================================================
 Figure                                    Value
 ========================================= ==================================================
-Power at TT, workload (sign-off, run 19)  40.9 mW, of which 29.8 mW in the macros (26.0 mW
+Power at TT, workload (sign-off, run 20)  41.2 mW, of which 29.8 mW in the macros (26.0 mW
                                           fixed)
-Standard cells alone                      11.1 mW, of which 0.04 mW leakage and 2.3 mW in
-                                          the clock network
+Standard cells alone                      11.4 mW: 5.1 mW in the registers, 3.7 mW in
+                                          combinational cells and 2.6 mW in the clock
+                                          network, 0.05 mW of it leakage
 Macros by their Liberty alone             3.8 mW, of which 1.03 mW leakage
-Static drop at TT 0.70 V, at the power    0.16 % on VDD (1.09 mV), 0.14 % on VSS (0.97 mV)
-above (sign-off, run 19)
-Static drop at SS 0.63 V, 108 mW, cells   1.63 % on VDD (10.30 mV), 1.56 % on VSS (9.82 mV)
+Static drop at TT 0.70 V, at the power    0.17 % on VDD (1.18 mV), 0.22 % on VSS (1.57 mV)
+above (sign-off, run 20)
+Static drop at SS 0.63 V, 90.7 mW, cells  1.50 % on VDD (9.42 mV), 1.42 % on VSS (8.93 mV)
 at a toggle rate of 0.1, macros by their
-Liberty (``make ir-drop``, run 13)
+Liberty (``make ir-drop``, run 20)
 ========================================= ==================================================
 
 Both drop analyses hold every M7 strap at the supply and measure the drop
@@ -472,23 +477,31 @@ from the straps to the cells and macro pins. The chip's own drop from its
 supply to the straps adds to the block's. The block's limit of 3% per rail
 (18.9 mV at 0.63 V) is its own share of the chip's budget, and the chip's
 grid must hold the straps within the remainder. The drop at the workload's
-power is the block's share; the sizing condition, with about six times the
-workload's cell power, bounds it. The sizing condition was not analysed
-again for release 1.5, whose cells draw less than release 1.3's.
+power is the block's share, and the sizing condition bounds it with about
+six times the workload's power by Liberty (90.7 against 15.2 mW). On
+release 1.3's layout (run 13, 108 mW) the sizing condition gave 1.63 % on
+VDD and 1.56 % on VSS.
 
 The timing views carry no power tables, so the chip takes the block's power
-from this section. Against release 1.4 it is made up as below (sign-off,
-workload at TT, runs 15 and 19).
+from this section. Against releases 1.4 and 1.5 it is made up as below
+(sign-off, workload at TT, runs 15, 19 and 20).
 
-=============================== ============= =============
-Part (mW)                       Release 1.4   Release 1.5
-=============================== ============= =============
-Fixed macro power (limits)      26.0          26.0
-Macros by their Liberty         20.5          3.8
-Standard cells                  13.1          11.1
-of which the clock network      3.1           2.3
-Total                           59.6          40.9
-=============================== ============= =============
+=============================== ============= ============= =============
+Part (mW)                       Release 1.4   Release 1.5   Release 1.5.1
+=============================== ============= ============= =============
+Fixed macro power (limits)      26.0          26.0          26.0
+Macros by their Liberty         20.5          3.8           3.8
+Standard cells                  13.1          11.1          11.4
+of which the clock network      3.1           2.3           2.6
+Total                           59.6          40.9          41.2
+=============================== ============= ============= =============
+
+The saving of release 1.5.1's position macro reads shows on the placed
+layout, with ideal clocks and the same script for both releases (``make
+placed-power``). There it draws 13.074 mW in all against 13.10 mW for
+release 1.5, of which the macros draw 3.765 against 3.80 mW and their clock
+pins 2.710 against 2.75 mW. After routing, release 1.5.1's clock network draws 0.3 mW
+more than release 1.5's, so its total at sign-off is 0.3 mW higher.
 
 7 Test
 ======
@@ -500,7 +513,7 @@ chains hold the ``core_clk`` flops and one the ``ahb_hclk`` flops. No chain cros
 stage of a synchronizer. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, and the scan ports stand on the west edge.
 
-The chains of the final netlist of run 19 (release 1.5) are listed below.
+The chains of the final netlist of run 20 (release 1.5.1) are listed below.
 The kit's scan
 flops have an inverted output only. Data therefore invert at each stage,
 and repair has added inverter pairs on some chains. The last column gives the
@@ -511,14 +524,14 @@ flops.
 ===== ================ ================= ============ ===== ========== ======
 Chain Input            Output            Clock        Flops Inversions Parity
 ===== ================ ================= ============ ===== ========== ======
-0     ``scan_in[0]``   ``scan_out[0]``   ``core_clk`` 1,334 1,342      even
-1     ``scan_in[1]``   ``scan_out[1]``   ``core_clk`` 1,335 1,481      odd
-2     ``scan_in[2]``   ``scan_out[2]``   ``core_clk`` 1,335 1,419      odd
-3     ``scan_in[3]``   ``scan_out[3]``   ``core_clk`` 1,335 1,343      odd
-4     ``scan_in[4]``   ``scan_out[4]``   ``core_clk`` 1,335 1,341      odd
-5     ``scan_in[5]``   ``scan_out[5]``   ``core_clk`` 1,335 1,339      odd
-6     ``scan_in[6]``   ``scan_out[6]``   ``core_clk`` 1,335 1,351      odd
-7     ``scan_in[7]``   ``scan_out[7]``   ``ahb_hclk`` 611   615        odd
+0     ``scan_in[0]``   ``scan_out[0]``   ``core_clk`` 1,335 1,349      odd
+1     ``scan_in[1]``   ``scan_out[1]``   ``core_clk`` 1,335 1,383      odd
+2     ``scan_in[2]``   ``scan_out[2]``   ``core_clk`` 1,335 1,421      odd
+3     ``scan_in[3]``   ``scan_out[3]``   ``core_clk`` 1,335 1,387      odd
+4     ``scan_in[4]``   ``scan_out[4]``   ``core_clk`` 1,335 1,373      odd
+5     ``scan_in[5]``   ``scan_out[5]``   ``core_clk`` 1,335 1,345      odd
+6     ``scan_in[6]``   ``scan_out[6]``   ``core_clk`` 1,335 1,337      odd
+7     ``scan_in[7]``   ``scan_out[7]``   ``ahb_hclk`` 611   613        odd
 ===== ================ ================= ============ ===== ========== ======
 
 ``scan_en`` high selects the scan input of every flop. ``test_mode`` high
@@ -526,9 +539,9 @@ enables all register clock gates and holds the macros' chip enables low,
 which also holds the macros' clock gates closed. The macros are then idle
 and unclocked, and the chains do not test them. Both are held at 1 in
 shift, at 100 MHz on both clocks, and at 0 in the functional mode. Only
-scan shift is a timed test mode, with a setup slack of +692 ps at SS in
-run 19. ``make scan-shift`` simulates a 96-bit pattern through each chain
-of the final netlist, and all eight passed on run 19. The order of the flops
+scan shift is a timed test mode, with a setup slack of +759 ps at SS in
+run 20. ``make scan-shift`` simulates a 96-bit pattern through each chain
+of the final netlist, and all eight passed on run 20. The order of the flops
 in each chain is written by the flow to
 ``build/fme/reports/scan_chains.tsv``.
 
@@ -540,20 +553,20 @@ view, and the chip must hold both steady while it shifts. ``make
 check-views`` reads each shift view as a chip-level check does, with the
 budgets, loads and reference registers of sign-off's shift mode, and
 compares every scan input and output alone with sign-off's slack. The worst
-difference of each scan port group on the final layout of run 19 is listed
-below. Every other port group of the shift views agreed within 1.0 ps.
+difference of each scan port group on the final layout of run 20 is listed
+below. Every other port group of the shift views agreed within 0.5 ps.
 
 ===== ====== ============ =============== ========= ============== ==========
 Check Corner Ports        Worst port      View (ps) Sign-off (ps)  Delta (ps)
 ===== ====== ============ =============== ========= ============== ==========
-setup SS     ``scan_in``  ``scan_in[7]``  6648.5    6648.4         0.1
-setup SS     ``scan_out`` ``scan_out[1]`` 6753.4    6753.9         -0.4
-hold  SS     ``scan_in``  ``scan_in[7]``  185.9     186.0          -0.2
-hold  SS     ``scan_out`` ``scan_out[2]`` 143.7     143.5          0.2
-setup FF     ``scan_in``  ``scan_in[3]``  6864.6    6864.5         0.1
-setup FF     ``scan_out`` ``scan_out[7]`` 6718.5    6719.0         -0.5
-hold  FF     ``scan_in``  ``scan_in[3]``  11.1      11.3           -0.2
-hold  FF     ``scan_out`` ``scan_out[2]`` 67.2      67.0           0.2
+setup SS     ``scan_in``  ``scan_in[0]``  6756.1    6756.3         -0.2
+setup SS     ``scan_out`` ``scan_out[1]`` 6732.8    6733.2         -0.4
+hold  SS     ``scan_in``  ``scan_in[2]``  30.8      30.6           0.2
+hold  SS     ``scan_out`` ``scan_out[2]`` 180.0     180.3          -0.3
+setup FF     ``scan_in``  ``scan_in[7]``  6795.9    6795.8         0.1
+setup FF     ``scan_out`` ``scan_out[7]`` 6804.9    6805.3         -0.4
+hold  FF     ``scan_in``  ``scan_in[7]``  90.9      91.0           -0.1
+hold  FF     ``scan_out`` ``scan_out[3]`` 74.0      74.2           -0.2
 ===== ====== ============ =============== ========= ============== ==========
 
 8 Hand-off views
@@ -612,12 +625,16 @@ The views carry the following caveats:
   same wire parasitics and differ only by their cells.
 - The shift views have the libraries ``fme_shift_ss`` and ``fme_shift_ff``
   and the cell ``fme``, like the functional views, so a chip timing session
-  loads the views of one mode only. On run 13 they differ from the
-  functional views of the same corner only in five (SS) or eight (FF) table
-  rows of the clock pins (minimum period, minimum pulse width and clock tree
-  path), by at most 0.22 ps. The port arcs are the same, and the slack of
-  the two modes differs through the period, budgets and loads of each
-  mode's SDC.
+  loads the views of one mode only. On run 20 they differ from the
+  functional views of the same corner only in eight (SS) or nine (FF)
+  table rows of the clock pins (minimum period, minimum pulse width and
+  clock tree path). All but two of these rows differ by at most 0.25 ps.
+  The earliest clock tree path of ``core_clk`` is 40.5 to 50.1 ps later
+  at SS and 27.2 to 29.9 ps later at FF in the shift views, because
+  ``test_mode`` holds the macros' clock gates closed and the macros, the
+  earliest sinks of the functional tree, are not clocked. The port arcs
+  are the same, and the slack of the two modes differs through the
+  period, budgets and loads of each mode's SDC.
 - The SDCs hold times in ps and loads in fF. Their port delays count from
   the named reference register's clock pin, which stands for the mean clock
   arrival. Read in plain OpenSTA with the kit's Liberty, the registers
@@ -634,11 +651,11 @@ The views carry the following caveats:
 - The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to
   the pins of the cells and extracted no devices.
 - Sign-off's DRC ran the kit's deck on 97 of the 481 windows of the die in
-  run 19, and did not judge 76,457 markers in the 13 rules that stock blocks
+  run 20, and did not judge 77,540 markers in the 13 rules that stock blocks
   also break.
 - The netlist was proved equal to the synthesized netlist. Against the RTL,
-  8,934 of 9,963 next states were proved and the rest were compared in 64
-  random runs of 20,000 cycles, with ``scan_en`` at 0.
+  8,935 of 9,964 next states were proved in run 20 and the rest were
+  compared in 64 random runs of 20,000 cycles, with ``scan_en`` at 0.
 - The timing views carry no power tables (section 6 gives the power).
 
 9 Release 1.3
@@ -788,7 +805,57 @@ patterns again for all eight chains. ``core_clk`` arrives 26.4 ps earlier
 on average at SS and ``ahb_hclk`` 35.2 ps earlier, within the chip's port
 skew limits of section 4.1 once its tree balances to them. The floorplan,
 the supply connection and the routing of the chip around the block stay as
-they were. The hand-off folder ``build/fme/handoff/`` holds the views of
-section 8, and its ``SHA256SUMS`` names every file of the folder.
-Release 1.4's views stay in ``handoff/release_1_4/``, and its layout is
-rebuilt by ``make eco-layout`` at commit ``6e9c2b83b5ce``.
+they were. Built at commit ``78aa8848dcf4``, the hand-off folder
+``build/fme/handoff/`` holds release 1.5's views of section 8, and its
+``SHA256SUMS`` names every file of the folder. Release 1.4's views stay in
+``handoff/release_1_4/``, and its layout is rebuilt by ``make eco-layout``
+at commit ``6e9c2b83b5ce``.
+
+12 Release 1.5.1
+================
+
+Release 1.5.1 (commit ``ce16fa896ab0``) is a new base-layer build of
+release 1.5's function, in which the position macros are read only where a
+stage uses the data (Shyok-FME specification, sections 4.6, 8.10 and 9).
+The previous frame's position is read only for a keypoint that matches, and
+the current frame's word only before a write into an odd slot. The ratio
+test runs one cycle earlier and keeps its result in one new flop
+(``u_match_select.match_accept_q``), so a record still leaves on the same
+edge. Every port, register and result is release 1.5's, with the same cycle
+timing, and the ID stays 0x464D4503. The items that changed for the chip,
+and those that did not, are listed below.
+
+================================ ================================================ ================================================
+Item                             Release 1.5                                      Release 1.5.1
+================================ ================================================ ================================================
+Function, registers, ID          section 7 of the specification, ID 0x464D4503    unchanged
+LEF abstract: outline, pins,     as section 2                                     unchanged: 702 pins and 898 shapes equal, same
+pin order, supply pins                                                            order and outline as release 1.4's (``make
+                                                                                  check-pins``)
+Floorplan, grid, macro places    as section 2                                     unchanged
+Ports and port budgets           as section 4.2                                   unchanged constraints
+Liberty views                    functional mode and scan shift at SS and FF      new, from the new layout; the chip times with
+                                                                                  these
+Netlist and SPEF                 release 1.5's                                    new
+Clock insertion delay, SS        ``core_clk`` 263.7 ps, ``ahb_hclk`` 161.2 ps     ``core_clk`` 305.9 ps, ``ahb_hclk`` 173.9 ps
+Clock insertion delay, FF        ``core_clk`` 162.6 ps, ``ahb_hclk`` 97.9 ps      ``core_clk`` 189.9 ps, ``ahb_hclk`` 105.7 ps
+Port registers from the mean, SS ``core_clk`` 17.0 ps, ``ahb_hclk`` 3.3 ps        ``core_clk`` 11.5 ps, ``ahb_hclk`` 2.2 ps
+Scan chains                      8 chains: 1,334 and six of 1,335, then 611       8 chains: seven of 1,335, then 611; chain 0
+                                                                                  takes the new flop and grows to 1,335;
+                                                                                  stitched again: every chain's contents are new
+Spare cells                      1,620 in 45 islands, all free, 272 tie cells     1,620 in 45 islands, all free, 270 tie cells
+                                                                                  (``handoff/fme_spares.tsv``)
+Placed cells                     54,106                                           54,242
+Power, workload at TT            40.9 mW                                          41.2 mW (section 6)
+================================ ================================================ ================================================
+
+The chip must time the block with release 1.5.1's Liberty views and
+netlist, balance its tree against the new insertion delays, and generate
+its test patterns again for all eight chains, because the contents of every
+chain are new and chain 0 is one flop longer. ``core_clk`` arrives 42.2 ps
+later on average at SS and ``ahb_hclk`` 12.7 ps later, within the chip's
+port skew limits of section 4.1 once its tree balances to them. The
+floorplan, the supply connection and the routing of the chip around the
+block stay as they were. The hand-off folder ``build/fme/handoff/`` holds
+the views of section 8, and its ``SHA256SUMS`` names every file of the
+folder.

@@ -913,9 +913,9 @@ among such nets on the one whose arrival at the macro pin lies nearest
 50 ps before the mean of the macro's source flops. A net higher in the tree
 is left out, because the gate's wire on a trunk slows every flop below it.
 The tree step reports each macro's lead over its source flops and the hold
-slack of its inputs at SS and FF before routing. In run 19 the leads are 19
-to 63 ps at SS and 13 to 37 ps at FF, and no hold cell stands on a macro
-input net, as in release 1.3. Each gate adds a clock-gating check on its
+slack of its inputs at SS and FF before routing. In run 20 the leads are
+37.6 to 70.0 ps at SS and 26.4 to 46.1 ps at FF, and no hold cell stands on
+a macro input net, as in releases 1.3 and 1.5. Each gate adds a clock-gating check on its
 enable, whose clock arrives earlier than the macro's by the gate's delay,
 and ``ce_in`` keeps its own setup and hold checks at the macro.
 
@@ -943,7 +943,8 @@ holds 1,336 flops with its parity kept. The number of inversions
 grows by two, so the chain's parity is kept, and ``make scan-shift`` holds
 every chain to its length. Release 1.5 is stitched anew: its two status
 mark flops are ordinary RTL registers, and the chains hold 1,334, six times
-1,335 and 611 flops.
+1,335 and 611 flops. Release 1.5.1 is stitched anew with one more register,
+and its chains hold seven times 1,335 and 611 flops.
 
 8.8 ECO readiness
 -----------------
@@ -1071,14 +1072,15 @@ from the second pass and one more at global route, 45 in all: the route
 step puts a buffer at an input pin whose loads lie far from it, and the
 first layout of the new base left such buffers up to 36.7 um from an
 island, so the route step adds islands for them as placement does. The 45
-islands hold 1,620 spare cells, 2.99% of the 54,106 placed cells, because
+islands hold 1,620 spare cells, 2.99% of the 54,106 placed cells (of 54,242
+in run 20), because
 the clock gates of release 1.5 removed about 1,000 enable multiplexers. On
 that layout two AND4 spares of island ``i16`` stood 6 um from the rest of
 their tie net's loads, and the router took the net up to M5. After each
 hold round's route, a tie net with wire above M4 is split by the groups of
 its loads, each group beyond the first gets a tie cell of its own beside
 it, and the nets are routed again on M2 to M4 (``flow/tie_nets.tcl``). Run
-19 has 272 tie cells and every tie net on M1 to M4.
+19 has 272 tie cells and run 20 has 270, with every tie net on M1 to M4.
 
 8.9 Release 1.4 ECO
 -------------------
@@ -1225,18 +1227,25 @@ took 6,435 accesses on the workload where 5,064 are needed. Release 1.5.1
 reads them only as listed above, which saves about 0.02 mW of macro clock
 pin power on the workload.
 
-Power is then made up as listed below (runs 14 and 19, sign-off's figures
-at TT on the workload). The clock network is the tree and the clock gates.
+Power is then made up as listed below (runs 14, 19 and 20, sign-off's
+figures at TT on the workload). The clock network is the tree and the clock
+gates.
 
-=============================== ============= =============
-Part (mW)                       Release 1.4   Release 1.5
-=============================== ============= =============
-Fixed macro power (limits)      26.0          26.0
-Macros by their Liberty         20.5          3.8
-Standard cells                  13.1          11.1
-of which the clock network      3.1           2.3
-Total                           59.6          40.9
-=============================== ============= =============
+=============================== ============= ============= =============
+Part (mW)                       Release 1.4   Release 1.5   Release 1.5.1
+=============================== ============= ============= =============
+Fixed macro power (limits)      26.0          26.0          26.0
+Macros by their Liberty         20.5          3.8           3.8
+Standard cells                  13.1          11.1          11.4
+of which the clock network      3.1           2.3           2.6
+Total                           59.6          40.9          41.2
+=============================== ============= ============= =============
+
+Release 1.5.1's macros save 0.04 mW by their Liberty on the placed layout
+(``make placed-power``, 3.765 against 3.80 mW). After routing its clock
+network draws 0.3 mW more than release 1.5's, with a ``core_clk``
+insertion delay at SS of 306 against 264 ps, so the total is 0.3 mW higher
+and 6.8 mW under the goal.
 
 The register groups of section 8.6 saved 1.1 mW in their flops and 0.8 mW
 in the clock network. The flops that still run on the free clock draw about

@@ -10,11 +10,11 @@ Every flow run that decided something is listed below, newest last. Setup
 slack is at SS with 5% OCV and 35 ps uncertainty in the functional mode. Hold
 is at SS and FF. Area is standard-cell area without taps and fill. A dash
 means the stage was not reached; n/r means the figure was not recorded.
-Runs 3 to 7, 10 to 15 and 19 give sign-off's figures (setup at SS, hold at the
+Runs 3 to 7, 10 to 15, 19 and 20 give sign-off's figures (setup at SS, hold at the
 worst of SS, TT and FF, DRC beyond the stock markers); runs 8 and 9 give the
 flow's own, and runs 16 to 18 the flow's own with the sign-off checks
 that were run on them. Run 3 failed four sign-off checks; runs 4, 5, 7,
-11, 12, 13, 14, 15 and 19 gave SIGNOFF PASS, and run 6 failed one item. Runs 3 to 7 were signed off on the
+11, 12, 13, 14, 15, 19 and 20 gave SIGNOFF PASS, and run 6 failed one item. Runs 3 to 7 were signed off on the
 kit's extraction rules read on the seven-metal technology, which read 4.1%
 less capacitance than the layout has, and runs 10 to 15 on the stack's own
 rules. Run 7 is release 1.0, run 11 release 1.1, run 12, an ECO on run
@@ -23,7 +23,9 @@ release 1.3, and run 14, a metal-only ECO on run 13's routed database,
 release 1.4. Run 15 signs off the layouts of runs 13 and 14 again with
 the testbench that answers further mutant draws, and its row gives release
 1.4's layout. Runs 16 to 19 are the new base of release 1.5, whose macros
-are clocked on their accesses, and run 19 is release 1.5. The cells of
+are clocked on their accesses, and run 19 is release 1.5. Run 20 is
+release 1.5.1, a new base whose position macros are read only where a
+stage uses the data. The cells of
 runs 13 to 15 include their 1,864 spare, tie and revision cells, and those
 of run 19 its 1,908.
 
@@ -49,6 +51,7 @@ Run Commit               Stage      WNS (ps) TNS (ps) Hold     Overflow DRC    C
 17  337ec58 (1.5 base)   final      +20.5    0        +4.7     0        n/r    54,198   8,438     ``15_release_1_5.rst`` (register gates; crossings failed)
 18  337ec58 + tree step  final      -27.0    n/r      +5.1     0        n/r    54,254   8,443     ``15_release_1_5.rst`` (macro nets on the trunk, flow's figures)
 19  3e7e544 (1.5)        sign-off   +12.4    0        +5.1     0        0      54,106   8,429     ``15_release_1_5.rst`` (release 1.5, 40.9 mW)
+20  ce16fa8 (1.5.1)      sign-off   +25.9    0        +5.0     0        0      54,242   8,476     ``16_release_1_5_1.rst`` (release 1.5.1, position reads, 41.2 mW)
 === ==================== ========== ======== ======== ======== ======== ====== ======== ========= ==============================================================
 
 Releases are named by commit, as listed below. The release run of each was
@@ -63,6 +66,7 @@ Release Commit           Release run on   Record
 1.3     ``9dd496735c94`` ``9dd496735c94`` ``12_release_1_3.rst``
 1.4     ``6e9c2b83b5ce`` ``743547de39c8`` ``13_release_1_4.rst``
 1.5     ``78aa8848dcf4`` ``95ce39598b95`` ``15_release_1_5.rst``
+1.5.1   ``ce16fa896ab0`` ``ce16fa896ab0`` ``16_release_1_5_1.rst``
 ======= ================ ================ ===========================
 
 ``signoff.csv`` holds the figures of the last recording run of each

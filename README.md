@@ -12,48 +12,51 @@ seven-layer stack (M1 to M7) at 900 MHz.
 
 ![Unit map of the final layout](doc/fme_layout.png)
 
-Final layout of release 1.5 by unit (run 19, north up, `make layout-picture`), with the 45 spare-cell islands framed in white and the 16 revision cells in red.
+Final layout of release 1.5.1 by unit (run 20, north up, `make layout-picture`), with the 45 spare-cell islands framed in white and the 16 revision cells in red.
 
 ## 1 Status
 
-<!-- figures: to be updated -->
-The block is **signed off** as release 1.5 (commit `78aa8848dcf4`). The
-figures below come from the final layout of commit `3e7e544173d7` (run 19,
-final DEF SHA-256 `f240e36e9b9e...`), whose whole sign-off gave
+The block is **signed off** as release 1.5.1 (commit `ce16fa896ab0`;
+later commits change documents only). The figures below come from run 20,
+the whole sign-off with `--record` of that commit's final layout (final
+DEF SHA-256 `50e022470e7bea3c...`), which gave
 `SIGNOFF PASS fme: 30 passed; not applicable: frozen, antenna, levels, record`
-with an empty `signoff/pending` and every own check passing. The release
-run in a fresh clone of `95ce39598b95` rebuilt that DEF byte for byte and
-passed again. Figures that involve the SRAM macros rest on their
-typical-only Liberty and are estimates.
+with an empty `signoff/pending`. `make signoff SIGNOFF_FLAGS=--release` in
+a fresh clone of `ce16fa896ab0` beside the working checkout, with an empty
+build folder and an empty home folder, rebuilt that DEF byte for byte and
+gave `SIGNOFF PASS fme: 31 passed; not applicable: frozen, antenna, levels`
+with every own check passing (`runs/16_release_1_5_1.rst`). Figures that involve
+the SRAM macros rest on their typical-only Liberty and are estimates.
 
 The targets are listed below against the measured results.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Power, workload at TT | at most 48.0 mW (locked goal) | 40.9 mW (release 1.4: 59.6 mW) | sign-off power |
-| Placed power against release 1.3 | at least 11.6 mW lower before routing | 17.57 mW lower (13.10 against 30.67 mW) | `make placed-power` |
-| Core clock setup, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +12.4 ps (scorer lane), +20.8 ps on the reset path to `hom_valid` | sign-off slack |
-| Hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +5.1 ps (FF, a scan input), +21.1 ps at SS | sign-off slack |
+| Power, workload at TT | at most 48.0 mW (locked goal) | 41.2 mW (release 1.5: 40.9 mW, release 1.4: 59.6 mW) | sign-off power |
+| Placed power against release 1.3 | at least 11.6 mW lower before routing | 17.60 mW lower (13.07 against 30.67 mW) | `make placed-power` |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +40.3 ps (scorer lane), +25.9 ps on the reset path to `hom_valid` | sign-off slack |
+| Hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +5.0 ps (FF, a scan input), +17.8 ps at SS | sign-off slack |
 | Fabric clock | 2.5 ns | met in both modes | sign-off slack |
-| Scan shift, setup and hold | 0 ps | +692 ps, +5.1 ps | sign-off slack |
-| Macro clock gates | arrival and slew of release 1.4's buffer, no hold cell on a macro input | 56 against 53 ps at SS, leads of 19 to 63 ps at SS, no hold cell | `4_cts_tree.txt` |
+| Scan shift, setup and hold | 0 ps | +759 ps, +5.0 ps | sign-off slack |
+| Macro clock gates | arrival and slew of release 1.4's buffer, no hold cell on a macro input | 56 against 53 ps at SS, leads of 38 to 70 ps at SS, no hold cell | `4_cts_tree.txt`, `make hold-census` |
+| Macro accesses | as scheduled per keypoint, hypothesis and frame end (specification 8.10) | banks and position macros exact, list macros within the frame-end allowance, in 10 runs; register group clocks equal to their loads | extra bench of sign-off, `tools/access_sim.sh` |
 | Sustained keypoint interval | at most 5.0 cycles | 4.998 cycles | sign-off bench |
 | Beat to match record, uncontended | at most 20 cycles | 17 cycles | sign-off bench |
-| Release 1.4's function with its testbench | bench passes, planted faults fail | 16 of 16 items, 20 of 20 faults fail | sign-off bench, faults |
-| Spare cells | 1% to 3% of placed cells, each logic cell within 30 um of an island | 1,620 (2.99%) in 45 islands, worst 26.6 um | `make check-spares` |
+| Release 1.4's function with its testbench | bench passes, planted faults fail | 16 of 16 items, 24 of 24 faults fail | sign-off bench, faults |
+| Spare cells | 1% to 3% of placed cells, each logic cell within 30 um of an island | 1,620 (2.99%) in 45 islands, worst 27.0 um | `make check-spares` |
 | Revision in metal | the ID reads the moved bit | 0x464D4503, 0x464D4502 with bit 0 moved | `make revision-sim` |
 | Abstract of release 1.4 | pins, shapes, order and outline equal | 702 pins and 898 shapes equal | `make check-pins` |
-| Placed cells | about 50,000 (estimate), limit 100,000 | 54,106 | sign-off report |
+| Placed cells | about 50,000 (estimate), limit 100,000 | 54,242 | flow report |
 | Outline | 3:1, die 44,250 to 44,300 um2 | 364.50 x 121.50 um (44,287 um2) | sign-off report |
-| Final utilization | 50% at the start | 52.7% | flow report |
-| SLVT share | at most 25% | 5.2% | `make vt-share` |
-| Clock latency and skew, `core_clk` at SS | port registers within 55.6 ps | 263.7 ps, 17.0 ps at port registers | sign-off clocks |
-| Static IR drop | at most 3% per rail | 0.16% VDD, 0.14% VSS | sign-off ir |
+| Final utilization | 50% at the start | 52.9% | flow report |
+| SLVT share | at most 25% | 6.6% | `make vt-share` |
+| Clock latency and skew, `core_clk` at SS | port registers within 55.6 ps | 305.9 ps, 11.5 ps at port registers | sign-off clocks |
+| Static IR drop | at most 3% per rail | 0.17% VDD, 0.22% VSS on the workload; 1.50% VDD, 1.42% VSS at the sizing condition | sign-off ir, `make ir-drop` |
 | DRC, LVS, routing | clean | no error beyond the stock markers | sign-off drc, lvs, routing |
 | Line and branch coverage | at least 90% | 99.7%, 99.3% | sign-off coverage |
-| Mutants caught | at least 85%, 70% in control | 29 of 30, 20 of 20 | sign-off mutants |
+| Mutants caught | at least 85%, 70% in control | 30 of 30, 20 of 20 (29 of 30 by the testbench alone) | sign-off mutants |
 | Further mutant draws, seeds 2 to 6 | 26 of 30, 14 of 20 in control | 26 to 29 of 30, 19 to 20 of 20 | `make mutant-draws` |
-| Equivalence | equivalent | proved against the synthesized netlist, and against the RTL for 8,934 of 9,963 next states (the rest in 64 random runs) | sign-off equiv, rtl |
+| Equivalence | equivalent | proved against the synthesized netlist, and against the RTL for 8,935 of 9,964 next states (the rest in 64 random runs) | sign-off equiv, rtl |
 | Scan chains | 8, by location, of the recorded lengths | 8 of 8 shift correctly | `make scan-shift` |
 | Shapes above M7 | none | none | `make gds-layers` |
 | Flow timing against sign-off | within a few ps | every set of the worst 100 endpoints passed | `make timing-compare` |
@@ -73,6 +76,7 @@ the make target of its row, as listed below.
 | 1.3 | run 13 | `9dd496735c94` | +22.3 ps | +5.2 ps | 59.6 mW | `12_release_1_3.rst` | `make signoff` |
 | 1.4 | run 14, metal-only ECO on run 13 | `6e9c2b83b5ce` (release run on `743547de39c8`) | +22.3 ps | +5.2 ps | 59.6 mW | `13_release_1_4.rst` | `make eco-layout` (`make signoff` for 1.3 and 1.4) |
 | 1.5 | run 19 | `78aa8848dcf4` (release run on `95ce39598b95`) | +12.4 ps | +5.1 ps | 40.9 mW | `15_release_1_5.rst` | `make signoff` |
+| 1.5.1 | run 20 | `ce16fa896ab0` | +25.9 ps | +5.0 ps | 41.2 mW | `16_release_1_5_1.rst` | `make signoff` |
 
 Setup is sign-off's worst, ports included. Release 1.0 was signed off on
 the kit's extraction rules read on the seven-metal technology, 4.1% under
@@ -87,13 +91,13 @@ that decided something (table in `runs/runs.rst`).
 
 - The spare share (2.99%) is at the top of the planned 1% to 3%.
 - The ingest's cell counts (768 flops, 0.80 mW) stay on the free clock.
-- The macro clock gate checker and the test-mode bench do not count at a release or run on netlists.
+- The macro clock gate checker, the test-mode bench and the access and load checks do not count at a release or run on netlists; sign-off's mutant runs flatten the design and do not carry the register load check, so 2:92 survives there.
+- The access check leaves out the two runs whose core resets cut frames, and its frame-end allowance for the list macros is derived, not proved.
 - Mutant survivors were argued through the RTL, not proved. Seed 3 meets its bar with nothing to spare.
-- The worst register path has +12.4 ps of setup, against +23.7 ps in release 1.3.
+- The workload's power rose by 0.3 mW against release 1.5 (a larger clock tree), although the macros take 1,371 fewer accesses.
 - One set of extraction rules serves both corners, and the macros' Liberty is typical only.
 - The flow's port slack reads lower than sign-off's (`make timing-compare` adds the clock spread back).
-- The drop at the sizing condition (`make ir-drop`) was not run on release 1.5's layout.
-- DRC ran on 97 of the die's 481 windows, and `lock` is not applicable in a clone outside the working folder.
+- DRC ran on 97 of the die's 481 windows, and `lock` applies only in a checkout placed beside the locked files.
 
 ## 4 Building and checking
 
