@@ -630,9 +630,10 @@ The views carry the following caveats:
   table rows of the clock pins (minimum period, minimum pulse width and
   clock tree path). All but two of these rows differ by at most 0.25 ps.
   The earliest clock tree path of ``core_clk`` is 40.5 to 50.1 ps later
-  at SS and 27.2 to 29.9 ps later at FF in the shift views, because
-  ``test_mode`` holds the macros' clock gates closed and the macros, the
-  earliest sinks of the functional tree, are not clocked. The port arcs
+  at SS and 27.2 to 29.9 ps later at FF in the shift views. With
+  ``test_mode`` high the macros' clock gates are closed, so the macros, the
+  earliest sinks of the functional tree, drop out of the clock tree path.
+  That accounts for the difference, which was not traced path by path. The port arcs
   are the same, and the slack of the two modes differs through the
   period, budgets and loads of each mode's SDC.
 - The SDCs hold times in ps and loads in fF. Their port delays count from

@@ -273,3 +273,9 @@ Not run or left open
   clock network between two bases (0.3 mW).
 - The first whole sign-off with ``--record`` ran while ``SCAN_LENGTHS``
   still held release 1.5's lengths, so its scan shift step failed.
+- At placement the 45 islands' 1,620 spares are 3.07% of 52,735 placed
+  cells, above the plan's 3%, and CI's spare check on the placed layout
+  failed on it. Release 1.5 had 44 islands at placement and its 45th from
+  the route step. The spare check now judges the share on a routed DEF
+  alone and reports it on an unrouted one, since the plan's share is of
+  the final layout's cells (2.99% in run 20).

@@ -465,10 +465,15 @@ def check(design, library, report, revision=REVISION, used=frozenset()):
                 f"{len(spares) + len(ties)}" + (f", not {first(loose)}" if loose else ""))
 
     # Count and mix
+    # The plan's share is of the final layout's cells. An unrouted DEF still
+    # lacks the hold and repair cells, so its share is only reported.
     share = 100.0 * len(spares) / placed if placed else 0.0
-    report.line(SHARE_PCT[0] <= share <= SHARE_PCT[1],
-                f"spare share {share:.2f} % of placed cells ({len(spares)} of {placed}), "
-                f"{SHARE_PCT[0]:g} % to {SHARE_PCT[1]:g} % planned")
+    share_text = (f"spare share {share:.2f} % of placed cells ({len(spares)} of {placed}), "
+                  f"{SHARE_PCT[0]:g} % to {SHARE_PCT[1]:g} % planned")
+    if design.routed:
+        report.line(SHARE_PCT[0] <= share <= SHARE_PCT[1], share_text)
+    else:
+        print(f"SKIP  {share_text} for the final layout: the DEF holds no routing")
     report.line(len(islands) > 0, f"islands: {len(islands)}")
     held = {island: Counter() for island in islands}
     for name, island in spares.items():

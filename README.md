@@ -89,7 +89,7 @@ that decided something (table in `runs/runs.rst`).
 
 ## 3 Open items
 
-- The spare share (2.99%) is at the top of the planned 1% to 3%.
+- The spare share (2.99%) is at the top of the planned 1% to 3%, and above it at placement (3.07%), where the spare check now only reports it.
 - The ingest's cell counts (768 flops, 0.80 mW) stay on the free clock.
 - The macro clock gate checker, the test-mode bench and the access and load checks do not count at a release or run on netlists; sign-off's mutant runs flatten the design and do not carry the register load check, so 2:92 survives there.
 - The access check leaves out the two runs whose core resets cut frames, and its frame-end allowance for the list macros is derived, not proved.
