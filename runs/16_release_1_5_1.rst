@@ -272,7 +272,14 @@ Not run or left open
 - The position macros' saving (0.02 mW) is smaller than the spread of the
   clock network between two bases (0.3 mW).
 - The first whole sign-off with ``--record`` ran while ``SCAN_LENGTHS``
-  still held release 1.5's lengths, so its scan shift step failed.
+  still held release 1.5's lengths, so its scan shift step failed. The
+  whole sign-off with ``--record`` was run again on ``c4a0e24``, whose
+  build inputs are those of ``ce16fa896ab0`` (``make signoff
+  SIGNOFF_FLAGS=--record``): ``SIGNOFF PASS fme: 30 passed; not
+  applicable: frozen, antenna, levels, record``, ``runs/signoff.csv``
+  unchanged, faults 24 of 24, and ``whole sign-off: every step passed``.
+  CI in a clean clone of ``221ac23`` with an empty home folder passed (14
+  passed, 0 failed) in 494 s.
 - At placement the 45 islands' 1,620 spares are 3.07% of 52,735 placed
   cells, above the plan's 3%, and CI's spare check on the placed layout
   failed on it. Release 1.5 had 44 islands at placement and its 45th from

@@ -21,7 +21,8 @@ later commits change documents only). The figures below come from run 20,
 the whole sign-off with `--record` of that commit's final layout (final
 DEF SHA-256 `50e022470e7bea3c...`), which gave
 `SIGNOFF PASS fme: 30 passed; not applicable: frozen, antenna, levels, record`
-with an empty `signoff/pending`. `make signoff SIGNOFF_FLAGS=--release` in
+with an empty `signoff/pending`, and again on `c4a0e24` with every own check
+passing (`whole sign-off: every step passed`). `make signoff SIGNOFF_FLAGS=--release` in
 a fresh clone of `ce16fa896ab0` beside the working checkout, with an empty
 build folder and an empty home folder, rebuilt that DEF byte for byte and
 gave `SIGNOFF PASS fme: 31 passed; not applicable: frozen, antenna, levels`
