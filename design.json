@@ -73,7 +73,7 @@
       "+test=fabric_reset +seed=4",
       "+test=overflow +seed=5",
       "+test=short_frames +seed=6 +then=reject_at_max_iter+finish_edge_solve",
-      "+test=degenerate +seed=7 +then=scorer_edges+solver_edges+cell_edges",
+      "+test=degenerate +seed=7 +then=scorer_edges+solver_edges+cell_edges+coef_edges",
       "+test=registers +seed=8 +then=list_drop",
       "+test=stop_rule +seed=9 +then=long_stop",
       "+test=recovery +seed=10",

@@ -4233,6 +4233,178 @@ module fme_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // coef_edges
+    // -------------------------------------------------------------------------
+
+    // The scorer takes each coefficient as the largest fixed-point value not
+    // above it (specification 5.5). For a negative coefficient the bits below
+    // the unit of its format decide between the truncated magnitude and one
+    // unit more. This test puts an A term on each side of that edge: an odd
+    // multiple of the unit, which converts exactly, and an odd multiple of
+    // half the unit, the least that converts one unit further from zero.
+    // A record in bin 1 is placed where its inlier test turns on that last
+    // unit, so a conversion one unit off changes HOM_INLIERS.
+
+    // Bits of an FP32 value below the unit of a format with frac fractional
+    // bits: 0 for an odd multiple of the unit, 1 for an odd multiple of half
+    // the unit, less than 0 for an even multiple
+    function automatic int bits_below_unit(logic [31:0] word, int frac);
+      int zeros;
+      zeros = 23;
+      for (int k = 22; k >= 0; k--)
+        if (word[k])
+          zeros = k;
+      return 150 - int'(word[30:23]) - frac - zeros;
+    endfunction
+
+    function automatic logic [63:0] record_word(int rec[4]);
+      return {16'(rec[3]), 16'(rec[2]), 16'(rec[1]), 16'(rec[0])};
+    endfunction
+
+    // Four records of a flip about the row at 768 pixels, each partner moved
+    // by up to a quarter pixel, whose hypothesis has a negative A term (h11,
+    // h12, h21 or h22) with the given number of bits below the unit. Each
+    // partner is 32 pixels from the axis, in the search group of its query.
+    // The records are solved in arrival order, which is the order of seed
+    // 6's first draw of four.
+    function automatic bit coef_edge_quad(int below, config_t cfg, output int quad[4][4],
+                                          output logic [31:0] coef[8], output longint fixed[8],
+                                          output int term);
+      logic [63:0] sample [4];
+      logic [31:0] state;
+      int          corner [4][2];
+      int          terms [4];
+      corner = '{'{5120, 11776}, '{9216, 11776}, '{9216, 12800}, '{5120, 12800}};
+      terms  = '{0, 1, 3, 4};
+      state  = 32'h9E37_79B9;
+      for (int n = 0; n < 4096; n++) begin
+        for (int k = 0; k < 4; k++) begin
+          state      = xorshift_step(state);
+          quad[k][0] = corner[k][0];
+          quad[k][1] = corner[k][1];
+          quad[k][2] = corner[k][0] + int'(state[2:0]) - 4;
+          quad[k][3] = 24576 - corner[k][1] + int'(state[5:3]) - 4;
+          sample[k]  = record_word(quad[k]);
+        end
+        if (!model_solve(sample, cfg, coef) || !model_convert(coef, fixed))
+          continue;
+        foreach (terms[t]) begin
+          term = terms[t];
+          if (coef[term][31] && bits_below_unit(coef[term], SCORE_A_FRAC) == below)
+            return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // A record near the axis, with its partner and the decoy of send_records
+    // in its search group, whose inlier test under the converted hypothesis
+    // gives the other answer when the term is one unit away in the direction
+    // step. Every A term is multiplied by 760 pixels or more there. Along a
+    // row the projection moves by a whole step plus the small h21, so its
+    // fraction of a step passes the edge of the tolerance within the row.
+    function automatic bit coef_edge_record(longint fixed[8], logic [31:0] coef[8], int term, int step,
+                                            config_t cfg, output int rec[4]);
+      longint moved [8];
+      real    h [8];
+      real    w;
+      real    pu;
+      real    pv;
+      int     row;
+      moved       = fixed;
+      moved[term] = fixed[term] + longint'(step);
+      row         = term / 3;
+      foreach (h[k])
+        h[k] = fp32_value(coef[k]);
+      for (int y = 12160; y < 12416; y += 16) begin
+        for (int x = 13312; x < 14336; x++) begin
+          w      = (h[6] * real'(x) + h[7] * real'(y)) / 16.0 + 1.0;
+          pu     = (h[0] * real'(x) + h[1] * real'(y) + 16.0 * h[2]) / w;
+          pv     = (h[3] * real'(x) + h[4] * real'(y) + 16.0 * h[5]) / w;
+          rec[0] = x;
+          rec[1] = y;
+          rec[2] = $rtoi(pu + 0.5);
+          rec[3] = $rtoi(pv + 0.5);
+          if (!in_group(real'(x) / 16.0, real'(y) / 16.0, real'(rec[2]) / 16.0, real'(rec[3]) / 16.0, cfg) ||
+              !in_group(real'(x) / 16.0, real'(y) / 16.0, real'(rec[2] + 80) / 16.0, real'(rec[3] + 48) / 16.0, cfg))
+            continue;
+          for (int d = -12; d <= 12; d++) begin
+            rec[2 + row] = $rtoi(((row == 0) ? pu : pv) + 0.5) + d;
+            if (record_inlier(fixed, record_word(rec), cfg.tolerance) !=
+                record_inlier(moved, record_word(rec), cfg.tolerance))
+              return 1'b1;
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    task automatic run_coef_edges();
+      config_t       cfg;
+      frame_expect_t want;
+      int            quad [4][4];
+      int            extra [4];
+      int            records[$][4];
+      logic [31:0]   coef [8];
+      longint        fixed [8];
+      int            term;
+      int            count;
+      int            shown_tag;
+      string         what;
+
+      // Run alone, or after another test of the same run
+      if (!next_hresetn) begin
+        power_up(1'b1);
+        probe();
+      end
+
+      // A tolerance of half a pixel and cells of 256 pixels, as in
+      // scorer_edges
+      for (int below = 0; below <= 1; below++) begin
+        what          = (below == 0) ? "coef_edges, odd multiple of the unit" :
+                                       "coef_edges, odd multiple of half the unit";
+        cfg           = edge_config('hE5 + below, 256);
+        cfg.tolerance = 128;
+        cfg.seed      = 32'd6;
+        apply_config(cfg, 1'b1);
+        set_core_tag('hE5 + below);
+        stall_limit = estimate_bound(cfg) + 200;
+
+        // An exact value must not move; a value half a unit below an integer
+        // number of units must move one unit down
+        if (!coef_edge_quad(below, cfg, quad, coef, fixed, term)) begin
+          fail($sformatf("%s: no hypothesis of the search has the term", what));
+          continue;
+        end
+        if (!coef_edge_record(fixed, coef, term, (below == 0) ? -1 : 1, cfg, extra)) begin
+          fail($sformatf("%s: no record turns on the last unit of h%0d%0d", what, term / 3 + 1, term % 3 + 1));
+          continue;
+        end
+        records.delete();
+        foreach (quad[k])
+          records.push_back(quad[k]);
+        records.push_back(extra);
+        count = 0;
+        foreach (records[n])
+          if (record_inlier(fixed, record_word(records[n]), cfg.tolerance))
+            count++;
+        $display("%s: h%0d%0d = %08h (%0d units), record (%0d, %0d) to (%0d, %0d) %s, %0d inliers", what,
+                 term / 3 + 1, term % 3 + 1, coef[term], fixed[term], extra[0], extra[1], extra[2], extra[3],
+                 record_inlier(fixed, record_word(extra), cfg.tolerance) ? "inside" : "outside", count);
+
+        want             = expect_none();
+        want.records     = 5;
+        want.iterations  = 1;
+        want.min_inliers = count;
+        want.max_inliers = count;
+        want.coef_index  = term;
+        want.coef_value  = coef[term];
+        send_records(records, '{3, 3, 3, 3, 10}, '{0, 0, 0, 0, 50}, want);
+      end
+      check_last_status(1'b0, shown_tag);
+    endtask
+
+    // -------------------------------------------------------------------------
     // Test names
     // -------------------------------------------------------------------------
 
@@ -4259,6 +4431,7 @@ module fme_tb;
         "list_drop_replaced": run_list_drop_replaced();
         "reject_at_max_iter": run_reject_at_max_iter();
         "finish_edge_solve":  run_finish_edge_solve();
+        "coef_edges":         run_coef_edges();
         default:          abort($sformatf("unknown test %s", name));
       endcase
     endtask
