@@ -336,6 +336,17 @@ fails = "bench"
 patch = "tests/cases/faults/solved_on_finish_edge.patch"
 fails = "bench"
 
+# The sticky bit of the scorer's conversion off by one place on either side:
+# an exact negative coefficient taken one unit low, and a negative
+# coefficient half a unit past the unit taken one unit high
+[[fault]]
+patch = "tests/cases/faults/coef_sticky_on_exact.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/coef_sticky_lost_at_half.patch"
+fails = "bench"
+
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
