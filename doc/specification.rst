@@ -1460,10 +1460,12 @@ Run                                                    Tests
                                                        a confidence stop whose next solve ends as the estimation
                                                        finishes, each swept over record counts
 ``degenerate``, then ``scorer_edges``,                 rejected draws, h33 = 0, h11 = -8, a sticky-bit tie;
-``solver_edges``, ``cell_edges``                       scorer formats at their limits, a record behind the
+``solver_edges``, ``cell_edges``, ``coef_edges``       scorer formats at their limits, a record behind the
                                                        horizon or exactly at the tolerance, bin 6 alone; FMA ties
                                                        and cancellations, sub-pixel points, a prediction with
-                                                       h22 in [4, 8); keypoints on cell and search-group edges
+                                                       h22 in [4, 8); keypoints on cell and search-group edges;
+                                                       negative scorer coefficients on both sides of the
+                                                       conversion's rounding edge
 ``registers``, then ``list_drop``                      every register, transfers that must not start, APPLY while
                                                        busy, FRAME_DONE and ``irq``; LIST_DROP and DROP_IRQ_EN
 ``stop_rule``, then ``long_stop``                      the stop rule's bound and its count K; a stop at
@@ -1501,6 +1503,25 @@ at a single record count of its sweep for each lane count (109, 217 and
 218 records, and 88, 175 and 176), so a change of the solver's or the
 scorer's cycle timing can move the edge outside the sweep without a
 failure.
+
+The scorer converts a negative coefficient to the next fixed-point value
+below it (section 5.5), so the bits below the unit of its format decide
+whether it takes the truncated magnitude or one unit more. ``coef_edges``
+builds two frames of five records with MAX_ITER 1, each from four records of
+a vertical flip about the row at 768 pixels whose partners are moved by up
+to a quarter pixel. The search picks the first set of moves whose
+hypothesis, by the reference model, has a negative A term that is an odd
+multiple of the unit in the first frame (it converts exactly) and an odd
+multiple of half the unit in the second (it converts one unit further from
+zero). A fifth record in bin 1 is then placed where its inlier test under
+the converted hypothesis gives the other answer with that term one unit
+lower in the first frame and one unit higher in the second, so a
+conversion that is one unit off on either side changes ``hom_inliers``.
+The frames check the term's FP32 word at the port and the inlier count.
+The search does not depend on the run's seed, and finds h22 in both
+frames (0xBF80D968, -1,055,533 units, and 0xBF7C3DF8, -1,033,184 units).
+The sticky bit of the conversion set one place early or one place late is
+a planted fault of sign-off, and each fails one of the two frames.
 
 Sign-off's own draw and the draws with seeds 2 to 6 met both bars on
 release 1.3's RTL and on release 1.4's patched copy (26 to 30 of 30 and 19
