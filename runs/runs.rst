@@ -10,11 +10,11 @@ Every flow run that decided something is listed below, newest last. Setup
 slack is at SS with 5% OCV and 35 ps uncertainty in the functional mode. Hold
 is at SS and FF. Area is standard-cell area without taps and fill. A dash
 means the stage was not reached; n/r means the figure was not recorded.
-Runs 3 to 7, 10 to 15 and 19 to 21 give sign-off's figures (setup at SS, hold at the
+Runs 3 to 7, 10 to 15 and 19 to 22 give sign-off's figures (setup at SS, hold at the
 worst of SS, TT and FF, DRC beyond the stock markers); runs 8 and 9 give the
 flow's own, and runs 16 to 18 the flow's own with the sign-off checks
 that were run on them. Run 3 failed four sign-off checks; runs 4, 5, 7,
-11, 12, 13, 14, 15, 19, 20 and 21 gave SIGNOFF PASS, and run 6 failed one item. Runs 3 to 7 were signed off on the
+11, 12, 13, 14, 15, 19, 20, 21 and 22 gave SIGNOFF PASS, and run 6 failed one item. Runs 3 to 7 were signed off on the
 kit's extraction rules read on the seven-metal technology, which read 4.1%
 less capacitance than the layout has, and runs 10 to 15 on the stack's own
 rules. Run 7 is release 1.0, run 11 release 1.1, run 12, an ECO on run
@@ -27,7 +27,8 @@ are clocked on their accesses, and run 19 is release 1.5. Run 20 is
 release 1.5.1, a new base whose position macros are read only where a
 stage uses the data. Run 21 is release 1.5.2, a new base with the
 estimator's two edge faults mended, analysed with the drop fed at the
-strap ends. The cells of
+strap ends. Run 22 signs off run 21's layout, rebuilt byte for byte, again
+with the testbench's test of the scorer conversion's rounding edge. The cells of
 runs 13 to 15 include their 1,864 spare, tie and revision cells, and those
 of run 19 its 1,908.
 
@@ -55,6 +56,7 @@ Run Commit               Stage      WNS (ps) TNS (ps) Hold     Overflow DRC    C
 19  3e7e544 (1.5)        sign-off   +12.4    0        +5.1     0        0      54,106   8,429     ``15_release_1_5.rst`` (release 1.5, 40.9 mW)
 20  ce16fa8 (1.5.1)      sign-off   +25.9    0        +5.0     0        0      54,242   8,476     ``16_release_1_5_1.rst`` (release 1.5.1, position reads, 41.2 mW)
 21  e3770dd (1.5.2)      sign-off   +18.2    0        +4.9     0        0      54,230   8,489     ``17_release_1_5_2.rst`` (release 1.5.2, estimator edges, drop fed at strap ends)
+22  b4223ff (testbench)  sign-off   +18.2    0        +4.9     0        0      54,230   8,489     ``18_coef_edges.rst`` (run 21's layout again, conversion edge test)
 === ==================== ========== ======== ======== ======== ======== ====== ======== ========= ==============================================================
 
 Releases are named by commit, as listed below. The release run of each was

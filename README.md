@@ -28,6 +28,13 @@ SIGNOFF_FLAGS=--release` on `2ef57eb3bdba` in that clone, which lies
 beside the working checkout, gave
 `SIGNOFF PASS fme: 31 passed; not applicable: frozen, antenna, levels`
 with every own check passing (`runs/17_release_1_5_2.rst`).
+Later commits add a testbench test of the scorer conversion's rounding
+edge (`coef_edges`, specification 10) and two planted faults; RTL and layout
+are unchanged. Run 22, `make signoff` on `b4223ff` with the layout rebuilt
+from the committed files (final DEF byte for byte run 21's), gave
+`SIGNOFF PASS fme: 31 passed; not applicable: frozen, antenna, levels`
+(record 17 of 17, faults 28 of 28) and `whole sign-off: every step passed`,
+with every figure below unchanged (`runs/18_coef_edges.rst`).
 The static drop is now analysed with each M7 strap fed at its two ends, as
 the chip's grid can feed it. The limit holds on the workload (1.63%), but
 the grid misses the sizing condition it was chosen by (10.54%), which is
@@ -49,7 +56,8 @@ The targets are listed below against the measured results.
 | Macro accesses | as scheduled per keypoint, hypothesis and frame end (specification 8.10) | banks and position macros exact, list macros within the frame-end allowance, in 10 runs; register group clocks equal to their loads | extra bench of sign-off, `tools/access_sim.sh` |
 | Sustained keypoint interval | at most 5.0 cycles | 4.998 cycles | sign-off bench |
 | Beat to match record, uncontended | at most 20 cycles | 17 cycles | sign-off bench |
-| Release 1.4's function with its testbench | bench passes, planted faults fail | 16 of 16 items, 26 of 26 faults fail | sign-off bench, faults |
+| Release 1.4's function with its testbench | bench passes, planted faults fail | 16 of 16 items, 28 of 28 faults fail (run 22) | sign-off bench, faults |
+| Scorer conversion's rounding edge (specification 5.5) | a negative coefficient at an odd multiple of the unit converts exactly, at an odd multiple of half the unit one unit down | `coef_edges` passes, and fails with the sticky bit one place early (5 inliers against the model's 4) or one place late (4 against 5) | sign-off bench, faults |
 | Estimator edges (specification 5.1, 5.6) | a result at MAX_ITER after a rejected hypothesis, no hypothesis left over for the next frame, with one and two lanes | both tests pass with one and two lanes, and fail on release 1.5.1's scorer at 109 and 88 records (two lanes: 217, 218 and 175, 176) | sign-off bench, `make estimator-sim` |
 | Spare cells | 1% to 3% of placed cells, each logic cell within 30 um of an island | 1,540 (2.84%) in 44 islands, worst 26.4 um | `make check-spares` |
 | Revision in metal | the ID reads the moved bit | 0x464D4503, 0x464D4502 with bit 0 moved | `make revision-sim` |
@@ -63,7 +71,7 @@ The targets are listed below against the measured results.
 | DRC, LVS, routing | clean | no error beyond the stock markers | sign-off drc, lvs, routing |
 | Line and branch coverage | at least 90% | 99.7%, 99.3% | sign-off coverage |
 | Mutants caught | at least 85%, 70% in control | 30 of 30, 20 of 20 | sign-off mutants |
-| Further mutant draws, seeds 2 to 6 | 26 of 30, 14 of 20 in control | 26 to 29 of 30, 19 to 20 of 20 (RTL of run 21) | `make mutant-draws` |
+| Further mutant draws, seeds 2 to 6 | 26 of 30, 14 of 20 in control | 26 to 29 of 30, 19 to 20 of 20 (run 22's testbench on run 21's RTL, the same survivors as with run 21's) | `make mutant-draws` |
 | Equivalence | equivalent | proved against the synthesized netlist, and against the RTL for 8,931 of 9,964 next states (the rest in 64 random runs) | sign-off equiv, rtl |
 | Scan chains | 8, by location, of the recorded lengths | 8 of 8 shift correctly | `make scan-shift` |
 | Shapes above M7 | none | none | `make gds-layers` |
@@ -102,6 +110,7 @@ that decided something (table in `runs/runs.rst`).
 - The flow's drop on the workload (2.07%) reads higher than sign-off's (1.63%) with the same feed points; the difference was not followed up.
 - Mutant survivors were argued through the RTL, not proved. Seed 3 meets its bar with nothing to spare, and 6:107 (the park of a rejected solve never firing) changes only how long an estimation takes, within the bound of specification 5.7, which no test can catch from the specification.
 - Each estimator edge test hits its edge at one record count of its sweep for each lane count, so a change of the solver's or scorer's cycle timing could move it out of the sweep unnoticed. The out-of-order evaluation below MAX_ITER and the left-over hypothesis with the output register full are not tested.
+- `coef_edges` places its record only for an h11, h12, h21 or h22 on the conversion's rounding edge; the edges of h13, h23, h31 and h32 are not tested, and the two-lane build does not run the test.
 - The two-lane runs are an own check (`make estimator-sim`): sign-off's mutant runs flatten the design and cannot set the lane count.
 - The macro clock gate checker, the test-mode bench and the access and load checks do not count at a release or run on netlists; sign-off's mutant runs do not carry the register load check, so 2:92 survives there.
 - The access check leaves out the two runs whose core resets cut frames, and its frame-end allowance for the list macros is derived, not proved.
