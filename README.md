@@ -17,7 +17,8 @@ Final layout of release 1.5.2 by unit (run 21, north up, `make layout-picture`),
 ## 1 Status
 
 The block is **signed off** as release 1.5.2 (commit `2ef57eb3bdba`;
-later commits change documents only). The figures below come from run 21,
+later commits change the testbench, planted faults and documents, and no
+RTL, constraint or layout input). The figures below come from run 21,
 the whole sign-off with `--record` of that layout (final DEF SHA-256
 `9067d65d4c9da52e...`), which gave
 `SIGNOFF PASS fme: 30 passed; not applicable: frozen, antenna, levels, record`
