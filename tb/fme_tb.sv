@@ -4241,9 +4241,10 @@ module fme_tb;
     // the unit of its format decide between the truncated magnitude and one
     // unit more. This test puts an A term on each side of that edge: an odd
     // multiple of the unit, which converts exactly, and an odd multiple of
-    // half the unit, the least that converts one unit further from zero.
-    // A record in bin 1 is placed where its inlier test turns on that last
-    // unit, so a conversion one unit off changes HOM_INLIERS.
+    // half the unit, whose only bit below the unit is the first, which
+    // converts one unit further from zero. A record in bin 1 is placed where
+    // its inlier test turns on that last unit, so a conversion one unit off
+    // changes hom_inliers.
 
     // Bits of an FP32 value below the unit of a format with frac fractional
     // bits: 0 for an odd multiple of the unit, 1 for an odd multiple of half
